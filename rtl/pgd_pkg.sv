@@ -2,7 +2,7 @@
 package pgd_pkg;
 
   // Decoder lanes, the largest lifting size that the decoder holds
-  localparam int LANES = 64;
+  localparam int LANES = 48;
 
   // APP and check-node value widths
   localparam int APP_BITS = 8;

@@ -1,0 +1,324 @@
+Decoder core
+============
+
+The decoder core (``pgd_dec_core``) runs layered offset min-sum decoding of
+base graph 2 (TS 38.212, Table 5.3.2-3) for lifting sizes from 2 to ``LANES``
+(64) and any set index. It holds the 52 APP columns in two 64x256 macros and
+the 42 layers' check-node records in two 256x128 macros. Each layer is read
+column by column, turned into check-node lane order by a cyclic shift network
+(QSN), updated in ``LANES`` check-node lanes and written back in the rotation
+of that layer. The sequencer lets the next layer start reading while the
+current one waits for its write-back, so two layers are in flight at most.
+
+The bit-exact model is ``model/ldpc.py``, and the RTL matches it bit for bit
+and cycle for cycle, including ``iteration_cycles`` and the cycle of ``done``.
+
+Arithmetic
+----------
+
+APP values are 8-bit two's complement, saturated to [-127, +127]. A positive
+value means bit 0, and the hard decision is 1 when the value is negative.
+Check-to-variable messages R have a sign and a 5-bit magnitude. For each layer,
+lane and edge e in read order:
+
+#. Q_e = sat(L_e - R_old_e), computed wide and then saturated.
+#. mag_e = min(abs(Q_e), 31) and sign_e = (Q_e < 0).
+#. min1 is the smallest mag_e, idx the read position of the first edge that has
+   it, min2 the smallest magnitude of the other edges, and S the XOR of all
+   signs.
+#. R_new_e has magnitude max((e == idx ? min2 : min1) - 1, 0) and sign
+   S xor sign_e.
+#. L_new_e = sat(Q_e + R_new_e).
+
+R_old is formed from the layer's stored record by the rule of step 4. In the first
+iteration of a job R_old is 0 for every edge, because the check-node macros
+hold no reset value and are not read in that iteration. The lanes take a zero
+record instead (a zero record also gives R_old = 0).
+
+Lane i of layer l works on variable (j, (i + s) mod Zc) of column j, where
+s = P(l, j) mod Zc. Lanes at and above Zc carry 0 everywhere: the QSN clears
+them on its input and output, so their Q, records and write-back are 0.
+
+Column order
+------------
+
+Layers run 0 to 41 in every iteration. Inside a layer we read the columns that
+the previous layer does not use first, then the shared ones, each group in
+ascending order. We write back the columns that the next layer uses first, then
+the rest, each group ascending. Layer 0 has no previous layer and layer 41 no
+next one, because iterations do not overlap. For example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Read order
+     - Write order
+   * - 0
+     - 0 1 2 3 6 9 10 11
+     - 0 3 6 9 11 1 2 10
+   * - 1
+     - 4 5 7 8 12 0 3 6 9 11
+     - 0 3 4 8 12 5 6 7 9 11
+
+The generated ROM (``rtl/dec/pgd_dec_bg2_rom.sv``, from
+``model/gen_bg2_rom.py``) lists the 197 edges in read order with their eight
+set-index shifts, and in write order with each column's read position.
+
+Pipeline
+--------
+
+The sequencer decides in each cycle what both memory ports do in the next
+cycle, which we call the port cycle. Relative to the port cycle t of an APP
+read, the stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - t - 1
+     - decision
+     - port arbitration, scoreboard, first shift reduction step
+   * - t
+     - 0
+     - APP macro access, second shift reduction step
+   * - t + 1
+     - 1
+     - read data into ``app_read_q``, last reduction step and turn ``delta``
+   * - t + 2
+     - 2
+     - QSN stage 1 (groups of eight lanes), R_old from the layer's record
+   * - t + 3
+     - 3
+     - QSN stage 2 and merge, Q = sat(L - R_old) into the lane
+   * - t + 4
+     - 4
+     - magnitude and two-minimum search, Q into the Q store
+   * - t + 5 + k
+     - 5
+     - R_new and L_new of write k into ``app_write_q``
+   * - t + 6 + k
+     - 6
+     - APP macro write of write k
+   * - t + 7 + k
+     - 7
+     - parity and change flags of write k
+
+When t is the port cycle of a layer's last read, its first write-back is at
+t + 6. The bound from a layer's last APP read to its first write-back is 8
+cycles with both accesses included, so the core has 2 cycles of margin for an
+extra stage.
+
+The turn for the QSN is delta = (s - rot_j) mod Zc, where rot_j is the shift
+with which column j was last written (0 after the load). Output lane i takes
+input lane (i + delta) mod Zc. A left shift by delta and a right shift by
+Zc - delta run side by side and are merged by OR.
+
+Scheduling rules
+----------------
+
+Both memories are single-port, and the sequencer arbitrates them as follows.
+
+* APP port: a write-back has the port whenever one is due. The write-back of a
+  layer starts at t + 6 and runs for d cycles in a row.
+* APP read: the next edge in read order is read when the port is free and the
+  scoreboard shows no write-back pending for its column.
+* Check-node port: a read of the next layer's record (6 words) has priority
+  over a write of the finished layer's record (6 words). A record write can be
+  decided from t + 5 on, once the layer's search has finished.
+* Last read of a layer: it waits until the next layer's record has been read
+  in full and the previous layer's record written in full, both counting the
+  current cycle's access. This keeps two layers in flight at most, so one
+  staging record, one running search, one finished search and ten Q slots a
+  lane are enough.
+* Iterations: the end of iteration decision falls two cycles after the last
+  write-back is decided, once the flags of that write-back are in, and the
+  reads of the next iteration start in the cycle after it.
+
+The scoreboard keeps a pending bit for each of the 52 columns. A read sets the
+bit of its column and the column's write-back clears it, so a read of a column
+that the previous layer still has to write waits until one cycle after that
+write. Because the APP port is busy during a write-back, the shared columns of
+the next layer are read after the previous layer's write-back in practice.
+
+The Q store has ten slots a lane, shared by the layer in write-back and the
+next layer. A slot freed by a write-back can be taken by an update in the same
+cycle, and the slot of each edge is kept by layer parity and read position.
+
+Records are read ahead into a staging record in the check-node memory
+interface and move into the lanes at the end of the previous layer's last
+stage 3. The edge right behind that last edge is in stage 2 in the same cycle
+and takes its R_old from the staging record directly. The records of the first
+iteration are not read. Neither are those after the last allowed iteration.
+
+Early stop
+----------
+
+An iteration is clean when every layer's hard decisions, as written back, have
+even parity in every lane below Zc, and no written hard decision differs from
+that of the value read for it. Each lane keeps a parity bit for the layer and
+a sticky dirty flag for the iteration. The core stops after a clean iteration
+or after ``max_iter`` iterations. ``parity_ok`` is 1 when the last iteration
+was clean, and ``iterations`` gives the count.
+
+Memory maps
+-----------
+
+.. list-table:: APP memory
+   :header-rows: 1
+
+   * - Macro
+     - Word
+     - Bits
+     - Content
+   * - ``u_app0``
+     - j (0 to 51)
+     - 8m+7 to 8m
+     - lane m (0 to 31) of column j
+   * - ``u_app1``
+     - j (0 to 51)
+     - 8m+7 to 8m
+     - lane 32 + m of column j
+
+Lane m of column j holds variable (j, (m + rot_j) mod Zc). The load port writes
+rotation 0.
+
+.. list-table:: Check-node memory
+   :header-rows: 1
+
+   * - Macro
+     - Word
+     - Content
+   * - ``u_cn0``
+     - 6l + w (w = 0 to 5)
+     - bits 128w+127 to 128w of the 768-bit record of lanes 0 to 31 of layer l
+   * - ``u_cn1``
+     - 6l + w (w = 0 to 5)
+     - the same for lanes 32 to 63
+
+Both macros are accessed together. Lane i (or i - 32) holds bits 24i+23 to 24i
+of its half. Words 252 to 255 are unused, and with ``LANES`` below 64 the
+upper bits of each half are written as 0.
+
+.. list-table:: Check-node record of one lane
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - min1
+   * - 9:5
+     - min2
+   * - 13:10
+     - idx, read position of min1
+   * - 23:14
+     - sign of edge e in bit 14 + e, raw (no offset)
+
+Read-out
+--------
+
+While the core is idle, ``hd_req`` with ``hd_col`` reads column ``hd_col``
+through the QSN with delta = (0 - rot_j) mod Zc. ``hd_valid`` is high exactly
+5 cycles after the cycle in which ``hd_req`` is high, and requests can be made
+in consecutive cycles. Bit b of ``hd_bits`` is the hard decision of variable
+(hd_col, b) and is 0 at b >= Zc. The load port reaches the APP macros directly
+while the core is idle, with the timing of a macro wrapper, so the APP contents
+in their stored rotation can also be read back.
+
+``start`` must be high for one cycle while the core is idle. ``busy`` is high
+from the next cycle until the cycle of ``done``, in which it is low. The clock
+gate of the core opens for ``rst``, ``start``, ``busy``, ``load_ce``,
+``hd_req``, a read-out in flight and ``done``.
+
+Figures
+-------
+
+The schedule depends only on which columns each layer uses, which is the same
+for every set index, so every Zc and set index gives the same cycle counts.
+The model's study runs all 504 pairs of Zc from 2 to 64 and set index.
+
+.. list-table:: Cycles per iteration (first read to last write-back, both included)
+   :header-rows: 1
+
+   * - Iteration
+     - Cycles
+   * - first, ``max_iter`` = 1
+     - 509
+   * - first, ``max_iter`` > 1
+     - 510
+   * - later
+     - 539
+   * - last of ``max_iter`` = 8
+     - 538
+
+The worst case is 539 cycles against the limit of 800. The check-node port
+makes 504 of its accesses in those 539 cycles and sets the pace for layers of
+degree 6 or less, and the APP port sets it for the first four layers. The
+first iteration is shorter because it reads no records. From ``start`` to
+``done`` a job takes 512 cycles for one iteration with ``max_iter`` = 1, 1054
+for two iterations and 4299 for eight.
+
+Size
+----
+
+Synthesis of the core alone (ASAP7 LVT slow corner, 941 ps) gives 63,500
+cells, 16,367 of them registers, and meets the clock by its layout estimate
+with 13 ps to spare. The worst paths are in stage 5, from the write position
+through the R_new selection and the 8-bit add to ``app_write_q``. With
+inferred register clock gating the count is 55,400. Both are above the 40,000
+cells planned for the core. A lane has 182 registers (Q store 90, old record
+and old message 31, Q and its read hard decision 9, running and finished
+searches 48, early stop 4), and an ASAP7 flop with its output inverter and
+enable costs about three cells.
+
+.. list-table:: Cells by module, synthesized with kept hierarchy
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Registers
+   * - ``pgd_dec_cn_lane`` (each, 64 of them)
+     - 831
+     - 182
+   * - ``pgd_dec_qsn``
+     - 7,972
+     - 1,030
+   * - ``pgd_dec_cn_mem``
+     - 6,744
+     - 2,070
+   * - ``pgd_dec_app_mem``
+     - 3,627
+     - 1,032
+   * - ``pgd_dec_sequencer`` with ROM and scoreboard
+     - 3,198
+     - 198
+   * - ``pgd_dec_rotation``
+     - 1,277
+     - 348
+   * - ``pgd_dec_q_slots``
+     - 471
+     - 102
+   * - ``pgd_dec_early_stop``
+     - 68
+     - 10
+
+Kept hierarchy stops optimization across module borders, so these counts add
+up to 76,500, more than the flat synthesis.
+
+Verification
+------------
+
+``model/ldpc.py --proof`` encodes random messages with py3gpp's encoder for
+ten pairs of Zc and set index, checks each codeword against all 42 checks of
+the table as read back from the generated ROM, and decodes a noiseless and a
+noisy codeword back to the message. It fails on a ROM with one shift changed.
+``tests/unit/dec/run.sh`` writes the model's vectors and runs the core's
+testbench in Verilator from a random start state, with random junk in the
+load lanes above Zc, at ``LANES`` = 64 (12 jobs) and 48 (7 jobs). Each job
+checks the done cycle, iterations, ``parity_ok``, ``iteration_cycles``, all
+ten hard-decision columns with their latency, the final APP image and that
+the clock gate is closed afterwards. One job is cut short by ``rst`` before
+the same job runs in full. The script also checks that a vector file with one
+wrong bit fails.
