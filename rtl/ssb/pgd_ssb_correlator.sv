@@ -1,0 +1,297 @@
+// PSS and SSS metric and the DMRS products of the eight SSB index hypotheses.
+// Each buffer word arrives with its symbol and word position. PSS and SSS words add
+// into two-word coherent segments whose power builds the metric. The DMRS RE of each
+// word feeds one complex multiplier, which forms y(k-4) conj(y(k)) within a symbol and,
+// in the slot after each symbol 3 word, y3(k) conj(y1(k)). Every hypothesis turns the
+// product by its multiple of 90 degrees and adds it to its slope or cross accumulator.
+module pgd_ssb_correlator (
+  input  logic         clk,
+  input  logic         pass_start,
+  input  logic [1:0]   lane,
+
+  // Word stream
+  input  logic         word_valid,
+  input  logic [1:0]   word_symbol,
+  input  logic [5:0]   word_position,
+  input  logic         word_cross,
+  input  logic         word_correction,
+  input  logic [127:0] word_data,
+
+  // Sequences
+  input  logic [15:0]  bits_a,
+  input  logic [15:0]  bits_b,
+  input  logic [3:0]   pss_bits,
+  input  logic [3:0]   sss_bits,
+  output logic         step_a,
+  output logic         step_b,
+  output logic         step_pss,
+  output logic         step_sss,
+
+  // Results
+  output logic [31:0]  metric,
+  output logic [31:0]  correction_timing,
+  output logic [31:0]  correction_freq,
+  input  logic [2:0]   select,
+  output logic [24:0]  slope_re,
+  output logic [24:0]  slope_im,
+  output logic [24:0]  cross_re,
+  output logic [24:0]  cross_im
+);
+
+  // Rotation code of conj(d_a) d_b: 0 is 1, 1 is j, 2 is -1, 3 is -j
+  function automatic logic [1:0] rotation(input logic [1:0] a, input logic [1:0] b);
+    if ((a[0] ^ b[0]) == (a[1] ^ b[1])) begin
+      return (a[0] ^ b[0]) ? 2'd2 : 2'd0;
+    end
+    return (a[0] ^ b[1]) ? 2'd3 : 2'd1;
+  endfunction
+
+  // Word decode
+  logic        word_re;
+  logic        sequence_word;
+  logic        pss_word;
+  logic        sss_word;
+  logic        segment_start;
+  logic        segment_end;
+  logic        dmrs_a;
+  logic        dmrs_b;
+  logic        slope_valid;
+  logic [23:0] dmrs_re;
+
+  assign word_re = word_valid & !word_cross & !word_correction;
+  assign sequence_word = (word_position >= 6'd14) & (word_position <= 6'd45);
+  assign pss_word = word_re & (word_symbol == 2'd0) & sequence_word;
+  assign sss_word = word_re & (word_symbol == 2'd2) & sequence_word;
+  assign segment_start = !word_position[0];
+  assign segment_end = word_position[0];
+  assign dmrs_a = word_re & (word_symbol == 2'd1);
+  assign dmrs_b = word_re & ((word_symbol == 2'd3)
+                  | ((word_symbol == 2'd2) & ((word_position < 6'd12) | (word_position >= 6'd48))));
+  assign slope_valid = (dmrs_a | dmrs_b) & (word_position != 6'd0)
+                       & !((word_symbol == 2'd2) & (word_position == 6'd48));
+  assign dmrs_re = word_data[24 * lane +: 24];
+
+  assign step_a = dmrs_a;
+  assign step_b = dmrs_b;
+  assign step_pss = pss_word;
+  assign step_sss = sss_word;
+
+  // Coherent segments
+  logic [3:0]         lane_signs;
+  logic [3:0]         lane_used;
+  logic signed [15:0] lane_sum_i;
+  logic signed [15:0] lane_sum_q;
+  logic signed [15:0] segment_i;
+  logic signed [15:0] segment_q;
+  logic signed [15:0] segment_next_i;
+  logic signed [15:0] segment_next_q;
+
+  assign lane_signs = pss_word ? pss_bits : sss_bits;
+  assign lane_used = (word_position == 6'd45) ? 4'b0111 : 4'b1111;
+
+  always_comb begin
+    lane_sum_i = '0;
+    lane_sum_q = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (lane_used[l]) begin
+        if (lane_signs[l]) begin
+          lane_sum_i = lane_sum_i - 16'(signed'(word_data[24 * l +: 12]));
+          lane_sum_q = lane_sum_q - 16'(signed'(word_data[24 * l + 12 +: 12]));
+        end else begin
+          lane_sum_i = lane_sum_i + 16'(signed'(word_data[24 * l +: 12]));
+          lane_sum_q = lane_sum_q + 16'(signed'(word_data[24 * l + 12 +: 12]));
+        end
+      end
+    end
+  end
+
+  assign segment_next_i = (segment_start ? 16'sd0 : segment_i) + lane_sum_i;
+  assign segment_next_q = (segment_start ? 16'sd0 : segment_q) + lane_sum_q;
+
+  always_ff @(posedge clk) begin
+    if (pss_word | sss_word) begin
+      segment_i <= segment_next_i;
+      segment_q <= segment_next_q;
+    end
+  end
+
+  // Segment power, one squarer over two cycles
+  logic signed [13:0] square_in;
+  logic signed [13:0] square_next;
+  logic [1:0]         square_state;
+  logic [27:0]        square;
+
+  assign square = 28'(square_in * square_in);
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      square_state <= '0;
+      metric <= '0;
+    end else begin
+      if (square_state != 2'd0) begin
+        metric <= metric + 32'(square);
+      end
+      if ((pss_word | sss_word) & segment_end) begin
+        square_in <= segment_next_i[15:2];
+        square_next <= segment_next_q[15:2];
+        square_state <= 2'd1;
+      end else if (square_state == 2'd1) begin
+        square_in <= square_next;
+        square_state <= 2'd2;
+      end else begin
+        square_state <= 2'd0;
+      end
+    end
+  end
+
+  // Accepted correction from word 240
+  always_ff @(posedge clk) begin
+    if (word_valid & word_correction) begin
+      correction_timing <= word_data[63:32];
+      correction_freq <= word_data[31:0];
+    end
+  end
+
+  // Multiplier operands and rotation codes
+  logic [23:0] last_a;
+  logic [23:0] last_b;
+  logic [15:0] last_bits_a;
+  logic [15:0] last_bits_b;
+  logic [23:0] operand_x;
+  logic [23:0] operand_y;
+  logic        operand_valid;
+  logic        operand_cross;
+  logic [15:0] operand_codes;
+
+  always_ff @(posedge clk) begin
+    if (dmrs_a) begin
+      last_a <= dmrs_re;
+      last_bits_a <= bits_a;
+    end
+    if (dmrs_b) begin
+      last_b <= dmrs_re;
+      last_bits_b <= bits_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= slope_valid | (word_valid & word_cross);
+    end
+    operand_cross <= word_cross;
+    if (word_cross) begin
+      operand_x <= last_b;
+      operand_y <= last_a;
+    end else begin
+      operand_x <= dmrs_a ? last_a : last_b;
+      operand_y <= dmrs_re;
+    end
+    for (int h = 0; h < 8; h++) begin
+      if (word_cross) begin
+        operand_codes[2 * h +: 2] <= rotation(last_bits_b[2 * h +: 2], last_bits_a[2 * h +: 2]);
+      end else if (dmrs_a) begin
+        operand_codes[2 * h +: 2] <= rotation(last_bits_a[2 * h +: 2], bits_a[2 * h +: 2]);
+      end else begin
+        operand_codes[2 * h +: 2] <= rotation(last_bits_b[2 * h +: 2], bits_b[2 * h +: 2]);
+      end
+    end
+  end
+
+  // Complex product x conj(y), floored by 2^7
+  logic signed [11:0] x_i;
+  logic signed [11:0] x_q;
+  logic signed [11:0] y_i;
+  logic signed [11:0] y_q;
+  logic signed [24:0] product_full_re;
+  logic signed [24:0] product_full_im;
+  logic signed [17:0] product_re;
+  logic signed [17:0] product_im;
+  logic               product_valid;
+  logic               product_cross;
+  logic [15:0]        product_codes;
+
+  assign x_i = operand_x[11:0];
+  assign x_q = operand_x[23:12];
+  assign y_i = operand_y[11:0];
+  assign y_q = operand_y[23:12];
+  assign product_full_re = 25'(x_i * y_i) + 25'(x_q * y_q);
+  assign product_full_im = 25'(x_q * y_i) - 25'(x_i * y_q);
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+    end
+    product_cross <= operand_cross;
+    product_codes <= operand_codes;
+    product_re <= product_full_re[24:7];
+    product_im <= product_full_im[24:7];
+  end
+
+  // Hypothesis accumulators
+  logic signed [24:0] slope_acc_re [8];
+  logic signed [24:0] slope_acc_im [8];
+  logic signed [24:0] cross_acc_re [8];
+  logic signed [24:0] cross_acc_im [8];
+
+  for (genvar h = 0; h < 8; h++) begin : g_accumulate
+    logic signed [17:0] turned_re;
+    logic signed [17:0] turned_im;
+    logic signed [24:0] base_re;
+    logic signed [24:0] base_im;
+    logic signed [24:0] sum_re;
+    logic signed [24:0] sum_im;
+
+    always_comb begin
+      case (product_codes[2 * h +: 2])
+        2'd1: begin
+          turned_re = -product_im;
+          turned_im = product_re;
+        end
+        2'd2: begin
+          turned_re = -product_re;
+          turned_im = -product_im;
+        end
+        2'd3: begin
+          turned_re = product_im;
+          turned_im = -product_re;
+        end
+        default: begin
+          turned_re = product_re;
+          turned_im = product_im;
+        end
+      endcase
+    end
+
+    assign base_re = product_cross ? cross_acc_re[h] : slope_acc_re[h];
+    assign base_im = product_cross ? cross_acc_im[h] : slope_acc_im[h];
+    assign sum_re = base_re + 25'(turned_re);
+    assign sum_im = base_im + 25'(turned_im);
+
+    always_ff @(posedge clk) begin
+      if (pass_start) begin
+        slope_acc_re[h] <= '0;
+        slope_acc_im[h] <= '0;
+        cross_acc_re[h] <= '0;
+        cross_acc_im[h] <= '0;
+      end else if (product_valid) begin
+        if (product_cross) begin
+          cross_acc_re[h] <= sum_re;
+          cross_acc_im[h] <= sum_im;
+        end else begin
+          slope_acc_re[h] <= sum_re;
+          slope_acc_im[h] <= sum_im;
+        end
+      end
+    end
+  end
+
+  assign slope_re = slope_acc_re[select];
+  assign slope_im = slope_acc_im[select];
+  assign cross_re = cross_acc_re[select];
+  assign cross_im = cross_acc_im[select];
+
+endmodule
