@@ -358,6 +358,10 @@ a table entry says otherwise.
 Job
 ---
 
+The decoder has 48 lanes, so it takes lifting sizes up to Zc = 48. With
+Kb = 8 that holds K' up to 384, which is a transport block of 360 bits with
+CRC24A or 368 bits with CRC16.
+
 Software writes ``JOB_SIZE``, ``JOB_CODE`` and ``JOB_E`` and then writes
 ``JOB_START``. The block checks the fields first. A job that passes is
 decoded, and a job that fails is rejected with a code, takes no LLRs but one
@@ -374,11 +378,11 @@ frame that it drops, and sends no data. Either way ``JOB_STATUS.done`` and
    * - 1
      - ``qm`` is not 2, 4 or 6
    * - 2
-     - ``zc`` is not in set ``ils`` of TS 38.212, Table 5.3.2-1, or exceeds the lanes
+     - ``zc`` is not in set ``ils`` of TS 38.212, Table 5.3.2-1, or exceeds 48
    * - 3
      - ``zc`` is not the lifting size that TS 38.212, section 5.2.2, gives for K' = TBS + L
    * - 4
-     - ``e`` is 0 or not a multiple of ``qm``
+     - ``e`` is 0, not a multiple of ``qm``, or above 8,192
    * - 5
      - ``max_iter`` is not 1 to 8
    * - 6
