@@ -1,0 +1,316 @@
+Clocks, resets and crossings
+============================
+
+The block has two clocks that share no phase. ``clk`` runs both engines and
+the clk end of the crossings, and ``pclk`` runs the APB register file. The
+register file and its crossings live in ``pgd_apb`` (``rtl/apb/``), which
+also holds the four reset synchronisers and gives the engines their reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Contains
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - ``pgd_pager``, ``pgd_ssb_engine``, ``pgd_apb_clk_side``
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - ``pgd_apb_registers``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``pgd_apb``
+     - reset synchronisers, wiring of the two sides
+   * - ``pgd_apb_registers``
+     - APB slave, registers, pclk ends of the crossings
+   * - ``pgd_apb_clk_side``
+     - clk ends of the crossings, held result and status words
+   * - ``pgd_apb_window``
+     - ignore window of a reset (the reset and three cycles after it)
+   * - ``pgd_reset_sync`` (``rtl/common/``)
+     - two-flop reset synchroniser with the ``test_mode`` bypass
+   * - ``pgd_sync`` (``rtl/common/``)
+     - two-flop synchroniser, used for every crossing toggle and level
+
+APB slave
+---------
+
+Every APB output comes from a flop, so the slave decides an access in its
+setup phase and registers ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr`` for the access phase. A write takes effect at the end of the
+setup phase. An access therefore completes in two ``pclk`` cycles unless it
+is an SSB register write that has to wait (see below).
+
+The interface specification leaves a few access cases open. We settle them
+as follows:
+
+- A write to a read-only register (``ID``, ``STATUS``, ``JOB_STATUS``,
+  ``JOB_CYCLES``, ``SSB_STATUS``, ``SSB_METRIC``, ``CORR_*``) is ignored and
+  completes without ``apb_pslverr``. A read of ``JOB_START`` returns 0.
+- An address with ``apb_paddr[1:0]`` not zero counts as unlisted, so it
+  completes with ``apb_pslverr`` and reads 0.
+- A write of 0 to ``JOB_START`` starts nothing but follows the same
+  ``apb_pslverr`` rules as a write of 1.
+- An access during ``presetn`` (and until the synchronised reset has ended)
+  waits with ``apb_pready`` low and completes after the reset.
+
+Crossings
+---------
+
+Every crossing is a held register qualified by a toggle. The sender changes
+its data, flips the toggle, and leaves the data alone until the toggle comes
+back from the receiver. The receiver synchronises the toggle with two flops
+(``pgd_sync``) and compares it with its own copy, the acknowledgement. A
+difference is a new word, which the receiver takes in that cycle, and it then
+copies the toggle into its acknowledgement, which goes back to the sender
+through another ``pgd_sync``. Because the receiver compares levels rather
+than edges, a word that arrives while the receiver is busy or inside a reset
+window is only delayed.
+
+For example, a write to ``SSB_CELL`` updates the register and queues a
+configuration. One ``pclk`` cycle later ``cfg_toggle`` flips. The clk side
+sees the change two or three ``clk`` cycles later and pulses ``cfg_valid``
+for one cycle, in which the SSB engine takes all nine SSB fields straight
+from the pclk registers. Its acknowledgement reaches pclk two or three
+``pclk`` cycles after that, and ``STATUS.ssb_pending`` falls. A second SSB
+write in the meantime holds ``apb_pready`` low. With back-to-back writes the
+testbench sees at most two wait cycles, against the eight allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Scheme
+     - Direction
+     - Latency
+   * - ``job_toggle`` with ``JOB_SIZE``, ``JOB_CODE``, ``JOB_E``
+     - toggle, data held while ``running``
+     - pclk to clk
+     - ``job_start`` 3 to 4 ``clk`` cycles after the write
+   * - ``cfg_toggle`` with the nine SSB fields
+     - toggle and acknowledgement
+     - pclk to clk
+     - ``cfg_valid`` 1 ``pclk`` and 3 to 4 ``clk`` cycles after the write
+   * - ``restore_toggle`` with the SSB fields and ``CORR_*``
+     - toggle and acknowledgement
+     - pclk to clk
+     - ``cfg_valid`` and ``restore_valid`` 3 to 4 ``clk`` cycles after the
+       toggle
+   * - ``cfg_ack``, ``restore_ack``
+     - acknowledgement level
+     - clk to pclk
+     - ``ssb_pending`` falls 3 to 5 ``pclk`` cycles after the write
+   * - ``done_toggle`` with the job results
+     - toggle and acknowledgement
+     - clk to pclk
+     - ``JOB_STATUS`` and ``EVENTS.job_done`` 2 ``clk`` and 2 to 3 ``pclk``
+       cycles after ``job_done``
+   * - ``status_toggle`` with events, SSB status and the last accepted record
+     - toggle and acknowledgement
+     - clk to pclk
+     - ``SSB_*`` and ``CORR_*`` 2 ``clk`` and 2 to 3 ``pclk`` cycles after
+       the event, ``EVENTS`` one ``pclk`` cycle later
+   * - ``busy``
+     - level
+     - clk to pclk
+     - ``STATUS.job_busy`` 1 ``clk`` and 2 to 3 ``pclk`` cycles
+   * - ``rst_n``, ``presetn``
+     - reset synchroniser in each clock
+     - pins to both
+     - 2 to 3 cycles of the receiving clock
+
+The engine events are one-cycle pulses, and many can come while a status word
+is on its way. The clk side therefore collects them in sticky bits and sends
+them with the next word, so no event is lost and ``EVENTS`` sees each kind at
+least once. The word also carries a copy of the engine's valid flags, last
+index, missed flag and metric, taken when the word is sent, and the last
+accepted record. ``SSB_STATUS``, ``SSB_METRIC`` and ``CORR_*`` change only
+when a word arrives, so they are never read while they change. The event
+bits are staged in a pclk register for one cycle before they set ``EVENTS``,
+so no ``EVENTS`` flop is gated by clk data directly. A set and a clearing
+write in the same cycle leave the bit set.
+
+``STATUS.job_busy`` is the clk side's ``busy``, which is high from the start
+pulse until pclk has acknowledged the job's result, so it stays high a few
+cycles after the pager's own ``job_busy``. A low ``busy`` thus means that no
+completion of an old job can still arrive.
+
+The job fields and the SSB fields go to the engines straight from the pclk
+registers, and each engine captures them in the cycle of its pulse. The
+crossing paths are bounded by a maximum delay of one ``clk`` period in the
+constraints, which is less than the two synchroniser cycles between a change
+of the data and the pulse that takes it.
+
+Resets
+------
+
+Each reset pin is synchronised by ``pgd_reset_sync`` into both clocks. The
+pin is the data input of the first of two flops without reset, and the
+active-high reset is the inverted second stage, so the reset is asserted
+and released on a clock edge. Every functional flop takes one of these
+resets as a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Pin
+     - Clock
+     - Used for
+   * - ``u_apb.u_rst_clk``
+     - ``rst_n``
+     - ``clk``
+     - ``rst`` of both engines and of the clk side
+   * - ``u_apb.u_preset_clk``
+     - ``presetn``
+     - ``clk``
+     - ignore window on the clk side
+   * - ``u_apb.u_preset_pclk``
+     - ``presetn``
+     - ``pclk``
+     - reset of the register file
+   * - ``u_apb.u_rst_pclk``
+     - ``rst_n``
+     - ``pclk``
+     - ``STATUS.clk_reset``, clears ``running``, sets the restore request
+
+A reset clears the toggles on its own side, which the other side would see
+as a new word. Each side therefore has an ignore window that covers either
+reset and three cycles after it, and a receiver inside the window does not
+take words. On the clk side the request receivers copy the toggle into their
+acknowledgement during the window, so a request that was in flight is
+dropped. On the pclk side the receivers of result and status words copy the
+toggle only in the window of ``rst_n``, because only a clk reset clears those
+toggles. In the window of ``presetn`` alone they hold, and a word that was on
+its way when ``presetn`` came is taken after the window. Senders send
+nothing while either reset is asserted, and the pclk senders also wait for
+the window of ``rst_n``.
+
+``rst_n`` alone clears both engines and the clk side. The register file keeps
+its values. It shows ``STATUS.clk_reset`` and clears ``JOB_STATUS.running``
+without setting ``done``, and ``JOB_START`` writes complete with
+``apb_pslverr``. When its window ends the register file sends the restore,
+which gives the engine the configuration and ``CORR_TIMING``, ``CORR_FREQ``
+in one pulse pair (``cfg_valid`` and ``restore_valid`` in the same cycle).
+``STATUS.clk_reset`` falls when the restore is acknowledged, at most 90 ns
+after ``rst_n`` rises in the testbench. The clk side sends no result or status word before it
+has had the restore, so nothing it sends can fall into the pclk window. SSB
+register writes during a clk reset complete at once and travel with the
+restore.
+
+``presetn`` alone returns the registers to their reset values and queues the
+default configuration, which is sent as soon as the synchronised reset has
+ended. The senders on pclk wait for the reset but not for the rest of its
+window, because the clk window of ``presetn`` always closes 2 to 3 ``clk``
+cycles after the pin rises, long before the pclk reset does, and a stale
+acknowledgement can only delay a send. An SSB write just after ``presetn``
+is therefore held for at most seven cycles (eight allowed). The engines
+run on. Until ``STATUS.job_busy`` has been seen low outside both windows, the
+job registers and ``JOB_START`` refuse writes with ``apb_pslverr``, and since
+``running`` is clear, the end of the old job is taken but not reported.
+``CORR_*`` read 0 after ``presetn`` until the next status word brings the
+last accepted record again.
+
+Both resets together return everything to its reset state. The restore then
+carries the reset value of ``CORR_*``, so the engine restores a zero
+correction. A restore that ``presetn`` cuts short is sent again after it. The
+clk side passes only the first restore after each ``rst`` to the engine, so
+a repeated one changes nothing.
+
+Minimum reset length
+--------------------
+
+A reset must be held for 40 ns, which is four ``pclk`` periods and 43
+``clk`` cycles. Two conditions set this length:
+
+- A 40 ns pulse holds four ``pclk`` rising edges. The first and the last may
+  catch the pin as it changes and resolve either way, which leaves two sure
+  samples, so the synchronised reset in ``pclk`` is high for at least two
+  cycles. One cycle resets every pclk flop, and the second covers the
+  ``clk_reset`` status and the ignore window, which start from the
+  synchronised level.
+- ``presetn`` clears the pclk toggles at the third ``pclk`` edge after the
+  pin falls at the latest, that is by 30 ns. The change reaches the clk
+  receivers 3 ``clk`` cycles later, at about 33 ns. The clk window lasts
+  until 2 to 3 ``clk`` cycles after the pin rises plus three more, that is
+  45 ns at the earliest, so the change falls inside it with 12 ns to spare.
+  For ``rst_n`` the clk toggles change three ``clk`` cycles after the pin
+  falls, so ``pclk`` can never see them before the reset itself, and the
+  pclk window is open when they arrive.
+
+In ``clk`` the reset is asserted within three cycles, which leaves 40 cycles
+for the engines, their clock gates (the latch and one gated edge) and their
+pipelines to clear.
+
+Test mode and scan
+------------------
+
+In ``test_mode`` each synchronised reset is replaced by its pin (``rst`` is
+then ``!rst_n``), so that scan capture can reset the logic directly. In
+``func`` the constraints hold ``test_mode`` at 0 and the bypass paths are not
+timed. ``scan_en`` enables shift in every scan flop and goes to the test
+enable of every clock gate, so a gated unit shifts with its gate closed. The
+register file has no clock gate and no SRAM. Chain 15 holds the pclk flops
+and chains 0 to 14 the clk flops. The layout flow stitches them, and no chain
+may end on a synchroniser's first stage. ``scan_out`` is tied to 0 in the RTL.
+
+Clock gating
+------------
+
+Each engine gates its idle sub-units with ``pgd_clock_gate``, an integrated
+clock gate behind a wrapper. The gated units are the SSB engine, the
+de-rate-matcher, the decoder core and the output unit. Each gate is enabled
+while its unit is busy or has work, and also while ``rst`` is asserted,
+because the synchronous reset needs clock edges to reach the gated flops.
+Every SRAM wrapper gates the macro clock with its own ``ce``, so a macro is
+clocked only on an access, and blocks ``ce`` during scan shift.
+
+Verification
+------------
+
+``tests/unit/apb/run.sh`` runs the unit testbench of ``pgd_apb`` in
+Verilator from eight random start states, with stand-ins for the pager and
+the SSB engine. ``tests/unit/apb/mutants.sh`` runs it on faulty copies of
+the RTL, each of which must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Checks
+   * - reset values and addresses
+     - every register's reset value, unlisted and misaligned addresses,
+       read-only writes, field masks
+   * - SSB configuration
+     - one configuration a write with all nine fields, ``ssb_pending``,
+       ``apb_pready`` hold of at most eight cycles
+   * - job
+     - fields at the pager, ``running``, ``apb_pslverr`` while running,
+       ``JOB_STATUS``, ``JOB_CYCLES``, ``EVENTS.job_done``
+   * - events
+     - each event bit, ``SSB_STATUS``, ``SSB_METRIC``, the last of two close
+       records in ``CORR_*``, set against clear in the same cycle
+   * - ``rst_n`` alone
+     - 43 cycles, swept over the job start, the job end and a status word;
+       no false start, a lost job is neither done nor running, one restore
+       with ``CORR_*`` and the configuration, refused ``JOB_START``
+   * - ``presetn`` alone
+     - four periods, swept over a job, an event and an SSB write, with the
+       toggles at both levels; no start, the old end unreported, job writes
+       refused while busy, one default configuration and no restore, the
+       hold of an SSB write just after the reset
+   * - both resets
+     - swept offsets between the two, and ``presetn`` swept over the
+       restore; one restore, zero correction, default configuration
+   * - first access
+     - an access in the first cycle after each reset
+   * - ``test_mode``
+     - ``rst`` follows the pin
