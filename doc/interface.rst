@@ -302,7 +302,7 @@ a table entry says otherwise.
    * - 0x04C
      - ``SSB_THRESHOLD``
      - RW
-     - see SSB engine
+     - 0x00800000
      - [31:0] detection threshold on the metric
    * - 0x050
      - ``SSB_SPACING``
@@ -312,17 +312,17 @@ a table entry says otherwise.
    * - 0x054
      - ``LOOP_TIMING``
      - RW
-     - see SSB engine
+     - 0x00010703
      - timing loop gains
    * - 0x058
      - ``LOOP_FREQ``
      - RW
-     - see SSB engine
+     - 0x00010703
      - frequency loop gains
    * - 0x05C
      - ``LOOP_COUPLING``
      - RW
-     - see SSB engine
+     - 0xFEAEF52D
      - frequency to timing drift coefficient
    * - 0x060
      - ``SSB_STALE``

@@ -4,10 +4,10 @@
 // pclk from presetn, the clk end of the crossings from rst_n, and the engines
 // get the clk-domain rst_n as their reset.
 module pgd_apb #(
-  parameter logic [31:0] SSB_THRESHOLD_RESET = 32'd0,
-  parameter logic [31:0] LOOP_TIMING_RESET = 32'd0,
-  parameter logic [31:0] LOOP_FREQ_RESET = 32'd0,
-  parameter logic [31:0] LOOP_COUPLING_RESET = 32'd0
+  parameter logic [31:0] SSB_THRESHOLD_RESET = 32'h0080_0000,
+  parameter logic [31:0] LOOP_TIMING_RESET = 32'h0001_0703,
+  parameter logic [31:0] LOOP_FREQ_RESET = 32'h0001_0703,
+  parameter logic [31:0] LOOP_COUPLING_RESET = 32'hFEAE_F52D
 ) (
   // Clocks and reset pins
   input  logic        clk,

@@ -6,10 +6,10 @@
 // come back as held words qualified by toggles. After presetn the job
 // registers stay locked until the decoder has been seen idle.
 module pgd_apb_registers #(
-  parameter logic [31:0] SSB_THRESHOLD_RESET = 32'd0,
-  parameter logic [31:0] LOOP_TIMING_RESET = 32'd0,
-  parameter logic [31:0] LOOP_FREQ_RESET = 32'd0,
-  parameter logic [31:0] LOOP_COUPLING_RESET = 32'd0
+  parameter logic [31:0] SSB_THRESHOLD_RESET = 32'h0080_0000,
+  parameter logic [31:0] LOOP_TIMING_RESET = 32'h0001_0703,
+  parameter logic [31:0] LOOP_FREQ_RESET = 32'h0001_0703,
+  parameter logic [31:0] LOOP_COUPLING_RESET = 32'hFEAE_F52D
 ) (
   input  logic        pclk,
   input  logic        rst,

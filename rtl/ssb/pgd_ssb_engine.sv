@@ -126,10 +126,14 @@ module pgd_ssb_engine (
   logic [127:0] re_rdata;
   logic [127:0] half_rdata [2];
 
+  logic       receiving;
+  logic [1:0] half_new_cfg;
+
   pgd_ssb_input u_input (
     .clk            (clk),
     .rst            (rst),
     .enable         (pending_enable),
+    .cfg_pending    (cfg_pending),
     .restored       (restored),
     .accepted_timing(accepted_timing),
     .accepted_freq  (accepted_freq),
@@ -141,6 +145,8 @@ module pgd_ssb_engine (
     .half_full      (half_full),
     .read_half      (read_half),
     .event_partial  (event_partial),
+    .receiving      (receiving),
+    .half_new_cfg   (half_new_cfg),
     .write_ce       (write_ce),
     .write_half     (write_half),
     .write_addr     (write_addr),
@@ -219,6 +225,8 @@ module pgd_ssb_engine (
     .cfg_loop_coupling (pending_loop_coupling),
     .cfg_stale         (pending_stale),
     .half_ready        (half_full[read_half]),
+    .half_new_cfg      (half_new_cfg[read_half]),
+    .receiving         (receiving),
     .release_half      (release_half),
     .re_ce             (re_ce),
     .re_addr           (re_addr),

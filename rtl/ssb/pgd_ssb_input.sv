@@ -7,6 +7,7 @@ module pgd_ssb_input (
   input  logic         clk,
   input  logic         rst,
   input  logic         enable,
+  input  logic         cfg_pending,
   input  logic         restored,
   input  logic [31:0]  accepted_timing,
   input  logic [31:0]  accepted_freq,
@@ -20,6 +21,8 @@ module pgd_ssb_input (
   output logic [1:0]   half_full,
   output logic         read_half,
   output logic         event_partial,
+  output logic         receiving,
+  output logic [1:0]   half_new_cfg,
 
   output logic         write_ce,
   output logic         write_half,
@@ -124,6 +127,15 @@ module pgd_ssb_input (
       if (complete) begin
         half_full[half] <= 1'b1;
       end
+    end
+  end
+
+  // A configuration taken before an SSB's first beat applies to that SSB, a later one from the next SSB on.
+  assign receiving = allocated;
+
+  always_ff @(posedge clk) begin
+    if (start_new) begin
+      half_new_cfg[allocated ? half : next_half] <= cfg_pending;
     end
   end
 
