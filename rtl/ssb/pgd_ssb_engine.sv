@@ -126,14 +126,15 @@ module pgd_ssb_engine (
   logic [127:0] re_rdata;
   logic [127:0] half_rdata [2];
 
-  logic       receiving;
   logic [1:0] half_new_cfg;
+  logic       receiving_old;
 
   pgd_ssb_input u_input (
     .clk            (clk),
     .rst            (rst),
     .enable         (pending_enable),
     .cfg_pending    (cfg_pending),
+    .cfg_taken      (cfg_taken),
     .restored       (restored),
     .accepted_timing(accepted_timing),
     .accepted_freq  (accepted_freq),
@@ -145,8 +146,8 @@ module pgd_ssb_engine (
     .half_full      (half_full),
     .read_half      (read_half),
     .event_partial  (event_partial),
-    .receiving      (receiving),
     .half_new_cfg   (half_new_cfg),
+    .receiving_old  (receiving_old),
     .write_ce       (write_ce),
     .write_half     (write_half),
     .write_addr     (write_addr),
@@ -226,7 +227,7 @@ module pgd_ssb_engine (
     .cfg_stale         (pending_stale),
     .half_ready        (half_full[read_half]),
     .half_new_cfg      (half_new_cfg[read_half]),
-    .receiving         (receiving),
+    .receiving_old     (receiving_old),
     .release_half      (release_half),
     .re_ce             (re_ce),
     .re_addr           (re_addr),

@@ -24,7 +24,7 @@ module pgd_ssb_estimator (
   // RE buffer
   input  logic         half_ready,
   input  logic         half_new_cfg,
-  input  logic         receiving,
+  input  logic         receiving_old,
   output logic         release_half,
   output logic         re_ce,
   output logic [7:0]   re_addr,
@@ -239,7 +239,7 @@ module pgd_ssb_estimator (
 
       case (state)
         IDLE: begin
-          if (cfg_pending & (half_ready ? half_new_cfg : !receiving)) begin
+          if (cfg_pending & (half_ready ? half_new_cfg : !receiving_old)) begin
             cfg_taken <= 1'b1;
             enable <= cfg_enable;
             n_id <= cfg_n_id;

@@ -8,6 +8,7 @@ module pgd_ssb_input (
   input  logic         rst,
   input  logic         enable,
   input  logic         cfg_pending,
+  input  logic         cfg_taken,
   input  logic         restored,
   input  logic [31:0]  accepted_timing,
   input  logic [31:0]  accepted_freq,
@@ -21,8 +22,8 @@ module pgd_ssb_input (
   output logic [1:0]   half_full,
   output logic         read_half,
   output logic         event_partial,
-  output logic         receiving,
   output logic [1:0]   half_new_cfg,
+  output logic         receiving_old,
 
   output logic         write_ce,
   output logic         write_half,
@@ -131,11 +132,15 @@ module pgd_ssb_input (
   end
 
   // A configuration taken before an SSB's first beat applies to that SSB, a later one from the next SSB on.
-  assign receiving = allocated;
+  // Each half remembers whether a configuration waited at its first beat, until that configuration is applied.
+  assign receiving_old = allocated & !half_new_cfg[half];
 
   always_ff @(posedge clk) begin
+    if (cfg_taken) begin
+      half_new_cfg <= '0;
+    end
     if (start_new) begin
-      half_new_cfg[allocated ? half : next_half] <= cfg_pending;
+      half_new_cfg[allocated ? half : next_half] <= cfg_pending & !cfg_taken;
     end
   end
 
