@@ -446,18 +446,21 @@ time relative to the other.
        stay low until the reset has ended. The register file keeps its
        values, shows ``STATUS.clk_reset``, clears ``JOB_STATUS.running`` and
        refuses ``JOB_START``. When the reset ends it sends the SSB
-       configuration and the last accepted record (``CORR_*``) back to the
-       SSB engine, which takes that record as the front end's present
-       correction before it accepts REs. A job that was running is lost and
-       reported as neither done nor running.
+       configuration back to the SSB engine. The engine keeps the last record
+       that the front end accepted through the reset, because the front end
+       keeps applying it, and takes it as the present correction for the
+       next SSB. ``fe_re_ready`` rises once the configuration has arrived. A
+       job that was running is lost and reported as neither done nor
+       running.
    * - ``presetn`` alone
      - The registers return to their reset values. The engines finish the
        SSB or job in progress with the old values. The default SSB
        configuration is then sent to the ``clk`` domain and applies from the
        next SSB.
    * - both
-     - Everything returns to its reset state. The SSB engine restores a zero
-       correction.
+     - Everything returns to its reset state, and the SSB engine takes the
+       front end's correction as zero. Both resets count as one when they are
+       asserted together for at least one ``clk`` cycle.
 
 A reset changes no toggle or handshake in a way that the other domain takes as
 an event: each side ignores its crossing synchronisers while either reset is

@@ -53,6 +53,7 @@ module pgd_top (
 
   // Register file, crossings and resets
   logic        rst;
+  logic        rst_both;
   logic        job_start;
   logic [9:0]  job_tbs;
   logic        job_crc16;
@@ -81,8 +82,6 @@ module pgd_top (
   logic [31:0] cfg_loop_coupling;
   logic [7:0]  cfg_stale;
   logic        restore_valid;
-  logic [31:0] restore_timing;
-  logic [31:0] restore_freq;
   logic [7:0]  status_valid;
   logic [2:0]  status_last_index;
   logic        status_last_missed;
@@ -102,6 +101,7 @@ module pgd_top (
     .presetn             (presetn),
     .test_mode           (test_mode),
     .rst                 (rst),
+    .rst_both            (rst_both),
     .psel                (apb_psel),
     .penable             (apb_penable),
     .pwrite              (apb_pwrite),
@@ -138,8 +138,8 @@ module pgd_top (
     .cfg_loop_coupling   (cfg_loop_coupling),
     .cfg_stale           (cfg_stale),
     .restore_valid       (restore_valid),
-    .restore_timing      (restore_timing),
-    .restore_freq        (restore_freq),
+    .restore_timing      (),
+    .restore_freq        (),
     .status_valid        (status_valid),
     .status_last_index   (status_last_index),
     .status_last_missed  (status_last_missed),
@@ -194,6 +194,7 @@ module pgd_top (
   pgd_ssb_engine u_ssb (
     .clk               (clk),
     .rst               (rst),
+    .rst_both          (rst_both),
     .scan_en           (scan_en),
     .cfg_valid         (cfg_valid),
     .cfg_enable        (cfg_enable),
@@ -206,8 +207,6 @@ module pgd_top (
     .cfg_loop_coupling (cfg_loop_coupling),
     .cfg_stale         (cfg_stale),
     .restore_valid     (restore_valid),
-    .restore_timing    (restore_timing),
-    .restore_freq      (restore_freq),
     .status_valid      (status_valid),
     .status_last_index (status_last_index),
     .status_last_missed(status_last_missed),

@@ -16,6 +16,7 @@ module pgd_apb #(
   input  logic        presetn,
   input  logic        test_mode,
   output logic        rst,
+  output logic        rst_both,
 
   // APB
   input  logic        psel,
@@ -91,6 +92,9 @@ module pgd_apb #(
     .test_mode(test_mode),
     .rst      (clk_preset)
   );
+
+  // Both resets at once, in clk, clear what a reset of one domain alone keeps
+  assign rst_both = rst & clk_preset;
 
   pgd_reset_sync u_preset_pclk (
     .clk      (pclk),

@@ -1,11 +1,12 @@
 // SSB engine: RE buffer, estimator and correction port.
 // The input side writes SSBs into the two RE buffer halves on clk, and the estimator,
 // on its own gated clock, measures each full half and updates the loops of the index it
-// finds. Records for the serving index leave on fe_corr. After a reset the engine takes
-// the front end's present correction from restore_valid before it accepts REs.
+// finds. Records for the serving index leave on fe_corr. After a clk reset the engine waits
+// for restore_valid before it accepts REs.
 module pgd_ssb_engine (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_both,
   input  logic        scan_en,
 
   input  logic        cfg_valid,
@@ -20,8 +21,6 @@ module pgd_ssb_engine (
   input  logic [7:0]  cfg_stale,
 
   input  logic        restore_valid,
-  input  logic [31:0] restore_timing,
-  input  logic [31:0] restore_freq,
 
   output logic [7:0]  status_valid,
   output logic [2:0]  status_last_index,
@@ -93,23 +92,27 @@ module pgd_ssb_engine (
   always_ff @(posedge clk) begin
     if (rst) begin
       restored <= 1'b0;
-      accepted_timing <= '0;
-      accepted_freq <= '0;
-      accepted_ssb <= '0;
       event_accepted <= 1'b0;
     end else begin
       event_accepted <= fe_corr_valid & fe_corr_ready;
-      if (fe_corr_valid & fe_corr_ready) begin
-        accepted_timing <= fe_corr_timing;
-        accepted_freq <= fe_corr_freq;
-        accepted_ssb <= fe_corr_ssb;
-      end else if (restore_valid) begin
-        accepted_timing <= restore_timing;
-        accepted_freq <= restore_freq;
-      end
       if (restore_valid) begin
         restored <= 1'b1;
       end
+    end
+  end
+
+  // The front end keeps applying its correction through a clk reset alone, so only a reset of
+  // both domains clears this copy. A copy taken back from pclk would miss a record accepted
+  // just before the reset.
+  always_ff @(posedge clk) begin
+    if (rst_both) begin
+      accepted_timing <= '0;
+      accepted_freq <= '0;
+      accepted_ssb <= '0;
+    end else if (fe_corr_valid & fe_corr_ready) begin
+      accepted_timing <= fe_corr_timing;
+      accepted_freq <= fe_corr_freq;
+      accepted_ssb <= fe_corr_ssb;
     end
   end
 
