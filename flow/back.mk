@@ -1,0 +1,95 @@
+# Clock tree, routing, finishing and hand-off views of pgd_top, run from the repository root
+
+BACK_BUILD := build/back
+BACK_WORK := $(abspath $(BACK_BUILD))/orfs
+BACK_VARIANT := back
+BACK_RESULTS := $(BACK_WORK)/results/asap7/pgd/$(BACK_VARIANT)
+BACK_REPORTS := $(BACK_WORK)/reports/asap7/pgd/$(BACK_VARIANT)
+BACK_LOGS := $(BACK_WORK)/logs/asap7/pgd/$(BACK_VARIANT)
+BACK_FINAL := $(BACK_BUILD)/final
+BACK_VIEWS := $(BACK_BUILD)/views
+
+# Layout runs stay on their own cores, so that other work on the machine keeps its share.
+BACK_CPUS ?= 11-14
+BACK_PIN = taskset -c $(BACK_CPUS)
+
+BACK_ORFS = $(BACK_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config_back.mk WORK_HOME=$(BACK_WORK) FLOW_VARIANT=$(BACK_VARIANT) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)'
+BACK_DEF = $(BACK_PIN) env PGD_ODB=$(1) PGD_DEF=$(2) $(LAYOUT_RUN) flow/write_def.tcl > $(2).log 2>&1
+
+BACK_COMMON := flow/config.mk flow/config_back.mk flow/stage_report.tcl
+
+.PHONY: cts grt route final gds views
+
+# Placed design from the front of the flow
+# The copy is kept while the front of the flow is being run again.
+BACK_PLACED ?= $(ORFS_RESULTS)
+$(BACK_RESULTS)/3_place.odb: $(wildcard $(BACK_PLACED)/3_place.odb)
+	mkdir -p $(BACK_RESULTS)
+	cp $(BACK_PLACED)/3_place.sdc $(BACK_PLACED)/m7_bands.txt $(BACK_PLACED)/slices.tsv $(BACK_RESULTS)/
+	cp $(BACK_PLACED)/3_place.odb $@
+
+# Clock tree and its repair
+$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb flow/cts.tcl flow/cts_repair.tcl $(BACK_COMMON)
+	$(BACK_ORFS) do-4_1_cts do-4_cts
+	$(call BACK_DEF,$@,$(BACK_RESULTS)/4_cts.def)
+
+cts: $(BACK_RESULTS)/4_cts.odb
+
+# Global route, judged before detailed routing
+$(BACK_RESULTS)/5_1_grt.odb: $(BACK_RESULTS)/4_cts.odb flow/groute_post.tcl
+	$(BACK_ORFS) do-5_1_grt
+	$(call BACK_DEF,$@,$(BACK_RESULTS)/5_1_grt.def)
+
+grt: $(BACK_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+$(BACK_RESULTS)/5_route.odb: $(BACK_RESULTS)/5_1_grt.odb flow/droute_post.tcl
+	$(BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call BACK_DEF,$@,$(BACK_RESULTS)/5_route.def)
+
+route: $(BACK_RESULTS)/5_route.odb
+
+# Final report, DEF and netlist
+$(BACK_RESULTS)/6_final.odb: $(BACK_RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl
+	$(BACK_ORFS) do-finish
+
+$(BACK_FINAL)/pgd_top.def: $(BACK_RESULTS)/6_final.odb
+	mkdir -p $(BACK_FINAL)
+	cp $(BACK_RESULTS)/6_final.v $(BACK_FINAL)/pgd_top.v
+	cp $(BACK_RESULTS)/6_final.def $@
+
+$(BACK_REPORTS)/pgd_clock_slew.rpt: $(BACK_RESULTS)/6_final.odb flow/clock_slew.tcl
+	$(BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=pgd_clock_slew
+
+final: $(BACK_FINAL)/pgd_top.def $(BACK_REPORTS)/pgd_clock_slew.rpt
+
+# GDS from the flow's merge
+$(BACK_FINAL)/pgd_top.gds: $(BACK_FINAL)/pgd_top.def
+	$(BACK_ORFS) do-gds
+	cp $(BACK_RESULTS)/6_final.gds $@
+
+gds: $(BACK_FINAL)/pgd_top.gds
+
+# Hand-off views, each corner in a session of its own
+$(BACK_VIEWS)/model_sdc/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+$(BACK_VIEWS)/pgd_top_%.lib: $(BACK_RESULTS)/6_final.odb flow/views.tcl \
+  $(BACK_VIEWS)/model_sdc/constraints/pgd_func.sdc $(BACK_VIEWS)/model_sdc/constraints/pgd_common.sdc
+	$(BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  PGD_VIEW_CORNER=$* PGD_VIEW_DIR=$(abspath $(BACK_VIEWS))
+
+$(BACK_VIEWS)/pgd_top.lef: $(BACK_VIEWS)/pgd_top_slow.lib
+
+$(BACK_VIEWS)/pgd_top.v: $(BACK_FINAL)/pgd_top.def
+	mkdir -p $(BACK_VIEWS)
+	cp $(BACK_FINAL)/pgd_top.v $@
+	cp $(BACK_RESULTS)/6_final.spef $(BACK_VIEWS)/pgd_top_slow.spef
+	cp $(BACK_RESULTS)/6_final.spef $(BACK_VIEWS)/pgd_top_fast.spef
+	cp constraints/pgd_func.sdc constraints/pgd_shift.sdc constraints/pgd_common.sdc $(BACK_VIEWS)/
+
+views: $(BACK_VIEWS)/pgd_top_slow.lib $(BACK_VIEWS)/pgd_top_fast.lib $(BACK_VIEWS)/pgd_top.lef \
+  $(BACK_VIEWS)/pgd_top.v $(BACK_FINAL)/pgd_top.gds

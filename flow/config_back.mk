@@ -1,0 +1,44 @@
+# Back-end settings of pgd_top: clock tree, routing, finishing and views
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+export PGD_BACK_SDC = $(PGD_ROOT)/constraints/pgd_func.sdc
+
+# Corners
+# Both corners carry the SRAM views, which are typical only and derated in the SDC.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+export PRE_CTS_TCL = $(PGD_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(PGD_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PGD_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export PGD_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export PGD_CLOCK_SLEW = 60
+export PGD_CLOCK_SKEW = 30
+export PGD_CLOCK_BUFFER_DISTANCE = 90
+export PGD_SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
+  -root_buf $(PGD_CLOCK_ROOT_BUFFER) -buf_list {$(PGD_CLOCK_BUFFERS)} \
+  -max_slew $(PGD_CLOCK_SLEW) -max_skew $(PGD_CLOCK_SKEW) -distance_between_buffers $(PGD_CLOCK_BUFFER_DISTANCE)
+
+# Timing repair, in picoseconds
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12
+export TNS_END_PERCENT = 100
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(PGD_ROOT)/flow/groute_post.tcl
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(PGD_ROOT)/flow/droute_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(PGD_ROOT)/flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(PGD_ROOT)/flow/final_post.tcl
+export GDS_ALLOW_EMPTY = fakeram.*
+export SKIP_REPORT_METRICS = 0

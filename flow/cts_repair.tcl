@@ -1,0 +1,125 @@
+# After the tree: SRAM clocks on the register tree, pclk buffered, constraints again, repair at both corners
+
+set block [ord::get_db_block]
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match "SDFH*" [[[$iterm getInst] getMaster] getName]] \
+        && [[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Leaf nets of the register tree, by the place of their buffer
+set leaves {}
+foreach net [$block getNets] {
+  if {![drives_registers $net]} continue
+  set driver [driver_inst $net]
+  if {$driver eq "NULL" || ![string match "BUF*" [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] x y
+  lappend leaves [list $x $y $driver]
+}
+puts "cts: [llength $leaves] leaf nets drive registers"
+
+# SRAM clocks
+# An SRAM clock pin loads its wrapper's clock gate with 25 fF. The gate is made larger and moved
+# beside the pin. It is fed from the net above the nearest leaf buffer, so that its own delay takes
+# the place of the leaf's and the SRAM is clocked with the registers around it. A later SRAM
+# clock costs hold buffers on every SRAM input.
+set gate_master [[ord::get_db] findMaster $::env(PGD_SRAM_CLOCK_GATE)]
+set halo [expr {[ord::microns_to_dbu 2.0] + [ord::microns_to_dbu 0.5]}]
+foreach entry $::pgd_sram_clocks {
+  lassign $entry macro_name net_name
+  set macro [$block findInst $macro_name]
+  set net [$block findNet $net_name]
+  set pin [$macro findITerm clk]
+  $pin connect $net
+  set gate [driver_inst $net]
+  $gate swapMaster $gate_master
+
+  set pin_box [$pin getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$macro getOrient] eq "MY"} {
+    set gate_x [expr {[[$macro getBBox] xMax] + $halo}]
+  } else {
+    set gate_x [expr {[[$macro getBBox] xMin] - $halo - [$gate_master getWidth]}]
+  }
+  $gate setPlacementStatus PLACED
+  $gate setLocation $gate_x $pin_y
+
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf x y leaf_buffer
+    set distance [expr {abs($x - $gate_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_buffer
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect $feed
+  puts [format "cts: %s/clk on %s, its gate %s beside it on %s above %s, %.1f um away" \
+    $macro_name $net_name [$gate getName] [$feed getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+detailed_placement
+
+# pclk tree
+# A clock of few registers can be left on its port net, which sign-off does not take as a tree.
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_loads 0
+foreach iterm [$pclk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    incr pclk_loads
+  }
+}
+if {$pclk_loads > 1} {
+  insert_buffer -net [$pclk_net getName] -buffer_cell BUFx4_ASAP7_75t_SL \
+    -buffer_name pclk_root -net_name pclk_root
+  puts "cts: pclk had $pclk_loads loads on its port net, buffered"
+}
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(PGD_ROOT)
+read_sdc $::env(PGD_BACK_SDC)
+cd $here
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# test_mode is held in every mode and only left free here for the scan paths, so its own paths
+# into the registers are not timed.
+set_false_path -from [get_ports test_mode]
+# The same holds for the reset bypass, the only way from rst_n to pclk registers.
+set_false_path -setup -from [get_ports rst_n] -to [get_clocks pclk]
+# scan_en switches only in the shift mode, whose budget is half of its 10 ns period. Hold is
+# still repaired here.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+source $::env(PGD_ROOT)/flow/stage_report.tcl
+pgd_stage_report cts_before_repair
+
+# The delay cells are barred with the other small cells of the library, but one of them does the
+# work of three or four buffers in hold repair.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+pgd_stage_report cts

@@ -1,0 +1,67 @@
+# Synthesis, floorplan and placement of pgd_top, run from the repository root
+
+FLOW_BUILD := build/flow
+RTL_LIST ?= rtl/files.f
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_FLOORPLAN := $(FLOW_BUILD)/synth_floorplan.def
+ORFS_WORK := $(abspath $(FLOW_BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/pgd/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/pgd/base
+
+# Pictures and the floorplan check run in OpenROAD itself, which reads DEF and draws.
+OPENROAD_RUN = openroad -exit -no_init -threads $(TOOL_THREADS)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
+
+# DFFHQx4 has no scan twin, and the clock gates stay as the RTL placed them.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* ICG*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' \
+  'PGD_PICTURE_CMD=$(PICTURE_RUN)' 'PGD_OPENROAD_CMD=$(OPENROAD_RUN)' \
+  -o $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+RTL_FILES := $(wildcard $(shell grep -v '^ *\(#\|//\)' $(RTL_LIST) 2>/dev/null))
+EQUIV_CANDIDATE_DB = $(ORFS_RESULTS)/3_place.odb
+
+.PHONY: synth synth_floorplan floorplan place check_floorplan check_floorplan_fails equiv
+
+synth: $(ORFS_RESULTS)/1_2_yosys.v
+	$(ORFS) synth
+
+# The sources are copied first, so that the equivalence reference is built from exactly the RTL
+# that was synthesized, even if the files change during a run.
+$(SYNTH_DIR)/pgd_top.v: $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(wildcard $(SYNTH_FLOORPLAN))
+	rm -rf $(SYNTH_DIR)/sources
+	mkdir -p $(SYNTH_DIR)/sources
+	tar cf - $(RTL_FILES) | tar xf - -C $(SYNTH_DIR)/sources
+	printf '$(SYNTH_DIR)/sources/%s\n' $(patsubst /%,%,$(RTL_FILES)) > $(SYNTH_DIR)/files.f
+	$(SYNTH_RUN) $(SYNTH_DIR)/files.f $(SYNTH_DIR) $(wildcard $(SYNTH_FLOORPLAN)) > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log; exit 1)
+	$(SYNTH_LOG_CHECK) $(SYNTH_DIR).log
+
+# A second synthesis against the floorplan of the first: make place, make synth_floorplan, make place.
+# The copy stays and is read by every later synthesis until it is removed.
+synth_floorplan:
+	cp $(ORFS_RESULTS)/2_4_floorplan_pdn.def $(SYNTH_FLOORPLAN)
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pgd_top.v
+	mkdir -p $(ORFS_RESULTS)
+	cp constraints/pgd_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $< $@
+
+floorplan: synth
+	$(ORFS) floorplan pgd_floorplan_outputs
+
+place: floorplan
+	$(ORFS) place pgd_place_outputs
+
+check_floorplan: place
+	$(ORFS) pgd_check_floorplan
+
+check_floorplan_fails: place
+	$(ORFS) pgd_check_floorplan_fails
+
+# Equivalence of the placed netlist with the RTL
+equiv: place
+
+include tools/tools.mk
