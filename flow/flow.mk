@@ -16,7 +16,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* ICG*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages.mk \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) PGD_BUILD=$(abspath $(FLOW_BUILD)) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' \
   'PGD_PICTURE_CMD=$(PICTURE_RUN)' 'PGD_OPENROAD_CMD=$(OPENROAD_RUN)' \
   -o $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil
@@ -31,18 +31,29 @@ synth: $(ORFS_RESULTS)/1_2_yosys.v
 
 # The sources are copied first, so that the equivalence reference is built from exactly the RTL
 # that was synthesized, even if the files change during a run.
-$(SYNTH_DIR)/pgd_top.v: $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(wildcard $(SYNTH_FLOORPLAN))
+ifeq ($(PGD_FIRST_PASS),1)
+SYNTH_FLOORPLAN_INPUT :=
+else
+SYNTH_FLOORPLAN_INPUT := $(SYNTH_FLOORPLAN)
+endif
+
+$(SYNTH_DIR)/pgd_top.v: $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_FLOORPLAN_INPUT)
 	rm -rf $(SYNTH_DIR)/sources
 	mkdir -p $(SYNTH_DIR)/sources
 	tar cf - $(RTL_FILES) | tar xf - -C $(SYNTH_DIR)/sources
 	printf '$(SYNTH_DIR)/sources/%s\n' $(patsubst /%,%,$(RTL_FILES)) > $(SYNTH_DIR)/files.f
-	$(SYNTH_RUN) $(SYNTH_DIR)/files.f $(SYNTH_DIR) $(wildcard $(SYNTH_FLOORPLAN)) > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log; exit 1)
+	$(SYNTH_RUN) $(SYNTH_DIR)/files.f $(SYNTH_DIR) $(SYNTH_FLOORPLAN_INPUT) > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log; exit 1)
 	$(SYNTH_LOG_CHECK) $(SYNTH_DIR).log
 
-# A second synthesis against the floorplan of the first: make place, make synth_floorplan, make place.
-# The copy stays and is read by every later synthesis until it is removed.
-synth_floorplan:
-	cp $(ORFS_RESULTS)/2_4_floorplan_pdn.def $(SYNTH_FLOORPLAN)
+# Synthesis runs twice. The first netlist only sizes the floorplan, whose DEF (macros, pins and
+# fixed lane registers) the second synthesis then reads.
+FIRST_PASS := $(FLOW_BUILD)/first_pass
+
+$(SYNTH_FLOORPLAN): $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(wildcard flow/*.tcl) flow/config.mk
+	$(MAKE) --no-print-directory FLOW_BUILD=$(FIRST_PASS) PGD_FIRST_PASS=1 floorplan
+	cp $(FIRST_PASS)/orfs/results/asap7/pgd/base/2_4_floorplan_pdn.def $@
+
+synth_floorplan: $(SYNTH_FLOORPLAN)
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pgd_top.v
 	mkdir -p $(ORFS_RESULTS)

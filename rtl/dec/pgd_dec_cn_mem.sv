@@ -109,10 +109,13 @@ module pgd_dec_cn_mem #(
   logic [767:0] staged_low;
   logic [767:0] staged_high;
 
+  // One enable a word, so that every slice of the staging register has a constant place
   always_ff @(posedge clk) begin
-    if (stage_read_q) begin
-      staged_low[128*stage_word_q +: 128] <= cn_read_q[127:0];
-      staged_high[128*stage_word_q +: 128] <= cn_read_q[255:128];
+    for (int slot = 0; slot < 6; slot++) begin
+      if (stage_read_q && stage_word_q == 3'(slot)) begin
+        staged_low[128*slot +: 128] <= cn_read_q[127:0];
+        staged_high[128*slot +: 128] <= cn_read_q[255:128];
+      end
     end
   end
 

@@ -4,7 +4,7 @@ module pgd_sram_64x28 (
   input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
-  input  logic [5:0] addr,
+  input  logic [5:0]   addr,
   input  logic [27:0] wdata,
   output logic [27:0] rdata
 );
@@ -12,13 +12,14 @@ module pgd_sram_64x28 (
   logic access;
   logic macro_clk;
 
-  // The macro only sees an edge on an access, and never during shift.
+  // The macro sees an edge on an access only. During shift its clock runs with ce held low,
+  // so that the shift mode still times its pins.
   assign access = ce & ~scan_en;
 
   pgd_clock_gate u_gate (
     .clk      (clk),
     .enable   (access),
-    .scan_en  (1'b0),
+    .scan_en  (scan_en),
     .gated_clk(macro_clk)
   );
 

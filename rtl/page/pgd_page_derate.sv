@@ -329,7 +329,11 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
     end else if (access == CAPTURE) begin
       cache <= load_rdata;
     end else if (hit && current_add) begin
-      cache[8*current_lane +: 8] <= lane_new;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (current_lane == LANE_BITS'(lane)) begin
+          cache[8*lane +: 8] <= lane_new;
+        end
+      end
     end
   end
 

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each row is a fault that they
+showed with a failing case. The second table holds the cases of a second
+reading of the plan and the requirements, in which nothing was run. Bench
+runs are named by their ``+test`` argument (see ``tb/README.rst``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - PBCH DMRS is mapped frequency first, so the interleaved read of
+       symbols 1 and 3 needs sequence positions m and m + 84 in consecutive
+       cycles. One forward-stepping Gold generator a hypothesis descrambles
+       one symbol with wrong bits. Advancing it 1,720 bits after the last RE
+       would also break the 2,000-cycle budget.
+     - high
+     - Two x2 streams a hypothesis (from m = 0 and from m = 60), one shared
+       x1 pair, start states with the 1,600-bit offset computed when N_ID is
+       written.
+     - SSB vectors for all eight indices and several N_ID values
+       (``ssb_cases``), ``loop``, ``workload`` (``ssb_latency_cycles``)
+   * - 2
+     - TS 38.212, section 7.2.1, attaches CRC16 to transport blocks of 3,824
+       bits or fewer, so a 488-bit paging block has K' = 504. With K' = A + 24
+       the filler count is 8 bits off and every later LLR lands wrongly.
+     - high
+     - The job selects CRC24A (default) or CRC16, and K' = TBS + L.
+     - Paging vectors with both CRC lengths at TBS 488 and a small TBS
+       (``paging``, ``workload``)
+   * - 3
+     - A ``presetn`` reset alone returns both toggles to 0, and the ``clk``
+       side takes each change as a new configuration and a new start.
+     - high
+     - Each reset is synchronised into the other domain, and each side's
+       toggle detectors ignore their synchronisers while either reset is
+       active and for three cycles after.
+     - ``reset_apb`` with the toggles at 0 and at 1
+   * - 4
+     - A ``rst_n`` pulse in mid-job leaves the job marked as running on the
+       ``pclk`` side, so every later start is refused. A 4-cycle pulse would
+       not reach a ``pclk`` synchroniser.
+     - high
+     - ``rst_n`` is synchronised into ``pclk``, clears the running flags and
+       shows ``STATUS.clk_reset``. Each reset lasts at least 40 ns.
+     - ``reset_clk``, ``reset_sweep``
+   * - 5
+     - A synchronous reset does not pass a closed clock gate, so gated flops
+       keep random values through reset.
+     - high
+     - Each clock gate opens while its domain's synchronised reset is
+       asserted. The minimum reset length counts the latch and one gated
+       edge.
+     - Gate-level runs from random starts (sign-off ``gatesim``), the
+       four-state simulation (``make xcheck``)
+   * - 6
+     - A rejected job leaves its LLR beats at the port, and an early or late
+       ``llr_last`` puts every later job out of step.
+     - high
+     - The LLR input is framed. A rejected job drops one frame, a job drops
+       the beats after its E LLRs, and an early ``llr_last`` ends the input.
+     - ``llr_framing``
+   * - 7
+     - SRAMs hold no reset value. A random loop state sends the front end
+       several subcarriers off, and a job's first iteration would read a
+       random R_old.
+     - high
+     - Valid flags a SSB index cleared by ``rst_n``, the first SSB of an
+       index loads its state from the measurement, and R_old = 0 in a job's
+       first iteration.
+     - Gate-level runs from random starts with random SRAM contents
+       (sign-off ``gatesim``), ``loop``, ``reset_clk``
+   * - 8
+     - The size estimate was low. A degree-10 layer holds ten Q values a
+       lane, so the check-node lanes are near 25,600 cells and the block near
+       63,000.
+     - medium
+     - Estimate corrected, ``LANES`` chosen at the first synthesis.
+     - First synthesis count, recorded in ``runs/``
+   * - 9
+     - A check-node macro over an APP macro with a 14 um channel needs
+       144.8 um, and a smaller synthesis could give a core under that height.
+     - medium
+     - Each pair is abutted with a 2 um halo or kept 14 um or more apart, and
+       the outline check confirms the height.
+     - Floorplan check in CI, the placed layout picture
+   * - 10
+     - Each SRAM input needs about 55 ps of hold at FF, about 1,116 pins need
+       delay cells, and legalising a packed slice moves flops past 1.5 um.
+     - medium
+     - Slice flops are fixed before repair and each slice row keeps a free
+       strip for hold buffers.
+     - Bit-slice check on the routed database, hold at FF in sign-off
+   * - 11
+     - Sign-off charges the macros' Liberty energy on every clock edge on top
+       of the stated SRAM power, about 4.5 mW a large macro.
+     - medium
+     - Each SRAM clock is gated by its access enable in the wrapper, and the
+       grid over the check-node macros is sized for about 4 mW each.
+     - Sign-off ``power`` and ``ir`` on the routed layout
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 28
+
+   * - No.
+     - Case
+     - Outcome
+     - Covered by
+   * - 1
+     - A 2 kHz offset at 3.5 GHz drifts 4.39 samples a second, so a signed
+       Q16.16 timing word runs out after about two hours of idle mode.
+     - The timing state and ``fe_corr_timing`` are modulo 2^32 and the front
+       end applies the signed modulo difference.
+     - SSB vectors across the wrap (``ssb_cases``)
+   * - 2
+     - A beam that was blocked for 60 s keeps a timing 263 samples old, and
+       selecting it moves the window outside the estimator's range.
+     - An index with no update for ``SSB_STALE`` bursts loses its valid flag
+       and reloads from its next measurement.
+     - ``ssb_cases``
+   * - 3
+     - Selecting a serving index that was never measured sent a record read
+       from unwritten SRAM words.
+     - No record for an index whose valid flag is clear.
+     - ``ssb_cases``
+   * - 4
+     - A ``rst_n`` reset alone forgets the correction that the front end
+       still applies, so the loop restarts from zero and loses the cell.
+     - The SSB engine keeps the last accepted record through a ``rst_n``
+       reset alone and clears it only when both resets are asserted. A copy
+       restored from ``pclk`` was tried first and failed: a reset within
+       about 40 cycles of an acceptance restored the record before it.
+     - ``reset_clk``, ``ssb_cases``
+   * - 5
+     - After a ``presetn`` reset alone a new job can be started while the old
+       one still runs.
+     - The decoder's busy level is synchronised into ``pclk``. After
+       ``presetn`` job writes and starts are refused until it has been seen
+       low, and the old completion is dropped.
+     - ``reset_apb``
+   * - 6
+     - A ``rst_n`` reset in mid-frame leaves the rest of the frame at the
+       port, so every later job takes the previous job's LLRs.
+     - An ``llr_first`` input marks a frame's first beat, and a started job
+       drops beats until it sees one.
+     - ``llr_framing``
