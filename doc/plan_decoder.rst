@@ -3,7 +3,7 @@ Decoder core
 
 The decoder core (``pgd_dec_core``) runs layered offset min-sum decoding of
 base graph 2 (TS 38.212, Table 5.3.2-3) for lifting sizes from 2 to ``LANES``
-(64) and any set index. It holds the 52 APP columns in two 64x256 macros and
+(48) and any set index. It holds the 52 APP columns in two 64x256 macros and
 the 42 layers' check-node records in two 256x128 macros. Each layer is read
 column by column, turned into check-node lane order by a cyclic shift network
 (QSN), updated in ``LANES`` check-node lanes and written back in the rotation
@@ -98,18 +98,32 @@ read, the stages are:
      - magnitude and two-minimum search, Q into the Q store
    * - t + 5 + k
      - 5
-     - R_new and L_new of write k into ``app_write_q``
+     - R_new and L_new of write k into the lane's ``new_value_q``
    * - t + 6 + k
      - 6
-     - APP macro write of write k
+     - write-back decision, L_new of write k into ``app_write_q``, parity and
+       change flags
    * - t + 7 + k
      - 7
-     - parity and change flags of write k
+     - APP macro write of write k
+
+Stage 6 is there for the floorplan. The lanes sit in the middle of the
+decoder column and ``app_write_q`` sits in bit slices at the APP macro pins, so
+L_new is registered in the lane first and only a plain transfer crosses the
+column. ``app_write_q`` has no enable, because ``new_value_q`` holds its value
+until the next write-back edge. In the placed design at the slow corner the
+stage 5 path keeps about 28 ps of slack and the paths into ``app_write_q``
+more than 600 ps.
 
 When t is the port cycle of a layer's last read, its first write-back is at
-t + 6. The bound from a layer's last APP read to its first write-back is 8
-cycles with both accesses included, so the core has 2 cycles of margin for an
-extra stage.
+t + 7. The bound from a layer's last APP read to its first write-back is 8
+cycles, so one cycle of margin is left.
+
+The read side and the check-node port have no such stage, because their paths
+are short. In the same placement the paths from ``app_read_q`` into QSN stage 1
+keep about 500 ps of slack, and those from the lanes' finished records through
+the word select into ``cn_write_q`` about 100 ps. Read data of the check-node
+macros goes from ``cn_read_q`` straight into the staging record.
 
 The turn for the QSN is delta = (s - rot_j) mod Zc, where rot_j is the shift
 with which column j was last written (0 after the load). Output lane i takes
@@ -122,7 +136,7 @@ Scheduling rules
 Both memories are single-port, and the sequencer arbitrates them as follows.
 
 * APP port: a write-back has the port whenever one is due. The write-back of a
-  layer starts at t + 6 and runs for d cycles in a row.
+  layer starts at t + 7 and runs for d cycles in a row.
 * APP read: the next edge in read order is read when the port is free and the
   scoreboard shows no write-back pending for its column.
 * Check-node port: a read of the next layer's record (6 words) has priority
@@ -133,19 +147,22 @@ Both memories are single-port, and the sequencer arbitrates them as follows.
   current cycle's access. This keeps two layers in flight at most, so one
   staging record, one running search, one finished search and ten Q slots a
   lane are enough.
-* Iterations: the end of iteration decision falls two cycles after the last
+* Iterations: the end of iteration decision falls one cycle after the last
   write-back is decided, once the flags of that write-back are in, and the
   reads of the next iteration start in the cycle after it.
 
 The scoreboard keeps a pending bit for each of the 52 columns. A read sets the
-bit of its column and the column's write-back clears it, so a read of a column
-that the previous layer still has to write waits until one cycle after that
-write. Because the APP port is busy during a write-back, the shared columns of
-the next layer are read after the previous layer's write-back in practice.
+bit of its column and the column's write-back decision (stage 6) clears it, so
+a read of a column that the previous layer still has to write waits until one
+cycle after that write. Note that L_new is already in the lane in stage 5, but
+the bit stays set until stage 6, because the macro still holds the old value.
+Because the APP port is busy during a write-back, the shared columns of the
+next layer are read after the previous layer's write-back in practice.
 
 The Q store has ten slots a lane, shared by the layer in write-back and the
-next layer. A slot freed by a write-back can be taken by an update in the same
-cycle, and the slot of each edge is kept by layer parity and read position.
+next layer. A slot is freed in stage 5, when L_new is computed from it, and can
+be taken by an update in the same cycle. The slot of each edge is kept by layer
+parity and read position.
 
 Records are read ahead into a staging record in the check-node memory
 interface and move into the lanes at the end of the previous layer's last
@@ -176,14 +193,14 @@ Memory maps
    * - ``u_app0``
      - j (0 to 51)
      - 8m+7 to 8m
-     - lane m (0 to 31) of column j
+     - lane m (0 to ``LANES``/2 - 1) of column j
    * - ``u_app1``
      - j (0 to 51)
      - 8m+7 to 8m
-     - lane 32 + m of column j
+     - lane ``LANES``/2 + m of column j
 
 Lane m of column j holds variable (j, (m + rot_j) mod Zc). The load port writes
-rotation 0.
+rotation 0. With 48 lanes the upper 64 bits of each macro word are unused.
 
 .. list-table:: Check-node memory
    :header-rows: 1
@@ -193,14 +210,15 @@ rotation 0.
      - Content
    * - ``u_cn0``
      - 6l + w (w = 0 to 5)
-     - bits 128w+127 to 128w of the 768-bit record of lanes 0 to 31 of layer l
+     - bits 128w+127 to 128w of the 768-bit record of lanes 0 to ``LANES``/2 - 1
+       of layer l
    * - ``u_cn1``
      - 6l + w (w = 0 to 5)
-     - the same for lanes 32 to 63
+     - the same for the upper half of the lanes
 
-Both macros are accessed together. Lane i (or i - 32) holds bits 24i+23 to 24i
-of its half. Words 252 to 255 are unused, and with ``LANES`` below 64 the
-upper bits of each half are written as 0.
+Both macros are accessed together. Lane i (or i - ``LANES``/2) holds bits
+24i+23 to 24i of its half. Words 252 to 255 are unused, and with ``LANES``
+below 64 the upper bits of each half are written as 0.
 
 .. list-table:: Check-node record of one lane
    :header-rows: 1
@@ -237,7 +255,7 @@ Figures
 
 The schedule depends only on which columns each layer uses, which is the same
 for every set index, so every Zc and set index gives the same cycle counts.
-The model's study runs all 504 pairs of Zc from 2 to 64 and set index.
+The model's study runs all 376 pairs of Zc from 2 to 48 and set index.
 
 .. list-table:: Cycles per iteration (first read to last write-back, both included)
    :header-rows: 1
@@ -245,33 +263,35 @@ The model's study runs all 504 pairs of Zc from 2 to 64 and set index.
    * - Iteration
      - Cycles
    * - first, ``max_iter`` = 1
-     - 509
+     - 527
    * - first, ``max_iter`` > 1
-     - 510
+     - 528
    * - later
-     - 539
+     - 551
    * - last of ``max_iter`` = 8
-     - 538
+     - 550
 
-The worst case is 539 cycles against the limit of 800. The check-node port
-makes 504 of its accesses in those 539 cycles and sets the pace for layers of
-degree 6 or less, and the APP port sets it for the first four layers. The
-first iteration is shorter because it reads no records. From ``start`` to
-``done`` a job takes 512 cycles for one iteration with ``max_iter`` = 1, 1054
-for two iterations and 4299 for eight.
+The worst case is 551 cycles against the limit of 800. The check-node port
+makes 504 of its accesses in those 551 cycles and sets the pace of 12 cycles a
+layer for most layers. Layers 1 to 8, 11, 14 and 17 take 13 to 21 cycles,
+because their reads wait for the APP port or for the write-back of a shared
+column. The first iteration is shorter because it reads no records. From
+``start`` to ``done`` a job takes 529 cycles for one iteration with
+``max_iter`` = 1, 1082 for two iterations and 4393 for eight.
 
 Size
 ----
 
-Synthesis of the core alone (ASAP7 LVT slow corner, 941 ps) gives 63,500
-cells, 16,367 of them registers, and meets the clock by its layout estimate
-with 13 ps to spare. The worst paths are in stage 5, from the write position
-through the R_new selection and the 8-bit add to ``app_write_q``. With
-inferred register clock gating the count is 55,400. Both are above the 40,000
-cells planned for the core. A lane has 182 registers (Q store 90, old record
-and old message 31, Q and its read hard decision 9, running and finished
-searches 48, early stop 4), and an ASAP7 flop with its output inverter and
-enable costs about three cells.
+Synthesis of the core alone with 48 lanes (ASAP7 LVT slow corner, 941 ps)
+gives 49,300 cells, 12,965 of them registers, and meets the clock by its
+layout estimate. The worst paths are stage 5 in the lanes, from the write
+position and the Q slot through the R_new selection and the 8-bit add to
+``new_value_q``, and QSN stage 2 into Q. With inferred register clock gating
+the count is 43,200. Both are above the 40,000 cells planned for the core. A
+lane has 189 registers (Q store 90, old record and old message 31, Q and its
+read hard decision 9, running and finished searches 48, L_new 8, early stop
+3), and an ASAP7 flop with its output inverter and enable costs about three
+cells.
 
 .. list-table:: Cells by module, synthesized with kept hierarchy
    :header-rows: 1
@@ -279,33 +299,33 @@ enable costs about three cells.
    * - Module
      - Cells
      - Registers
-   * - ``pgd_dec_cn_lane`` (each, 64 of them)
-     - 831
-     - 182
+   * - ``pgd_dec_cn_lane`` (each, 48 of them)
+     - 815
+     - 189
    * - ``pgd_dec_qsn``
-     - 7,972
-     - 1,030
+     - 5,661
+     - 774
    * - ``pgd_dec_cn_mem``
-     - 6,744
-     - 2,070
+     - 5,074
+     - 1,686
    * - ``pgd_dec_app_mem``
-     - 3,627
-     - 1,032
+     - 1,954
+     - 776
    * - ``pgd_dec_sequencer`` with ROM and scoreboard
-     - 3,198
-     - 198
+     - 3,180
+     - 204
    * - ``pgd_dec_rotation``
-     - 1,277
+     - 1,273
      - 348
    * - ``pgd_dec_q_slots``
-     - 471
+     - 468
      - 102
    * - ``pgd_dec_early_stop``
-     - 68
+     - 62
      - 10
 
 Kept hierarchy stops optimization across module borders, so these counts add
-up to 76,500, more than the flat synthesis.
+up to 56,800, more than the flat synthesis.
 
 Verification
 ------------
@@ -314,11 +334,11 @@ Verification
 ten pairs of Zc and set index, checks each codeword against all 42 checks of
 the table as read back from the generated ROM, and decodes a noiseless and a
 noisy codeword back to the message. It fails on a ROM with one shift changed.
-``tests/unit/dec/run.sh`` writes the model's vectors and runs the core's
-testbench in Verilator from a random start state, with random junk in the
-load lanes above Zc, at ``LANES`` = 64 (12 jobs) and 48 (7 jobs). Each job
-checks the done cycle, iterations, ``parity_ok``, ``iteration_cycles``, all
-ten hard-decision columns with their latency, the final APP image and that
-the clock gate is closed afterwards. One job is cut short by ``rst`` before
-the same job runs in full. The script also checks that a vector file with one
-wrong bit fails.
+``tests/unit/dec/run.sh`` writes the model's vectors for 12 jobs with Zc up to
+``LANES`` and runs the core's testbench in Verilator from a random start
+state, with random junk in the load lanes above Zc, on cores built with 48 and
+with 64 lanes. Each job checks the done cycle, iterations, ``parity_ok``,
+``iteration_cycles``, all ten hard-decision columns with their latency, the
+final APP image and that the clock gate is closed afterwards. One job is cut
+short by ``rst`` before the same job runs in full. The script also checks that
+a vector file with one wrong bit fails.

@@ -18,9 +18,12 @@ APP_MAX = 127
 MAG_MAX = 31
 CN_WORDS = 6
 
-# Pipeline offsets in cycles from the decision cycle of an APP read
-READ_TO_FIRST_WRITE = 6
+# Pipeline offsets in cycles. The first two count from the decision cycle of a layer's last APP
+# read, and the third from the decision of an iteration's last write-back to its evaluation.
+# L_new is registered in the lane a cycle before its write-back is decided.
 READ_TO_FIN = 5
+READ_TO_FIRST_WRITE = 7
+WRITE_TO_EVALUATE = 1
 HD_LATENCY = 5
 
 _encoder = importlib.import_module("py3gpp.nrLDPCEncode")
@@ -259,7 +262,7 @@ def schedule(iterations, max_iter, zc=LANES, ils=0, trace=False):
             write_edge = (write_edge + 1) % len(writes)
             if last and layer == LAYERS - 1:
                 spans.append(cycle + 1 - first_read + 1)
-                evaluate_at = cycle + 2
+                evaluate_at = cycle + WRITE_TO_EVALUATE
             if trace:
                 log.append((cycle, "app_write", layer, column))
 
@@ -376,7 +379,7 @@ def channel_app(codeword, amplitude, noise, rng):
     return values
 
 
-PROOF_CASES = [(2, 0), (3, 1), (15, 7), (36, 4), (64, 0), (52, 6), (44, 5), (56, 3), (40, 2), (12, 1)]
+PROOF_CASES = [(2, 0), (3, 1), (15, 7), (36, 4), (48, 0), (46, 6), (44, 5), (47, 3), (40, 2), (12, 1)]
 
 
 def table_proof(rng, path=None):

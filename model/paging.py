@@ -387,7 +387,7 @@ def self_test():
     from py3gpp.nrCRCEncode import nrCRCEncode
     rng = np.random.default_rng(1)
 
-    for tbs, crc16 in ((488, False), (488, True), (32, False), (96, True)):
+    for tbs, crc16 in ((360, False), (368, True), (32, False), (96, True)):
         bits = rng.integers(0, 2, tbs)
         ours = crc_attach(bits, crc16)
         theirs = nrCRCEncode(bits, "16" if crc16 else "24A").ravel()
@@ -395,8 +395,8 @@ def self_test():
         assert crc_remainder(ours, crc16) == 0
 
     modulation = {2: "QPSK", 4: "16QAM", 6: "64QAM"}
-    for tbs, crc16, e, rv, qm in ((488, False, 1800, 1, 2), (96, True, 3000, 3, 6),
-                                  (40, False, 412, 2, 4), (488, True, 6000, 0, 6)):
+    for tbs, crc16, e, rv, qm in ((360, False, 1800, 1, 2), (96, True, 3000, 3, 6),
+                                  (40, False, 412, 2, 4), (368, True, 6000, 0, 6)):
         kprime = tbs + crc_length(crc16)
         zc = required_zc(kprime)
         job = Job(tbs, crc16, zc, lifting_set(zc), rv, qm, 8, e)

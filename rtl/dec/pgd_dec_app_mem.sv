@@ -35,10 +35,10 @@ module pgd_dec_app_mem #(
     access_address_q <= address;
   end
 
+  // The lanes hold L_new from the cycle before the write is issued, so the write registers take
+  // it without an enable and stay a plain transfer from the lanes to the macro pins.
   always_ff @(posedge clk) begin
-    if (write_issue) begin
-      app_write_q <= write_data;
-    end
+    app_write_q <= write_data;
   end
 
   // macro pins, with the load port while the decoder is idle

@@ -2,9 +2,10 @@
 // Each edge of a layer passes four stages here: the old message R_old from the layer's record
 // (stage 2), Q = L - R_old on the shift network's output (stage 3), the running two-minimum
 // search (stage 4), and later, in the layer's write order, L_new = Q + R_new from the finished
-// search (stage 5). The ten-entry Q store is shared by the layer being written and the next one,
-// through slots that the slot allocator hands out. The lane also keeps the hard-decision parity
-// and change flags for early stop.
+// search (stage 5). L_new is registered in the lane and moves to the write register at the
+// macro pins in stage 6. The ten-entry Q store is shared by the layer being written and the
+// next one, through slots that the slot allocator hands out. The lane also keeps the
+// hard-decision parity and change flags for early stop.
 module pgd_dec_cn_lane (
   input  logic        clk,
 
@@ -29,14 +30,14 @@ module pgd_dec_cn_lane (
   input  logic [3:0]  update_position,
   input  logic [9:0]  update_slot,
 
-  // stage 5: write-back
+  // stage 5: new APP value, stage 6: move to the write register
   input  logic        write_valid,
   input  logic [3:0]  write_position,
   input  logic [9:0]  write_slot,
   output logic [7:0]  app_new,
   output logic [23:0] final_record,
 
-  // early stop, one cycle after stage 5
+  // early stop, stage 6
   input  logic        check_valid,
   input  logic        check_first,
   input  logic        check_last,
@@ -226,6 +227,9 @@ module pgd_dec_cn_lane (
   logic [4:0] new_magnitude;
   logic       new_sign;
   logic [8:0] new_wide;
+  logic [7:0] new_value;
+  logic [7:0] new_value_q;
+  logic       hd_old_q;
 
   always_comb begin
     entry = 9'd0;
@@ -244,27 +248,31 @@ module pgd_dec_cn_lane (
 
   always_comb begin
     if (!new_wide[8] && new_wide[7]) begin
-      app_new = 8'd127;
+      new_value = 8'd127;
     end else if (new_wide[8] && (!new_wide[7] || new_wide[7:0] == 8'h80)) begin
-      app_new = 8'h81;
+      new_value = 8'h81;
     end else begin
-      app_new = new_wide[7:0];
+      new_value = new_wide[7:0];
     end
   end
 
-  // Early stop flags, a cycle behind the write-back to keep them off the stage 5 path
-  logic hd_new_q;
-  logic hd_old_q;
-  logic parity_next;
-
+  // The write registers sit at the macro pins, far from the lanes, so L_new is registered here
+  // first and the trip to the pins gets a cycle of its own.
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      hd_new_q <= app_new[7];
+      new_value_q <= new_value;
       hd_old_q <= entry_hd;
     end
   end
 
-  assign parity_next = check_first ? hd_new_q : hd_parity ^ hd_new_q;
+  assign app_new = new_value_q;
+
+  // Stage 6: early stop flags
+  logic hd_new;
+  logic parity_next;
+
+  assign hd_new = new_value_q[7];
+  assign parity_next = check_first ? hd_new : hd_parity ^ hd_new;
 
   always_ff @(posedge clk) begin
     if (check_valid) begin
@@ -276,7 +284,7 @@ module pgd_dec_cn_lane (
     if (dirty_clear) begin
       dirty_q <= 1'b0;
     end else if (check_valid) begin
-      dirty_q <= dirty_q | (hd_new_q ^ hd_old_q) | (check_last & parity_next);
+      dirty_q <= dirty_q | (hd_new ^ hd_old_q) | (check_last & parity_next);
     end
   end
 

@@ -73,6 +73,7 @@ module pgd_dec_core #(
   logic       check_valid;
   logic       check_first;
   logic       check_last;
+  logic       write_valid;
   logic       write_last;
   logic [3:0] write_position;
   logic [3:0] write_position_next;
@@ -108,6 +109,7 @@ module pgd_dec_core #(
     .update_valid    (update_valid),
     .update_last     (update_last),
     .update_position (update_position),
+    .write_valid     (write_valid),
     .write_last      (write_last),
     .write_position  (write_position),
     .write_position_next(write_position_next),
@@ -175,7 +177,7 @@ module pgd_dec_core #(
     .take_last    (update_last),
     .take_position(update_position),
     .take_slot    (update_slot),
-    .free_valid   (app_write_issue),
+    .free_valid   (write_valid),
     .free_last    (write_last),
     .next_free_position(write_position_next),
     .free_slot    (write_slot)
@@ -202,7 +204,7 @@ module pgd_dec_core #(
       .update_last    (update_last),
       .update_position(update_position),
       .update_slot    (update_slot),
-      .write_valid    (app_write_issue),
+      .write_valid    (write_valid),
       .write_position (write_position),
       .write_slot     (write_slot),
       .app_new        (app_write_data[8*lane +: 8]),

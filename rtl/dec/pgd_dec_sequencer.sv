@@ -3,7 +3,9 @@
 // layer being written, else an APP read of the next edge in read order once the scoreboard
 // allows it, and a check-node read of the next layer's record, else a check-node write of the
 // finished layer's record. A layer's last read waits until the next record is fully read and
-// the previous layer's record fully written, which keeps two layers in flight at most.
+// the previous layer's record fully written, which keeps two layers in flight at most. Each
+// write-back edge is walked twice, once for the lanes' L_new (stage 5) and a cycle later for
+// the APP port (stage 6).
 module pgd_dec_sequencer (
   input  logic       clk,
   input  logic       rst,
@@ -47,10 +49,13 @@ module pgd_dec_sequencer (
   output logic       update_last,
   output logic [3:0] update_position,
 
-  // lanes, stages 5 and 7
+  // lanes, stage 5
+  output logic       write_valid,
   output logic       write_last,
   output logic [3:0] write_position,
   output logic [3:0] write_position_next,
+
+  // lanes, stage 6
   output logic       check_valid,
   output logic       check_first,
   output logic       check_last,
@@ -112,14 +117,17 @@ module pgd_dec_sequencer (
   logic       final_valid_q;
   logic [5:0] final_layer_q;
 
-  // write-back state
+  // write-back state, stage 5
   logic       write_active_q;
   logic       write_first_q;
+
+  // write-back state, stage 6
+  logic       port_write_q;
+  logic [5:0] port_column_q;
+  logic       port_first_q;
+  logic       port_last_q;
+  logic       port_final_q;
   logic       evaluate_q;
-  logic       evaluate_next_q;
-  logic       check_valid_q;
-  logic       check_first_q;
-  logic       check_last_q;
 
   // stage tags: port cycle, read data, shift stage 1, shift stage 2, update
   logic       tag_valid_q [5];
@@ -151,13 +159,13 @@ module pgd_dec_sequencer (
   logic read_issue;
   logic hd_issue;
 
-  assign read_issue = running_q & ~reads_done_q & ~write_active_q & ~pending
+  assign read_issue = running_q & ~reads_done_q & ~port_write_q & ~pending
                       & (~read_last_q | (cn_reads_next == WORDS & cn_owed_next == 3'd0));
   assign hd_issue = ~running_q & ~start & hd_req;
 
   assign app_read_issue = read_issue | hd_issue;
-  assign app_write_issue = write_active_q;
-  assign app_address = write_active_q ? write_column_q : (hd_issue ? {2'd0, hd_col} : read_column_q);
+  assign app_write_issue = port_write_q;
+  assign app_address = port_write_q ? port_column_q : (hd_issue ? {2'd0, hd_col} : read_column_q);
 
   assign turn_update = read_issue;
   assign turn_shift = hd_issue ? 8'd0 : read_shift_q;
@@ -168,8 +176,8 @@ module pgd_dec_sequencer (
     .clear         (job_start),
     .mark_valid    (read_issue),
     .mark_column   (read_column_q),
-    .release_valid (write_active_q),
-    .release_column(write_column_q),
+    .release_valid (port_write_q),
+    .release_column(port_column_q),
     .query_column  (read_column_q),
     .query_pending (pending)
   );
@@ -276,9 +284,6 @@ module pgd_dec_sequencer (
     if (rst || job_start) begin
       write_active_q <= 1'b0;
       write_first_q <= 1'b0;
-      evaluate_next_q <= 1'b0;
-      evaluate_q <= 1'b0;
-      check_valid_q <= 1'b0;
     end else begin
       if (update_end) begin
         write_active_q <= 1'b1;
@@ -290,27 +295,39 @@ module pgd_dec_sequencer (
       end else if (write_active_q) begin
         write_first_q <= 1'b0;
       end
-      evaluate_next_q <= write_active_q & (write_edge_q == LAST_EDGE);
-      evaluate_q <= evaluate_next_q;
-      check_valid_q <= write_active_q;
     end
+  end
+
+  assign write_valid = write_active_q;
+  assign write_last = write_last_q;
+  assign write_position = write_position_q;
+  assign write_position_next = (job_start || write_active_q) ? rom_write_position : write_position_q;
+
+  // APP port of the write-back, one cycle behind the lanes
+  always_ff @(posedge clk) begin
+    if (rst || job_start) begin
+      port_write_q <= 1'b0;
+      port_final_q <= 1'b0;
+      evaluate_q <= 1'b0;
+    end else begin
+      port_write_q <= write_active_q;
+      port_final_q <= write_active_q & (write_edge_q == LAST_EDGE);
+      evaluate_q <= port_final_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_column_q <= write_column_q;
+    port_first_q <= write_first_q;
+    port_last_q <= write_last_q;
   end
 
   assign evaluate = evaluate_q;
   assign dirty_clear = job_start | advance;
 
-  always_ff @(posedge clk) begin
-    check_first_q <= write_first_q;
-    check_last_q <= write_last_q;
-  end
-
-  assign check_valid = check_valid_q;
-  assign check_first = check_first_q;
-  assign check_last = check_last_q;
-
-  assign write_last = write_last_q;
-  assign write_position = write_position_q;
-  assign write_position_next = (job_start || write_active_q) ? rom_write_position : write_position_q;
+  assign check_valid = port_write_q;
+  assign check_first = port_first_q;
+  assign check_last = port_last_q;
 
   // Stage tags
   always_ff @(posedge clk) begin
@@ -376,7 +393,7 @@ module pgd_dec_sequencer (
   always_ff @(posedge clk) begin
     if (job_start) begin
       span_max_q <= 16'd0;
-    end else if (write_active_q && write_edge_q == LAST_EDGE && span_q + 16'd1 > span_max_q) begin
+    end else if (port_final_q && span_q + 16'd1 > span_max_q) begin
       span_max_q <= span_q + 16'd1;
     end
   end

@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/dec"
+out="${OUT:-$root/build/dec}"
 python="${PYTHON:-$root/build/venv/bin/python}"
 mkdir -p "$out"
 

@@ -1,0 +1,44 @@
+# Quarry-PGD build: model, cases, simulation, layout and sign-off
+
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON_VENV := $(BUILD)/venv
+PYTHON := $(PYTHON_VENV)/bin/python
+THREADS ?= 4
+
+.PHONY: all venv cases model-check generated-check bench xcheck ci signoff clean
+
+all: place
+
+# Python reference model
+$(PYTHON_VENV)/.done: model/requirements.txt
+	python3 -m venv $(PYTHON_VENV)
+	$(PYTHON_VENV)/bin/pip install -q -r model/requirements.txt
+	touch $@
+
+venv: $(PYTHON_VENV)/.done
+
+model-check: venv
+	$(PYTHON) model/ldpc.py --proof --study
+	$(PYTHON) model/paging.py
+	$(PYTHON) model/ssb.py --self-test
+
+cases: venv
+	$(PYTHON) model/gen_bg2_rom.py
+	$(PYTHON) model/gen_paging_cases.py
+	$(PYTHON) model/gen_ssb_cases.py
+
+# The committed generated files must equal what their generators give now.
+generated-check: cases
+	git diff --exit-code -- rtl/dec/pgd_dec_bg2_rom.sv tests/cases
+
+# Landing checks
+ci:
+	tests/ci.sh
+
+# Tool-specific commands live in tools/
+include tools/tools.mk
+include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/tb $(BUILD)/signoff

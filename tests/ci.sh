@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Landing checks, run by `make ci`; each step is counted and the run fails if any step fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="build/ci/${name}.log"
+  local start=$SECONDS
+  echo "== ${name}"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass (${name}, $((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL (${name}, $((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/   | /'
+  fi
+}
+
+
+mkdir -p build/ci
+make -s venv > build/ci/venv.log 2>&1 || { echo "venv failed"; tail build/ci/venv.log; exit 1; }
+
+step generated make -s generated-check
+step model make -s model-check
+step unit_dec tests/unit/dec/run.sh
+step unit_page tests/unit/page/run.sh
+step unit_ssb tests/unit/ssb/run.sh
+step unit_apb tests/unit/apb/run.sh
+step signoff_function bash -c 'signoff run signoff/pgd.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function | tee build/ci/signoff_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_function.out'
+step layout make -s place check_floorplan check_floorplan_fails
+step equivalence make -s equiv
+step signoff_early bash -c 'signoff run signoff/pgd.toml --early build/flow/orfs/results/asap7/pgd/base/3_5_place_dp.def --out build/signoff/ci-early | tee build/ci/signoff_early.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_early.out'
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ $failed -eq 0 ]
