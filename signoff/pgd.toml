@@ -26,3 +26,34 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# Resets: each pin feeds only its two-flop synchronisers, one in each clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronised into clk and pclk with synchronous assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode replaces each synchronised reset by its pin, so scan capture resets the logic directly"
+
+# Toggles and levels between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_registers.job_toggle", "u_apb.u_registers.cfg_toggle", "u_apb.u_registers.restore_toggle", "u_apb.u_registers.done_ack", "u_apb.u_registers.status_ack", "u_apb.u_clk_side.done_toggle", "u_apb.u_clk_side.busy", "u_apb.u_clk_side.cfg_ack", "u_apb.u_clk_side.restore_ack", "u_apb.u_clk_side.status_toggle"]
+reason = "one-bit toggles and the busy level, each through a two-flop synchroniser"
+
+# Held words, taken on a synchronised toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_registers.job_*", "u_apb.u_registers.cfg_*", "u_apb.u_registers.corr_*", "u_apb.u_clk_side.done_*", "u_apb.u_clk_side.status_*", "u_apb.u_clk_side.record_*"]
+reason = "configuration, result and status words held while their toggle crosses, and captured only after it"

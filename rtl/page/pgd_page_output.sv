@@ -152,7 +152,19 @@ module pgd_page_output #(parameter int LANES = pgd_pkg::LANES) (
   end
 
   // Output beat
+  logic last_taken;
+
   assign output_load = stage_valid & output_free;
+
+  // The last handshake is registered, so that dec_ready, which arrives late in the cycle,
+  // reaches no more than the output register and this flag.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_taken <= 1'b0;
+    end else begin
+      last_taken <= dec_valid & dec_ready & dec_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,7 +214,7 @@ module pgd_page_output #(parameter int LANES = pgd_pkg::LANES) (
           end
         end
         LAST_BEAT: begin
-          if (dec_valid && dec_ready && dec_last) begin
+          if (last_taken) begin
             state <= DONE;
           end
         end
