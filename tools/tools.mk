@@ -55,4 +55,9 @@ equiv: $(EQUIV_CANDIDATE_DB)
 
 comma := ,
 
+# Four-state simulation: no control output unknown after reset
+.PHONY: xcheck
+xcheck:
+	sh tools/xcheck.sh
+
 endif
