@@ -34,6 +34,7 @@ step unit_dec tests/unit/dec/run.sh
 step unit_page tests/unit/page/run.sh
 step unit_ssb tests/unit/ssb/run.sh
 step unit_apb tests/unit/apb/run.sh
+step xcheck make -s xcheck
 step signoff_function bash -c 'signoff run signoff/pgd.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function | tee build/ci/signoff_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_function.out'
 step layout make -s place check_floorplan check_floorplan_fails
 step equivalence make -s equiv

@@ -178,8 +178,16 @@ module pgd_page_output #(parameter int LANES = pgd_pkg::LANES) (
     if (output_load) begin
       dec_data <= stage_data;
       dec_keep <= stage_keep;
-      dec_last <= stage_last;
       dec_crc_ok <= stage_crc_ok;
+    end
+  end
+
+  // dec_last is a control output, so it is known from reset on even without a beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_last <= 1'b0;
+    end else if (output_load) begin
+      dec_last <= stage_last;
     end
   end
 

@@ -1,4 +1,4 @@
-// Behavioural model of the fakeram7_64x256 macro: write replaces the word, a read returns the old word
+// Behavioural model of the fakeram7_64x256 macro: a write replaces the word, a read returns it
 module fakeram7_64x256 (
   input  logic             clk,
   input  logic             ce_in,
@@ -10,12 +10,16 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [0:63];
 
+  // A write leaves the read data unknown, as the wrapper's contract says, so that no design
+  // can come to rely on the old word.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else begin
+        rd_out <= mem[addr_in];
       end
-      rd_out <= mem[addr_in];
     end
   end
 
