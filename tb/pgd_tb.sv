@@ -1133,6 +1133,24 @@ module pgd_tb;
     apb_read_expect(ADDR_LOOP_FREQ, freq_reset, '1);
     apb_read_expect(ADDR_LOOP_COUPLING, coupling_reset, '1);
     apb_read_expect(ADDR_ID, ID_VALUE, '1);
+
+    // test_mode: the register file works with the reset pin in place of its synchroniser,
+    // and a presetn pulse shorter than the synchroniser still clears it
+    step("test_mode replaces the synchronised reset by its pin");
+    @(negedge pclk);
+    test_mode = 1'b1;
+    repeat (4) @(negedge pclk);
+    apb_write(ADDR_JOB_E, 32'h0000_0123);
+    apb_read_expect(ADDR_JOB_E, 32'h0000_0123, '1);
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_read_expect(ADDR_JOB_E, 32'h0, '1);
+    @(negedge pclk);
+    test_mode = 1'b0;
+    repeat (4) @(negedge pclk);
+    wait_block_ready();
     $display("FIGURE apb_max_wait_cycles %0d", apb_max_waits);
   endtask
 
