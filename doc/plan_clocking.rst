@@ -198,8 +198,10 @@ the window of ``rst_n``.
 its values. It shows ``STATUS.clk_reset`` and clears ``JOB_STATUS.running``
 without setting ``done``, and ``JOB_START`` writes complete with
 ``apb_pslverr``. When its window ends the register file sends the restore,
-which gives the engine the configuration and ``CORR_TIMING``, ``CORR_FREQ``
-in one pulse pair (``cfg_valid`` and ``restore_valid`` in the same cycle).
+which gives the engine the configuration in one pulse pair (``cfg_valid`` and
+``restore_valid`` in the same cycle). The restore also carries ``CORR_TIMING``
+and ``CORR_FREQ``, but the engine takes the front end's correction from its
+own copy, which only both resets together clear (see the SSB engine).
 ``STATUS.clk_reset`` falls when the restore is acknowledged, at most 90 ns
 after ``rst_n`` rises in the testbench. The clk side sends no result or status word before it
 has had the restore, so nothing it sends can fall into the pclk window. SSB
@@ -219,9 +221,8 @@ job registers and ``JOB_START`` refuse writes with ``apb_pslverr``, and since
 ``CORR_*`` read 0 after ``presetn`` until the next status word brings the
 last accepted record again.
 
-Both resets together return everything to its reset state. The restore then
-carries the reset value of ``CORR_*``, so the engine restores a zero
-correction. A restore that ``presetn`` cuts short is sent again after it. The
+Both resets together return everything to its reset state, and
+``rst_both`` clears the engine's copy of the accepted correction to zero. A restore that ``presetn`` cuts short is sent again after it. The
 clk side passes only the first restore after each ``rst`` to the engine, so
 a repeated one changes nothing.
 

@@ -111,9 +111,32 @@ Stage 6 is there for the floorplan. The lanes sit in the middle of the
 decoder column and ``app_write_q`` sits in bit slices at the APP macro pins, so
 L_new is registered in the lane first and only a plain transfer crosses the
 column. ``app_write_q`` has no enable, because ``new_value_q`` holds its value
-until the next write-back edge. In the placed design at the slow corner the
-stage 5 path keeps about 28 ps of slack and the paths into ``app_write_q``
-more than 600 ps.
+until the next write-back edge.
+
+Stage 5 needs two control values in every lane: the write position, which
+chooses min1 or min2, and the one-hot slot of the Q store entry. Both are
+registered a cycle early in one copy for each group of eight lanes (six copies
+with 48 lanes), the position in the sequencer and the slot in the slot
+allocator. A copy drives eight lanes instead of all of them, so each lane sees
+a register close by. The copies always hold the same value as the sequencer's
+own write position and the allocator's own free slot.
+
+The sequencer also looks the write order up one edge ahead. It keeps the edge
+after the current write-back edge in a set of ahead registers, so the position
+of the next write, which the slot allocator and the copies need, comes from a
+register and not through the ROM. A job start loads edge 0 into the ahead
+registers and the cycle after it moves edge 0 on to the current write-back
+edge. This costs no cycle, because a job's first write-back comes many cycles
+after its start.
+
+Before these two changes the placed design missed the clock in stage 5 by up
+to 69 ps, with about 250 ps spent in the buffer tree from the single write
+position register to the 48 lanes, and the slot lookup for the next write
+missed by 94 ps through the ROM decode. After them the slot allocator and all
+but two lanes meet the clock in placement. Lanes 43 and 44 still miss by up to
+106 ps, on the path from their own finished ``final_idx`` through the min1 or
+min2 choice and the L_new add, where ``final_idx`` also drives the long wires
+to the check-node write register.
 
 When t is the port cycle of a layer's last read, its first write-back is at
 t + 7. The bound from a layer's last APP read to its first write-back is 8
@@ -325,7 +348,10 @@ cells.
      - 10
 
 Kept hierarchy stops optimization across module borders, so these counts add
-up to 56,800, more than the flat synthesis.
+up to 56,800, more than the flat synthesis. The counts were taken before the
+write position and slot copies and the ahead registers of the write order were
+added. With 48 lanes these add 38 registers to the sequencer and 60 to the slot
+allocator.
 
 Verification
 ------------

@@ -192,10 +192,14 @@ last word it accepted, so it sees a step of a fraction of a sample. In the model
 vectors an accelerating timing (32 samples a burst squared, tracked with unit gains)
 carries the record across 0x80000000 in 47 SSBs.
 
-After every ``rst`` the engine keeps ``fe_re_ready`` low until ``restore_valid``. The
-restored timing and frequency become the accepted correction, which word 240 of the next
-SSB captures, so the first SSB after a ``clk`` reset alone measures the absolute offset
-of its beam correctly.
+After every ``rst`` the engine keeps ``fe_re_ready`` low until ``restore_valid``, which
+the register file sends with the configuration once the reset has ended. The copy of the
+last accepted record is not cleared by ``rst``, because the front end keeps applying that
+correction through a ``clk`` reset alone. Only both resets together (``rst_both``, one
+``clk`` cycle with both synchronised resets asserted) clear it. Word 240 of the next SSB
+captures it, so the first SSB after a ``clk`` reset alone measures the absolute offset of
+its beam correctly. An earlier version took the copy back from ``CORR_*`` on ``pclk``, and
+a reset within about 40 cycles of an acceptance then restored the record before it.
 
 Configuration
 -------------
@@ -247,9 +251,11 @@ Latency
 -------
 
 The record leaves a fixed time after the last RE beat, well inside the 2,000 cycles
-that the interface allows. The unit testbench measures 447 cycles from the last RE
+that the interface allows. The unit testbench measures 524 cycles from the last RE
 handshake to ``fe_corr_valid``. The split below is counted from the estimator's state
-sequence.
+sequence. The CORDIC and the loop adder take two cycles a step, because a shift and a
+32-bit add in one cycle do not meet 941 ps after placement, and the record latency has
+room for the extra cycles.
 
 .. list-table::
    :header-rows: 1
@@ -260,18 +266,23 @@ sequence.
      - 5
    * - Read pass (301 steps) and pipeline
      - 307
-   * - Hypothesis selection
-     - 9
-   * - Two CORDIC runs
-     - 34
+   * - Hypothesis selection (score two stages behind the read)
+     - 11
+   * - Two CORDIC runs (16 steps of two cycles)
+     - 66
    * - Division
      - 33
-   * - Loop update (state read, 43 steps, state write)
-     - 57
+   * - Loop update (state read, 43 steps of two cycles, state write)
+     - 100
    * - Record register
      - 2
 
 A new ``n_id`` adds the 215-cycle setup to the SSB that follows it.
+
+An estimate takes longer than the 480 beats of an SSB, so when SSBs arrive back to back
+the next pass starts late. The top-level testbench sends SSBs without gaps and measures
+567 cycles for this reason. Real SSBs are far apart, and the two buffer halves bound the
+wait, so the record stays well inside the 2,000 cycles.
 
 Loop gains and convergence
 --------------------------
@@ -357,6 +368,6 @@ the latency.
    * - Unit testbench, seeds 1 to 3
      - 98 of 98 SSBs bit-exact, 89 records
    * - ``bench_ssb_latency_cycles``
-     - 447
+     - 524
    * - Unit testbench with one record bit flipped in the vectors
      - fails, as it must

@@ -1,0 +1,248 @@
+Clock tree, routing and hand-off views
+======================================
+
+The back end takes the placed ``pgd_top`` (``3_place.odb`` of the front of the
+flow) through the clock tree, global and detailed routing, filler cells, the
+final report and the GDS merge, and writes the views that the modem top needs.
+It runs the ORFS stages with ``flow/config_back.mk`` as the design
+configuration, which includes ``flow/config.mk`` and adds the settings below,
+in its own work area (``build/back/orfs``, flow variant ``back``), so the
+placed results are never overwritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Own scripts
+     - Result in ``build/back``
+   * - ``make cts``
+     - clock tree and its repair
+     - ``flow/cts.tcl``, ``flow/macro_tracks.tcl``, ``flow/cts_repair.tcl``
+     - ``4_cts.odb``, ``4_cts.def``
+   * - ``make grt``
+     - global route and its repair
+     - ``flow/groute_post.tcl``
+     - ``5_1_grt.odb``, ``5_1_grt.def``
+   * - ``make route``
+     - detailed route, filler cells
+     - ``flow/droute_post.tcl``
+     - ``5_route.odb``, ``5_route.def``
+   * - ``make final``
+     - final report, DEF, netlist, clock slew check
+     - ``flow/final_pre.tcl``, ``flow/final_post.tcl``, ``flow/clock_slew.tcl``
+     - ``final/pgd_top.def``, ``final/pgd_top.v``
+   * - ``make gds``
+     - GDS merge
+     -
+     - ``final/pgd_top.gds``
+   * - ``make views``
+     - LEF, Liberty per corner, SPEF, SDC, netlist
+     - ``flow/views.tcl``
+     - ``views/``
+
+Every stage writes ``pgd_STAGE.rpt`` into ``build/back/orfs/reports/asap7/pgd/back``
+with the worst setup and hold slack and their totals, the worst ends of each
+path group and the clock skew at both corners, and the cell area.
+``BACK_PLACED`` names another folder to take the placed design from, and
+``BACK_CPUS`` the cores that the runs are held to.
+
+Clock tree
+----------
+
+The ``clk`` tree is rooted at the ``clk`` pin and built from SLVT buffers
+(``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12`` below it, no inverters).
+SLVT buffers give a shorter tree than LVT ones, and every picosecond of
+insertion delay costs 5% of itself in derate on each side of a path. The
+builder is given the clock wires' values of M5 (``set_wire_rc -clock -layer
+M5``), because the platform's default for clock wires is 51 ohm/um where M5
+has 19, and a tree sized for the default comes out longer than it needs to be.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Why
+   * - slew at the register pins, built at SS
+     - 60 ps
+     - sign-off limits clock pin slew to 60 ps at the typical corner, so the
+       tree meets it with room at the slow one
+   * - skew bound
+     - 30 ps
+     - registers on port paths must lie within 30 ps (5% of the period is
+       more) of the mean arrival
+   * - longest unbuffered clock wire
+     - 90 um
+     - a single far leaf of an output-unit branch read 66 ps of slew at TT
+       without it, and a shorter distance deepened the whole tree
+   * - root and tree cells
+     - ``BUFx16f_ASAP7_75t_SL``, ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12``
+     - SLVT, see above
+
+The four unit clock gates (SSB engine, de-rate-matcher, decoder core, output
+unit) are balanced against the free branches by the builder itself. The first
+run gave a latency of 267 to 277 ps with 10 ps of skew in the builder's own
+estimate. ``pclk`` gets its own small tree (420 sinks, 17 buffers). Should the
+builder leave ``pclk`` on its port net, the post-tree hook puts a buffer on it,
+because sign-off does not count a port net as a tree.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked through the clock gate of its wrapper, and the builder
+would put the seven SRAM clock pins on a macro tree of their own, balanced
+early against the registers. The pins are therefore taken off the gate outputs
+before the tree is built and joined again afterwards:
+
+* the gate becomes an ``ICGx4_ASAP7_75t_SL`` and is placed 0.5 um outside the
+  halo beside the SRAM clock pin (an ``ICGx1`` 35 um away drove the 25 fF pin
+  with 390 ps of slew and clocked the SRAM 230 ps after its registers),
+* the gate is fed from the net above the leaf buffer nearest to it, so that
+  the gate's own delay stands in for the leaf's.
+
+A later SRAM clock would cost hold buffers on every SRAM input, which needs
+50 ps of hold at every corner. With the gate on a leaf net and buffers alone,
+the repair after the tree added 6,780 hold buffers. With the gate one level up
+and the delay cells of the next section it adds about 3,000.
+
+Constraints after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the tree stands, ``constraints/pgd_func.sdc`` is read again with
+``::clock_tree_built`` set, so the port budgets count from the mean clock
+arrival at the registers, and the clocks are propagated. The layout flow
+leaves ``scan_en`` and ``test_mode`` free, so that the shift paths get hold
+repair. That also times paths that exist in no mode, and three exceptions in
+``flow/cts_repair.tcl`` take them out again:
+
+* every path from ``test_mode``, because it is held in both modes,
+* setup from ``rst_n`` to ``pclk`` registers, which only the reset bypass
+  joins, and ``test_mode`` keeps the bypass off in the functional mode,
+* setup from ``scan_en``, which switches only in the shift mode, where its
+  budget is 5 ns.
+
+The exceptions are written into the stage's SDC and stay for the later stages.
+
+Repair
+~~~~~~
+
+Timing is repaired at the slow and the fast corner together (``CORNERS =
+slow fast``, each with the SRAM views), aiming at 5 ps of setup slack and 12
+ps of hold slack. The delay cells ``HB1xp67`` to ``HB4xp67`` are freed for the
+hold repair after the tree. They are barred with the other small cells of the
+library, but one of them replaces three or four buffers.
+
+Macro grid
+----------
+
+The router reaches an SRAM pin only along an M4 track through it, and the
+macros of the placed design stand 24 to 36 nm off that grid. Before the tree,
+``flow/macro_tracks.tcl`` moves each macro by the least step onto the grid and
+moves the power grid's M4 to M5 vias over its pins along. Where a check-node
+SRAM stands on an APP SRAM, the APP SRAM goes down by whole tracks until 72 nm
+are free between them, which is the M4 spacing of wide metal, and keeps the
+end-of-line room of the wire into the check-node SRAM's lowest pin. The script
+does nothing on a floorplan that is on the grid and keeps that room.
+
+Routing and finishing
+---------------------
+
+Global and detailed routing use M2 to M7. The M7 bands are routing
+obstructions in the placed database and are kept. After detailed routing,
+``flow/droute_post.tcl`` walks every signal wire on M7 and stops the flow if
+one lies in a band. A global route is taken on to detailed routing only if it
+has no overflow beyond what the detailed router can fill and setup is within
+20 ps of being met. ``flow/groute_post.tcl`` stops the flow when the worst
+setup slack at global route is below ``PGD_GRT_SLACK_LIMIT`` (-20 ps), before
+the detailed router is started. ASAP7 has no antenna rules, so the antenna repair after
+each route finds nothing. The rows are filled with the platform's filler and
+decap cells. Metal fill is not added.
+
+The final report reads the extracted parasitics once for each corner (the
+platform has one set of extraction rules, so both read the same file). It
+gives M8 and M9 the resistance of the extraction rules (8.4e-3 and 8.9e-3
+ohm/um), without which the drop analysis stops. ``flow/clock_slew.tcl`` then
+loads the typical corner alone and fails ``make final`` if any pin of the
+clock network, from the port through the buffers and gates to the register and
+SRAM pins, is over 60 ps. The final report also writes
+``pgd_port_skew.rpt``, the clock arrival of the registers on port paths against
+the mean of their clock at each corner.
+
+Views
+-----
+
+Each Liberty model is written in a session that loads one corner only, since
+with both loaded the fast model took the slow clock-to-output. The model reads
+a copy of the functional constraints without ``set_driving_cell``, because the
+model would otherwise count the clock port's driver into every arc. The
+abstract LEF comes from the slow session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/back/views``
+     - Contents
+   * - ``pgd_top.lef``
+     - abstract of the routed block
+   * - ``pgd_top_slow.lib``, ``pgd_top_fast.lib``
+     - timing models at SS and FF
+   * - ``pgd_top.v``
+     - final netlist, without filler and tap cells
+   * - ``pgd_top_slow.spef``, ``pgd_top_fast.spef``
+     - extracted parasitics
+   * - ``pgd_func.sdc``, ``pgd_common.sdc``, ``pgd_shift.sdc``
+     - constraints by mode
+
+Results
+-------
+
+The figures below come from the placed design of the first complete floorplan
+(7 SRAMs, 92,446 cells and 5,850 taps before the tree). The flow's own figures
+use the estimated wires up to global route and the extracted ones at the end;
+the sign-off column is the sign-off tool's own extraction and timing on
+``final/pgd_top.def``. Setup is at SS, hold at FF, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - Global route
+     - Final
+     - Sign-off
+   * - worst setup slack
+     - -48.8
+     - -7.9
+     - +4.8
+     - +11.1
+   * - total negative setup slack
+     - -4,358
+     - -179
+     - 0
+     -
+   * - worst hold slack
+     - +11.9
+     - +12.0
+     - +2.7
+     - +7.8
+   * - hold buffers added
+     - 2,989
+     - 981
+     -
+     -
+   * - cell area (um2)
+     - 23,054
+     - 23,324
+     - 23,324
+     -
+
+Global routing ended with 28 gcell edges 28 tracks over their derated
+capacity, all with free tracks, and 0.2% of the die above what the detailed
+router can fill. The detailed route closed with no violations, and no signal
+wire lies in an M7 band. The clock tree had a latency of 267 to 277 ps at SS
+(10 ps of skew by the builder's estimate, 60 ps of slew at the registers), and
+every register on a port path lies within 14 ps of the mean arrival of its
+clock. The routed block has 96,892 cells (8.3% of them SLVT) at 51% of the
+core. The whole back end, from the placed design to the views, takes about
+three minutes on four cores.
