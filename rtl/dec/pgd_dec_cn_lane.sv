@@ -67,6 +67,7 @@ module pgd_dec_cn_lane (
   logic [4:0] final_min1;
   logic [4:0] final_min2;
   logic [3:0] final_idx;
+  logic [3:0] final_idx_record;
   logic [9:0] final_signs;
 
   // Q store, Q in bits 7:0 and the read hard decision in bit 8
@@ -205,6 +206,7 @@ module pgd_dec_cn_lane (
       final_min1 <= next_min1;
       final_min2 <= next_min2;
       final_idx <= next_idx;
+      final_idx_record <= next_idx;
       final_signs <= next_signs;
     end
   end
@@ -217,7 +219,9 @@ module pgd_dec_cn_lane (
     end
   end
 
-  assign final_record = {final_signs, final_idx, final_min2, final_min1};
+  // The record takes its own copy of the index, so that the check-node write registers at the
+  // macro pins do not pull the lane's own copy away from the stage 5 selection.
+  assign final_record = {final_signs, final_idx_record, final_min2, final_min1};
 
   // Stage 5: new message and APP value
   logic [8:0] entry;

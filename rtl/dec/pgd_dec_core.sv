@@ -32,6 +32,11 @@ module pgd_dec_core #(
   output logic [LANES-1:0]   hd_bits
 );
 
+  // The write position and the write slot reach the lanes from one register copy per group of
+  // eight lanes.
+  localparam int GROUP_LANES = 8;
+  localparam int GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
+
   // Clock gate
   logic gated_clk;
   logic running;
@@ -75,10 +80,10 @@ module pgd_dec_core #(
   logic       check_last;
   logic       write_valid;
   logic       write_last;
-  logic [3:0] write_position;
+  logic [4*GROUPS-1:0] write_position;
   logic [3:0] write_position_next;
 
-  pgd_dec_sequencer u_sequencer (
+  pgd_dec_sequencer #(.GROUPS(GROUPS)) u_sequencer (
     .clk             (gated_clk),
     .rst             (rst),
     .ils             (ils),
@@ -167,9 +172,9 @@ module pgd_dec_core #(
 
   // Q slots
   logic [9:0] update_slot;
-  logic [9:0] write_slot;
+  logic [10*GROUPS-1:0] write_slot;
 
-  pgd_dec_q_slots u_q_slots (
+  pgd_dec_q_slots #(.GROUPS(GROUPS)) u_q_slots (
     .clk          (gated_clk),
     .rst          (rst),
     .clear        (job_start),
@@ -205,8 +210,8 @@ module pgd_dec_core #(
       .update_position(update_position),
       .update_slot    (update_slot),
       .write_valid    (write_valid),
-      .write_position (write_position),
-      .write_slot     (write_slot),
+      .write_position (write_position[4*(lane/GROUP_LANES) +: 4]),
+      .write_slot     (write_slot[10*(lane/GROUP_LANES) +: 10]),
       .app_new        (app_write_data[8*lane +: 8]),
       .final_record   (final_records[24*lane +: 24]),
       .check_valid    (check_valid),

@@ -3,8 +3,10 @@
 // the layer being written frees one slot an edge in its own order. A slot freed in a cycle can
 // be taken in the same cycle, which keeps both layers within ten slots. The slot of each edge is
 // kept per layer bank (even and odd layers) and read position. The slot of the next write is
-// looked up a cycle ahead, so the lanes get it from a register.
-module pgd_dec_q_slots (
+// looked up a cycle ahead, so the lanes get it from a register, one copy per group of lanes.
+module pgd_dec_q_slots #(
+  parameter int GROUPS = 6
+) (
   input  logic       clk,
   input  logic       rst,
   input  logic       clear,
@@ -17,7 +19,7 @@ module pgd_dec_q_slots (
   input  logic       free_valid,
   input  logic       free_last,
   input  logic [3:0] next_free_position,
-  output logic [9:0] free_slot
+  output logic [10*GROUPS-1:0] free_slot
 );
 
   logic [9:0] free_q;
@@ -26,12 +28,13 @@ module pgd_dec_q_slots (
   logic [3:0] slot_of [2][10];
 
   logic [9:0] free_slot_q;
+  logic [10*GROUPS-1:0] free_slot_copy_q;
 
   // lowest free slot, including the one freed now
   logic [9:0] available;
   logic [3:0] take_index;
 
-  assign available = free_q | (free_valid ? free_slot : 10'd0);
+  assign available = free_q | (free_valid ? free_slot_q : 10'd0);
 
   always_comb begin
     take_index = 4'd0;
@@ -73,6 +76,7 @@ module pgd_dec_q_slots (
   logic       next_bank;
   logic [3:0] next_padded [16];
   logic [3:0] next_index;
+  logic [9:0] next_slot;
 
   assign next_bank = free_bank_q ^ (free_valid & free_last);
 
@@ -90,12 +94,18 @@ module pgd_dec_q_slots (
     end
   end
 
-  always_ff @(posedge clk) begin
-    free_slot_q <= 10'd0;
-    free_slot_q[next_index] <= 1'b1;
+  always_comb begin
+    next_slot = 10'd0;
+    next_slot[next_index] = 1'b1;
   end
 
-  assign free_slot = free_slot_q;
+  // The copies for the lanes always equal free_slot_q.
+  always_ff @(posedge clk) begin
+    free_slot_q <= next_slot;
+    free_slot_copy_q <= {GROUPS{next_slot}};
+  end
+
+  assign free_slot = free_slot_copy_q;
 
   // Two layers never need more than ten slots, because stage 5 frees one slot in every cycle
   // in which the next layer's stage 4 can take one.

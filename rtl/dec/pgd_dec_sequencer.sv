@@ -5,8 +5,11 @@
 // finished layer's record. A layer's last read waits until the next record is fully read and
 // the previous layer's record fully written, which keeps two layers in flight at most. Each
 // write-back edge is walked twice, once for the lanes' L_new (stage 5) and a cycle later for
-// the APP port (stage 6).
-module pgd_dec_sequencer (
+// the APP port (stage 6). The write order is looked up one edge ahead, and the lanes get the
+// write position from a copy per group of lanes.
+module pgd_dec_sequencer #(
+  parameter int GROUPS = 6
+) (
   input  logic       clk,
   input  logic       rst,
   input  logic [2:0] ils,
@@ -52,7 +55,7 @@ module pgd_dec_sequencer (
   // lanes, stage 5
   output logic       write_valid,
   output logic       write_last,
-  output logic [3:0] write_position,
+  output logic [4*GROUPS-1:0] write_position,
   output logic [3:0] write_position_next,
 
   // lanes, stage 6
@@ -76,9 +79,9 @@ module pgd_dec_sequencer (
 
   // ROM and edge candidates
   logic [7:0] read_edge_q;
-  logic [7:0] write_edge_q;
+  logic [7:0] ahead_edge_q;
   logic [7:0] read_following;
-  logic [7:0] write_following;
+  logic [7:0] ahead_following;
   logic [5:0] rom_read_column;
   logic [7:0] rom_read_shift;
   logic       rom_read_last;
@@ -87,7 +90,7 @@ module pgd_dec_sequencer (
   logic       rom_write_last;
 
   assign read_following = (read_edge_q == LAST_EDGE) ? 8'd0 : read_edge_q + 8'd1;
-  assign write_following = (write_edge_q == LAST_EDGE) ? 8'd0 : write_edge_q + 8'd1;
+  assign ahead_following = (ahead_edge_q == LAST_EDGE) ? 8'd0 : ahead_edge_q + 8'd1;
 
   pgd_dec_bg2_rom u_rom (
     .ils           (ils),
@@ -95,7 +98,7 @@ module pgd_dec_sequencer (
     .read_column   (rom_read_column),
     .read_shift    (rom_read_shift),
     .read_last     (rom_read_last),
-    .write_edge    (job_start ? 8'd0 : write_following),
+    .write_edge    (job_start ? 8'd0 : ahead_following),
     .write_column  (rom_write_column),
     .write_position(rom_write_position),
     .write_last    (rom_write_last)
@@ -107,9 +110,15 @@ module pgd_dec_sequencer (
   logic [3:0] read_position_q;
   logic [5:0] read_layer_q;
   logic       reads_done_q;
+  logic [5:0] ahead_column_q;
+  logic [3:0] ahead_position_q;
+  logic       ahead_last_q;
+  logic       ahead_final_q;
   logic [5:0] write_column_q;
   logic [3:0] write_position_q;
   logic       write_last_q;
+  logic       write_final_q;
+  logic [4*GROUPS-1:0] write_position_copy_q;
 
   // check-node port state
   logic [2:0] cn_reads_q;
@@ -118,6 +127,8 @@ module pgd_dec_sequencer (
   logic [5:0] final_layer_q;
 
   // write-back state, stage 5
+  logic       prime_q;
+  logic       write_step;
   logic       write_active_q;
   logic       write_first_q;
 
@@ -270,13 +281,35 @@ module pgd_dec_sequencer (
     end
   end
 
-  // Write-back stream
+  // Write-back stream. The ahead registers hold the edge after the current one, so the next
+  // write position comes from a register and the ROM lookup ends in a register too. A job
+  // start loads edge 0 ahead, and the prime cycle after it moves it to the current edge.
+  assign write_step = prime_q | write_active_q;
+
   always_ff @(posedge clk) begin
-    if (job_start || write_active_q) begin
-      write_edge_q <= job_start ? 8'd0 : write_following;
-      write_column_q <= rom_write_column;
-      write_position_q <= rom_write_position;
-      write_last_q <= rom_write_last;
+    if (rst) begin
+      prime_q <= 1'b0;
+    end else begin
+      prime_q <= job_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start || write_step) begin
+      ahead_edge_q <= job_start ? 8'd0 : ahead_following;
+      ahead_column_q <= rom_write_column;
+      ahead_position_q <= rom_write_position;
+      ahead_last_q <= rom_write_last;
+      ahead_final_q <= ~job_start & (ahead_following == LAST_EDGE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_step) begin
+      write_column_q <= ahead_column_q;
+      write_position_q <= ahead_position_q;
+      write_last_q <= ahead_last_q;
+      write_final_q <= ahead_final_q;
     end
   end
 
@@ -300,8 +333,15 @@ module pgd_dec_sequencer (
 
   assign write_valid = write_active_q;
   assign write_last = write_last_q;
-  assign write_position = write_position_q;
-  assign write_position_next = (job_start || write_active_q) ? rom_write_position : write_position_q;
+  assign write_position_next = write_step ? ahead_position_q : write_position_q;
+
+  // Each copy always equals write_position_q. The copies cut the fanout to the lanes, where the
+  // position selects min1 or min2 in front of the L_new add.
+  always_ff @(posedge clk) begin
+    write_position_copy_q <= {GROUPS{write_position_next}};
+  end
+
+  assign write_position = write_position_copy_q;
 
   // APP port of the write-back, one cycle behind the lanes
   always_ff @(posedge clk) begin
@@ -311,7 +351,7 @@ module pgd_dec_sequencer (
       evaluate_q <= 1'b0;
     end else begin
       port_write_q <= write_active_q;
-      port_final_q <= write_active_q & (write_edge_q == LAST_EDGE);
+      port_final_q <= write_active_q & write_final_q;
       evaluate_q <= port_final_q;
     end
   end
