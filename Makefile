@@ -8,7 +8,7 @@ THREADS ?= 4
 
 .PHONY: all venv cases model-check generated-check bench xcheck ci signoff clean
 
-all: place
+all: views
 
 # Python reference model
 $(PYTHON_VENV)/.done: model/requirements.txt
@@ -39,6 +39,13 @@ ci:
 # Tool-specific commands live in tools/
 include tools/tools.mk
 include flow/flow.mk
+include flow/back.mk
+include flow/checks.mk
+
+# Every result from a clean checkout to GDS and the hand-off views, then the sign-off
+# command and the project's own checks of what it does not measure
+signoff: place check_floorplan check_floorplan_fails equiv final gds views check_routed check_routed_fails scan_shift scan_shift_fails
+	signoff run signoff/pgd.toml -j 8
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/tb $(BUILD)/signoff

@@ -5,7 +5,6 @@ BACK_WORK := $(abspath $(BACK_BUILD))/orfs
 BACK_VARIANT := back
 BACK_RESULTS := $(BACK_WORK)/results/asap7/pgd/$(BACK_VARIANT)
 BACK_REPORTS := $(BACK_WORK)/reports/asap7/pgd/$(BACK_VARIANT)
-BACK_LOGS := $(BACK_WORK)/logs/asap7/pgd/$(BACK_VARIANT)
 BACK_FINAL := $(BACK_BUILD)/final
 BACK_VIEWS := $(BACK_BUILD)/views
 
@@ -27,11 +26,11 @@ BACK_COMMON := flow/config.mk flow/config_back.mk flow/stage_report.tcl
 BACK_PLACED ?= $(ORFS_RESULTS)
 $(BACK_RESULTS)/3_place.odb: $(wildcard $(BACK_PLACED)/3_place.odb)
 	mkdir -p $(BACK_RESULTS)
-	cp $(BACK_PLACED)/3_place.sdc $(BACK_PLACED)/m7_bands.txt $(BACK_PLACED)/slices.tsv $(BACK_RESULTS)/
+	cp $(BACK_PLACED)/3_place.sdc $(BACK_PLACED)/m7_bands.txt $(BACK_PLACED)/slices.tsv $(BACK_PLACED)/scan_chains.tsv $(BACK_RESULTS)/
 	cp $(BACK_PLACED)/3_place.odb $@
 
 # Clock tree and its repair
-$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb flow/cts.tcl flow/cts_repair.tcl $(BACK_COMMON)
+$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb flow/cts.tcl flow/macro_tracks.tcl flow/cts_repair.tcl $(BACK_COMMON)
 	$(BACK_ORFS) do-4_1_cts do-4_cts
 	$(call BACK_DEF,$@,$(BACK_RESULTS)/4_cts.def)
 

@@ -16,7 +16,7 @@ set die_y2 [ord::dbu_to_microns [$die yMax]]
 # Each band spans whole tracks and sits in the middle of its share of the die.
 set track_count [expr {int(($die_x2 - $die_x1 - $m7_offset) / $m7_pitch) + 1}]
 set ::pgd_band_pitch [expr {($die_x2 - $die_x1) / $band_count}]
-set band_tracks [expr {int(round($track_count * $band_share / $band_count))}]
+set band_tracks [expr {int(ceil($track_count * $band_share / $band_count))}]
 set ::pgd_bands {}
 for {set band 0} {$band < $band_count} {incr band} {
   set centre [expr {$die_x1 + ($band + 0.5) * $::pgd_band_pitch}]

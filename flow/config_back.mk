@@ -31,6 +31,7 @@ export TNS_END_PERCENT = 100
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(PGD_ROOT)/flow/groute_post.tcl
+export PGD_GRT_SLACK_LIMIT = -20
 
 # Detailed route
 export POST_DETAIL_ROUTE_TCL = $(PGD_ROOT)/flow/droute_post.tcl
@@ -41,4 +42,3 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_FINAL_REPORT_TCL = $(PGD_ROOT)/flow/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(PGD_ROOT)/flow/final_post.tcl
 export GDS_ALLOW_EMPTY = fakeram.*
-export SKIP_REPORT_METRICS = 0

@@ -1,4 +1,4 @@
-# Clock tree set-up: clock wire values and the SRAM clock pins taken off the tree
+# Clock tree set-up: macros onto the routing grid, clock wire values, SRAM clock pins off the tree
 
 source $::env(PGD_ROOT)/flow/macro_tracks.tcl
 

@@ -80,16 +80,10 @@ detailed_placement
 # pclk tree
 # A clock of few registers can be left on its port net, which sign-off does not take as a tree.
 set pclk_net [[$block findBTerm pclk] getNet]
-set pclk_loads 0
-foreach iterm [$pclk_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    incr pclk_loads
-  }
-}
-if {$pclk_loads > 1} {
+if {[drives_registers $pclk_net]} {
   insert_buffer -net [$pclk_net getName] -buffer_cell BUFx4_ASAP7_75t_SL \
     -buffer_name pclk_root -net_name pclk_root
-  puts "cts: pclk had $pclk_loads loads on its port net, buffered"
+  puts "cts: pclk drove registers from its port net, buffered"
 }
 
 # Constraints against the built tree

@@ -1,4 +1,12 @@
-# Global route figures before detailed routing
+# Global route figures, and the gate before detailed routing
 
 source $::env(PGD_ROOT)/flow/stage_report.tcl
 pgd_stage_report grt
+
+# Detailed routing gains some 20 to 40 ps, but not a miss of more than the limit.
+with_output_to_variable worst { report_worst_slack -max }
+set slack [lindex $worst end]
+if {$slack < $::env(PGD_GRT_SLACK_LIMIT)} {
+  error "global route: worst setup slack $slack ps is under $::env(PGD_GRT_SLACK_LIMIT) ps, so the paths and congestion are read before detailed routing"
+}
+puts "global route: worst setup slack $slack ps"

@@ -1,10 +1,11 @@
 # Macro pins onto the M4 tracks, with room between stacked macros
 #
 # The router reaches an SRAM pin only along an M4 track through it. A macro placed off that grid
-# is moved by the least step onto it, within the core. The lowest pins of a macro stand 48 nm
-# above its edge, so a macro that abuts it from below would break the end-of-line rule of a wire
-# into them: that one moves one track further down. The grid's vias onto the M4 pins move along.
-# A macro that is already on the grid and clear of others stays where it is.
+# is moved by the least step onto it, within the core. A macro that abuts another from below
+# breaks two M4 rules there: the wire into the upper macro's lowest pin (48 nm above its edge)
+# ends too near the lower one, and two SRAM obstructions are wide metal, which needs 72 nm of
+# space. The lower macro therefore moves down by whole tracks until 72 nm are free. The grid's vias
+# onto the M4 pins move along. A macro that is on the grid and clear of others stays where it is.
 
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
@@ -45,15 +46,16 @@ foreach inst [$block getInsts] {
   dict set steps $inst $step
 }
 
-# A track of room under each macro that stands on another
+# Room under each macro that stands on another
+set room [ord::microns_to_dbu 0.072]
 foreach upper $macros {
   set upper_box [$upper getBBox]
   foreach lower $macros {
     set lower_box [$lower getBBox]
     if {$lower eq $upper || [$lower_box xMax] <= [$upper_box xMin] || [$lower_box xMin] >= [$upper_box xMax]} continue
     set gap [expr {([$upper_box yMin] + [dict get $steps $upper]) - ([$lower_box yMax] + [dict get $steps $lower])}]
-    if {$gap >= 0 && $gap < $track_step} {
-      dict incr steps $lower [expr {-$track_step * int(ceil(double($track_step - $gap) / $track_step))}]
+    if {$gap >= 0 && $gap < $room} {
+      dict incr steps $lower [expr {-$track_step * int(ceil(double($room - $gap) / $track_step))}]
     }
   }
 }

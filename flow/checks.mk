@@ -1,0 +1,83 @@
+# Project checks of the routed pgd_top and the scan shift simulation, run from the repository root
+
+include tools/tools.mk
+
+CHECKS_BUILD := build/checks
+ROUTED_DEF ?= build/back/final/pgd_top.def
+ROUTED_NETLIST ?= build/back/final/pgd_top.v
+
+# Lists of the placement that the back end started from
+ROUTED_LISTS ?= $(or $(BACK_RESULTS),build/back/orfs/results/asap7/pgd/back)
+
+CHECKS_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CHECKS_OPENROAD = TECH_LEF=$(CHECKS_LEF_DIR)/asap7_tech_1x_201209.lef \
+  SC_LEF="$(CHECKS_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(CHECKS_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef" \
+  ADDITIONAL_LEFS="$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(CHECKS_LEF_DIR)/$(macro).lef)" \
+  PGD_LISTS=$(ROUTED_LISTS) openroad -exit -no_init -threads $(TOOL_THREADS)
+ROUTED_CHECK = $(CHECKS_OPENROAD) signoff/check_routed.tcl
+
+.PHONY: check_routed check_routed_fails scan_shift scan_shift_fails
+
+# Slices, M7 bands, pin sides and threshold mix
+check_routed:
+	mkdir -p $(CHECKS_BUILD)
+	PGD_DEF=$(ROUTED_DEF) $(ROUTED_CHECK) > $(CHECKS_BUILD)/check_routed.log 2>&1 || (cat $(CHECKS_BUILD)/check_routed.log; exit 1)
+	grep -E "^(slices|m7|pins|threshold):|check_routed passed" $(CHECKS_BUILD)/check_routed.log
+
+# Each part of the check must fail on a copy of the routed DEF with one fault in it.
+BAD_DEFS := $(addprefix $(CHECKS_BUILD)/bad/,slice.def band.def pin.def threshold.def)
+
+# The first lane register of the list, moved 2 um to the east
+$(CHECKS_BUILD)/bad/slice.def: $(ROUTED_DEF) $(ROUTED_LISTS)/slices.tsv
+	mkdir -p $(dir $@)
+	NAME="$$(awk -F'\t' '!/^#/ && $$1 != "instance" { print $$1; exit }' $(ROUTED_LISTS)/slices.tsv)" \
+	  awk '$$1 == "-" && $$2 == ENVIRON["NAME"] && /PLACED|FIXED/ { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 2000; break } } { print }' $< > $@
+
+# A signal wire on the middle track of the first M7 band
+$(CHECKS_BUILD)/bad/band.def: $(ROUTED_DEF) $(ROUTED_LISTS)/m7_bands.txt
+	mkdir -p $(dir $@)
+	awk -v bands=$(ROUTED_LISTS)/m7_bands.txt -v offset=16 -v pitch=64 \
+	  'BEGIN { while ((getline line < bands) > 0) if (line !~ /^#/) { split(line, band, " "); break }; x = int(((band[1] + band[2]) * 500 - offset) / pitch) * pitch + offset } \
+	  /^NETS / { nets = 1 } { print } nets && !done && /^ *\+ ROUTED/ && !/;/ { print "      NEW M7 ( " x " 40000 ) ( * 60000 )"; done = 1 }' $< > $@
+
+# pclk moved to the west edge
+$(CHECKS_BUILD)/bad/pin.def: $(ROUTED_DEF)
+	mkdir -p $(dir $@)
+	awk '/^DIEAREA/ { width = $$7 } /^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" { name = $$2 } \
+	  pins && name == "pclk" && /\+ (FIXED|PLACED)/ { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) = width - $$(i + 1); break } } { print }' $< > $@
+
+# Every LVT inverter and buffer turned SLVT
+$(CHECKS_BUILD)/bad/threshold.def: $(ROUTED_DEF)
+	mkdir -p $(dir $@)
+	sed -E 's/^( +- [^ ]+ (INV|BUF)[^ ]*_ASAP7_75t_)L /\1SL /' $< > $@
+
+check_routed_fails: $(BAD_DEFS)
+	! PGD_DEF=$(CHECKS_BUILD)/bad/slice.def $(ROUTED_CHECK) > $(CHECKS_BUILD)/bad/slice.log 2>&1
+	grep -E "^  slices: .* from its site" $(CHECKS_BUILD)/bad/slice.log
+	! PGD_DEF=$(CHECKS_BUILD)/bad/band.def $(ROUTED_CHECK) > $(CHECKS_BUILD)/bad/band.log 2>&1
+	grep -E "^  m7: the track at .* carries" $(CHECKS_BUILD)/bad/band.log
+	! PGD_DEF=$(CHECKS_BUILD)/bad/pin.def $(ROUTED_CHECK) > $(CHECKS_BUILD)/bad/pin.log 2>&1
+	grep -E "^  pins: pclk .* not on the east edge" $(CHECKS_BUILD)/bad/pin.log
+	! PGD_DEF=$(CHECKS_BUILD)/bad/threshold.def $(ROUTED_CHECK) > $(CHECKS_BUILD)/bad/threshold.log 2>&1
+	grep -E "^  threshold: .* above 28%" $(CHECKS_BUILD)/bad/threshold.log
+
+# Scan shift of the routed netlist, with the chain lengths of the stitch record
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_CHAINS = $(ROUTED_LISTS)/scan_chains.tsv
+SCAN_SIM = FLOW_HOME=$(FLOW_HOME) TOOL_THREADS=$(TOOL_THREADS) sh tools/scan_shift.sh
+
+$(SCAN_BUILD)/cells.v: tests/scan/cell_map.py
+	mkdir -p $(dir $@)
+	python3 tests/scan/cell_map.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+scan_shift: $(SCAN_BUILD)/cells.v
+	python3 tests/scan/chain_lengths.py $(SCAN_CHAINS) $(SCAN_BUILD)/chain_lengths.svh
+	$(SCAN_SIM) $(ROUTED_NETLIST) $(SCAN_BUILD) > $(SCAN_BUILD)/scan_shift.log 2>&1 || (cat $(SCAN_BUILD)/scan_shift.log; exit 1)
+	grep -E "^chain|SCAN SHIFT PASS" $(SCAN_BUILD)/scan_shift.log
+
+# The same simulation must fail on a copy of the netlist with two chains crossed.
+scan_shift_fails: $(SCAN_BUILD)/cells.v
+	python3 tests/scan/chain_lengths.py $(SCAN_CHAINS) $(SCAN_BUILD)/chain_lengths.svh
+	python3 tests/scan/swap_chains.py $(ROUTED_NETLIST) $(SCAN_CHAINS) $(SCAN_BUILD)/swapped.v
+	! $(SCAN_SIM) $(SCAN_BUILD)/swapped.v $(SCAN_BUILD) > $(SCAN_BUILD)/scan_shift_fails.log 2>&1
+	grep -E "^chain .* [1-9][0-9]* (wrong|changes)|SCAN SHIFT FAIL" $(SCAN_BUILD)/scan_shift_fails.log
