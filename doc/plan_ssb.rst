@@ -251,11 +251,15 @@ Latency
 -------
 
 The record leaves a fixed time after the last RE beat, well inside the 2,000 cycles
-that the interface allows. The unit testbench measures 524 cycles from the last RE
+that the interface allows. The unit testbench measures 525 cycles from the last RE
 handshake to ``fe_corr_valid``. The split below is counted from the estimator's state
 sequence. The CORDIC and the loop adder take two cycles a step, because a shift and a
 32-bit add in one cycle do not meet 941 ps after placement, and the record latency has
-room for the extra cycles.
+room for the extra cycles. The DMRS products take three stages after the operand
+register (products of six-bit pieces, the four real products, then the complex sums),
+and the drain after the pass ends one cycle after the last product has reached its
+accumulator. The selection reads each hypothesis, registers its magnitudes and sums
+them before the compare.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +269,7 @@ room for the extra cycles.
    * - Input registers, last word write, clock gate
      - 5
    * - Read pass (301 steps) and pipeline
-     - 307
+     - 308
    * - Hypothesis selection (score two stages behind the read)
      - 11
    * - Two CORDIC runs (16 steps of two cycles)
@@ -281,7 +285,7 @@ A new ``n_id`` adds the 215-cycle setup to the SSB that follows it.
 
 An estimate takes longer than the 480 beats of an SSB, so when SSBs arrive back to back
 the next pass starts late. The top-level testbench sends SSBs without gaps and measures
-567 cycles for this reason. Real SSBs are far apart, and the two buffer halves bound the
+569 cycles for this reason. Real SSBs are far apart, and the two buffer halves bound the
 wait, so the record stays well inside the 2,000 cycles.
 
 Loop gains and convergence
@@ -368,6 +372,6 @@ the latency.
    * - Unit testbench, seeds 1 to 3
      - 98 of 98 SSBs bit-exact, 89 records
    * - ``bench_ssb_latency_cycles``
-     - 524
+     - 525
    * - Unit testbench with one record bit flipped in the vectors
      - fails, as it must

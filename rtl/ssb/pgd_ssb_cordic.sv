@@ -1,6 +1,8 @@
-// Iterative vectoring CORDIC, one of 16 steps a cycle.
+// Iterative vectoring CORDIC, 16 steps of two cycles each.
 // The vector is first turned by +/-90 degrees into the right half-plane, and every step
-// then drives y towards zero with truncating shifts. The angle is in 2^-32 turns.
+// then drives y towards zero with truncating shifts. A step registers the shifted values
+// and the arctangent in its first cycle and adds them in its second. The angle is in
+// 2^-32 turns.
 module pgd_ssb_cordic (
   input  logic        clk,
   input  logic        rst,
@@ -15,9 +17,11 @@ module pgd_ssb_cordic (
   logic signed [31:0] y;
   logic [4:0]         step;
   logic               busy;
+  logic               add_cycle;
   logic [31:0]        atan;
   logic signed [31:0] x_shifted;
   logic signed [31:0] y_shifted;
+  logic [31:0]        atan_term;
 
   always_comb begin
     case (step[3:0])
@@ -40,23 +44,32 @@ module pgd_ssb_cordic (
     endcase
   end
 
-  assign x_shifted = x >>> step[3:0];
-  assign y_shifted = y >>> step[3:0];
+  // Shift cycle
+  always_ff @(posedge clk) begin
+    x_shifted <= x >>> step[3:0];
+    y_shifted <= y >>> step[3:0];
+    atan_term <= atan;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       done <= 1'b0;
       step <= '0;
+      add_cycle <= 1'b0;
     end else begin
-      done <= busy & (step == 5'd15);
+      done <= busy & add_cycle & (step == 5'd15);
       if (start) begin
         busy <= 1'b1;
         step <= '0;
+        add_cycle <= 1'b0;
       end else if (busy) begin
-        step <= step + 5'd1;
-        if (step == 5'd15) begin
-          busy <= 1'b0;
+        add_cycle <= !add_cycle;
+        if (add_cycle) begin
+          step <= step + 5'd1;
+          if (step == 5'd15) begin
+            busy <= 1'b0;
+          end
         end
       end
     end
@@ -77,15 +90,15 @@ module pgd_ssb_cordic (
         y <= y_in;
         angle <= '0;
       end
-    end else if (busy) begin
+    end else if (busy & add_cycle) begin
       if (!y[31]) begin
         x <= x + y_shifted;
         y <= y - x_shifted;
-        angle <= angle + atan;
+        angle <= angle + atan_term;
       end else begin
         x <= x - y_shifted;
         y <= y + x_shifted;
-        angle <= angle - atan;
+        angle <= angle - atan_term;
       end
     end
   end

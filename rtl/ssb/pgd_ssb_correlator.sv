@@ -79,37 +79,73 @@ module pgd_ssb_correlator (
   // Coherent segments
   logic [3:0]         lane_signs;
   logic [3:0]         lane_used;
+  logic [95:0]        sequence_terms;
+  logic [2:0]         sequence_negations;
+  logic               sequence_valid;
+  logic               sequence_start;
+  logic               sequence_end;
   logic signed [15:0] lane_sum_i;
   logic signed [15:0] lane_sum_q;
+  logic signed [15:0] lane_total_i;
+  logic signed [15:0] lane_total_q;
+  logic               total_valid;
+  logic               total_start;
+  logic               total_end;
   logic signed [15:0] segment_i;
   logic signed [15:0] segment_q;
   logic signed [15:0] segment_next_i;
   logic signed [15:0] segment_next_q;
 
-  assign lane_signs = pss_word ? pss_bits : sss_bits;
+  // Only sequence words use the sums, so the symbol alone picks the signs
+  assign lane_signs = (word_symbol == 2'd0) ? pss_bits : sss_bits;
   assign lane_used = (word_position == 6'd45) ? 4'b0111 : 4'b1111;
 
+  // Signed lane terms, then lane sums, then the segment add. A negated lane is kept as
+  // its complement, and the count of negated lanes adds the missing ones.
+  logic [95:0] lane_terms;
+  logic [2:0]  lane_negations;
+
   always_comb begin
-    lane_sum_i = '0;
-    lane_sum_q = '0;
+    lane_terms = '0;
+    lane_negations = '0;
     for (int l = 0; l < 4; l++) begin
       if (lane_used[l]) begin
-        if (lane_signs[l]) begin
-          lane_sum_i = lane_sum_i - 16'(signed'(word_data[24 * l +: 12]));
-          lane_sum_q = lane_sum_q - 16'(signed'(word_data[24 * l + 12 +: 12]));
-        end else begin
-          lane_sum_i = lane_sum_i + 16'(signed'(word_data[24 * l +: 12]));
-          lane_sum_q = lane_sum_q + 16'(signed'(word_data[24 * l + 12 +: 12]));
-        end
+        lane_terms[24 * l +: 24] = word_data[24 * l +: 24] ^ {24{lane_signs[l]}};
+        lane_negations = lane_negations + 3'(lane_signs[l]);
       end
     end
   end
 
-  assign segment_next_i = (segment_start ? 16'sd0 : segment_i) + lane_sum_i;
-  assign segment_next_q = (segment_start ? 16'sd0 : segment_q) + lane_sum_q;
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      sequence_valid <= 1'b0;
+      total_valid <= 1'b0;
+    end else begin
+      sequence_valid <= pss_word | sss_word;
+      total_valid <= sequence_valid;
+    end
+    sequence_start <= segment_start;
+    sequence_end <= segment_end;
+    sequence_terms <= lane_terms;
+    sequence_negations <= lane_negations;
+    total_start <= sequence_start;
+    total_end <= sequence_end;
+    lane_total_i <= lane_sum_i;
+    lane_total_q <= lane_sum_q;
+  end
+
+  assign lane_sum_i = 16'(signed'(sequence_terms[11:0])) + 16'(signed'(sequence_terms[35:24]))
+                      + 16'(signed'(sequence_terms[59:48])) + 16'(signed'(sequence_terms[83:72]))
+                      + 16'(sequence_negations);
+  assign lane_sum_q = 16'(signed'(sequence_terms[23:12])) + 16'(signed'(sequence_terms[47:36]))
+                      + 16'(signed'(sequence_terms[71:60])) + 16'(signed'(sequence_terms[95:84]))
+                      + 16'(sequence_negations);
+
+  assign segment_next_i = (total_start ? 16'sd0 : segment_i) + lane_total_i;
+  assign segment_next_q = (total_start ? 16'sd0 : segment_q) + lane_total_q;
 
   always_ff @(posedge clk) begin
-    if (pss_word | sss_word) begin
+    if (total_valid) begin
       segment_i <= segment_next_i;
       segment_q <= segment_next_q;
     end
@@ -131,7 +167,7 @@ module pgd_ssb_correlator (
       if (square_state != 2'd0) begin
         metric <= metric + 32'(square);
       end
-      if ((pss_word | sss_word) & segment_end) begin
+      if (total_valid & total_end) begin
         square_in <= segment_next_i[15:2];
         square_next <= segment_next_q[15:2];
         square_state <= 2'd1;
@@ -204,6 +240,14 @@ module pgd_ssb_correlator (
   logic signed [11:0] x_q;
   logic signed [11:0] y_i;
   logic signed [11:0] y_q;
+  logic signed [12:0] piece_product [4][4];
+  logic               piece_valid;
+  logic               piece_cross;
+  logic [15:0]        piece_codes;
+  logic signed [23:0] partial_product [4];
+  logic               partial_valid;
+  logic               partial_cross;
+  logic [15:0]        partial_codes;
   logic signed [24:0] product_full_re;
   logic signed [24:0] product_full_im;
   logic signed [17:0] product_re;
@@ -216,17 +260,58 @@ module pgd_ssb_correlator (
   assign x_q = operand_x[23:12];
   assign y_i = operand_y[11:0];
   assign y_q = operand_y[23:12];
-  assign product_full_re = 25'(x_i * y_i) + 25'(x_q * y_q);
-  assign product_full_im = 25'(x_q * y_i) - 25'(x_i * y_q);
+
+  // Six-bit pieces, the low piece unsigned and the high piece signed
+  function automatic logic signed [6:0] piece(input logic [11:0] value, input int half);
+    return (half == 0) ? $signed({1'b0, value[5:0]}) : 7'(signed'(value[11:6]));
+  endfunction
+
+  function automatic logic signed [12:0] piece_times(input logic signed [6:0] a, input logic signed [6:0] b);
+    logic signed [12:0] result;
+    result = a * b;
+    return result;
+  endfunction
+
+  // Real products x_i y_i, x_q y_q, x_q y_i and x_i y_q in three stages: pieces, real
+  // products, then the complex sums
+  logic [11:0] factor_a [4];
+  logic [11:0] factor_b [4];
+
+  assign factor_a = '{x_i, x_q, x_q, x_i};
+  assign factor_b = '{y_i, y_q, y_i, y_q};
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      piece_valid <= 1'b0;
+      partial_valid <= 1'b0;
+    end else begin
+      piece_valid <= operand_valid;
+      partial_valid <= piece_valid;
+    end
+    piece_cross <= operand_cross;
+    piece_codes <= operand_codes;
+    partial_cross <= piece_cross;
+    partial_codes <= piece_codes;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        piece_product[p][k] <= piece_times(piece(factor_a[p], k / 2), piece(factor_b[p], k % 2));
+      end
+      partial_product[p] <= 24'(piece_product[p][0]) + (24'(piece_product[p][1]) <<< 6)
+                            + (24'(piece_product[p][2]) <<< 6) + (24'(piece_product[p][3]) <<< 12);
+    end
+  end
+
+  assign product_full_re = 25'(partial_product[0]) + 25'(partial_product[1]);
+  assign product_full_im = 25'(partial_product[2]) - 25'(partial_product[3]);
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= operand_valid;
+      product_valid <= partial_valid;
     end
-    product_cross <= operand_cross;
-    product_codes <= operand_codes;
+    product_cross <= partial_cross;
+    product_codes <= partial_codes;
     product_re <= product_full_re[24:7];
     product_im <= product_full_im[24:7];
   end

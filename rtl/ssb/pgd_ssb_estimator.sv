@@ -95,7 +95,14 @@ module pgd_ssb_estimator (
   logic [2:0]  best;
   logic [26:0] best_score;
   logic [26:0] score;
+  logic [2:0]  score_index;
+  logic [24:0] magnitude_slope_re;
+  logic [24:0] magnitude_slope_im;
+  logic [24:0] magnitude_cross_re;
+  logic [24:0] magnitude_cross_im;
+  logic [2:0]  chosen_index;
   logic        detected;
+  logic        above_threshold;
   logic [31:0] measured_timing;
   logic        stage_start;
 
@@ -122,6 +129,8 @@ module pgd_ssb_estimator (
   logic        loop_update;
   logic        loop_fetch;
   logic        loop_done;
+  logic [2:0]  loop_index;
+  logic        loop_load;
   logic [31:0] loop_timing_out;
   logic [31:0] loop_freq_out;
 
@@ -149,14 +158,28 @@ module pgd_ssb_estimator (
   assign busy = state != IDLE;
   assign status_valid = valid;
 
-  // Hypothesis score
-  function automatic logic [26:0] magnitude(input logic [24:0] value);
+  // Hypothesis score, two stages behind select
+  function automatic logic [24:0] magnitude(input logic [24:0] value);
     logic [24:0] negated;
     negated = -value;
-    return {2'b00, value[24] ? negated : value};
+    return value[24] ? negated : value;
   endfunction
 
-  assign score = magnitude(slope_re) + magnitude(slope_im) + magnitude(cross_re) + magnitude(cross_im);
+  always_ff @(posedge clk) begin
+    magnitude_slope_re <= magnitude(slope_re);
+    magnitude_slope_im <= magnitude(slope_im);
+    magnitude_cross_re <= magnitude(cross_re);
+    magnitude_cross_im <= magnitude(cross_im);
+    chosen_index <= select;
+    score <= 27'(magnitude_slope_re) + 27'(magnitude_slope_im) + 27'(magnitude_cross_re)
+             + 27'(magnitude_cross_im);
+    score_index <= chosen_index;
+  end
+
+  // Metric and threshold are settled long before the selection ends
+  always_ff @(posedge clk) begin
+    above_threshold <= metric >= threshold;
+  end
 
   // Read address of the next step
   logic [7:0] step_addr;
@@ -285,6 +308,7 @@ module pgd_ssb_estimator (
         SERVING: begin
           if (serving_changed & valid[serving]) begin
             loop_fetch <= 1'b1;
+            loop_index <= serving;
             state <= FETCH;
           end else begin
             record_withdraw <= serving_changed;
@@ -326,7 +350,7 @@ module pgd_ssb_estimator (
 
         DRAIN: begin
           drain_count <= drain_count + 3'd1;
-          if (drain_count == 3'd5) begin
+          if (drain_count == 3'd6) begin
             release_half <= 1'b1;
             select_count <= '0;
             select <= '0;
@@ -337,13 +361,13 @@ module pgd_ssb_estimator (
         end
 
         SELECT: begin
-          if (select_count[3]) begin
+          if (select_count == 4'd10) begin
             select <= best;
-            detected <= metric >= threshold;
+            detected <= above_threshold;
             status_metric <= metric;
             status_last_index <= best;
-            status_last_missed <= metric < threshold;
-            if (metric >= threshold) begin
+            status_last_missed <= !above_threshold;
+            if (above_threshold) begin
               cordic_start <= 1'b1;
               state <= TIMING;
             end else begin
@@ -351,8 +375,8 @@ module pgd_ssb_estimator (
               state <= CLOSE;
             end
           end else begin
-            if ((select_count == 4'd0) | (score > best_score)) begin
-              best <= select;
+            if ((select_count >= 4'd2) & ((select_count == 4'd2) | (score > best_score))) begin
+              best <= score_index;
               best_score <= score;
             end
             select <= select + 3'd1;
@@ -378,6 +402,8 @@ module pgd_ssb_estimator (
         DIVIDE: begin
           if (divide_done) begin
             loop_update <= 1'b1;
+            loop_index <= best;
+            loop_load <= !valid[best];
             state <= UPDATE;
           end
         end
@@ -503,8 +529,8 @@ module pgd_ssb_estimator (
     .rst            (rst),
     .update         (loop_update),
     .fetch          (loop_fetch),
-    .index          ((state == FETCH) ? serving : best),
-    .load           (!valid[best]),
+    .index          (loop_index),
+    .load           (loop_load),
     .measured_timing(measured_timing),
     .measured_freq  (quotient),
     .accepted_timing(correction_timing),

@@ -2,7 +2,8 @@
 // An update reads the index's state from the loop macro (or starts from zero when the
 // state is not valid), runs the loop equations as a fixed sequence of adds with
 // truncating shifts, forms the coupled drift by 32 shift-add steps, and writes the
-// state back. A fetch only reads the state, for the record after a serving change.
+// state back. Each step takes two cycles, operands and shift in the first, the add in
+// the second. A fetch only reads the state, for the record after a serving change.
 module pgd_ssb_loop (
   input  logic        clk,
   input  logic        rst,
@@ -39,6 +40,7 @@ module pgd_ssb_loop (
   state_t      state;
   logic        updating;
   logic [5:0]  op;
+  logic        add_cycle;
   logic [2:0]  word;
   logic [1:0]  capture_valid;
   logic [2:0]  capture_word [2];
@@ -67,8 +69,12 @@ module pgd_ssb_loop (
   logic       timing_integral;
   logic       freq_integral;
 
-  assign timing_shift = gear(count, loop_timing[4:0]);
-  assign freq_shift = gear(count, loop_freq[4:0]);
+  // Count is settled well before step 2 uses the shifts
+  always_ff @(posedge clk) begin
+    timing_shift <= gear(count, loop_timing[4:0]);
+    freq_shift <= gear(count, loop_freq[4:0]);
+  end
+
   assign timing_integral = loop_timing[16] & !load;
   assign freq_integral = loop_freq[16] & !load;
 
@@ -140,18 +146,36 @@ module pgd_ssb_loop (
   end
 
   assign alu_shifted = $signed(alu_b) >>> alu_shift;
-  assign alu_sum = alu_a + (alu_subtract ? ~alu_shifted : alu_shifted) + 32'(alu_subtract);
 
   // Drift multiply, floor(freq * coupling / 2^32) on 33 bits
   logic [4:0]  bit_index;
   logic        coupling_bit;
-  logic [32:0] drift_term;
-  logic [32:0] drift_sum;
+  logic        coupling_sign;
 
   assign bit_index = 5'(op - 6'd10);
   assign coupling_bit = loop_coupling[bit_index];
-  assign drift_term = !coupling_bit ? 33'd0 : (bit_index == 5'd31) ? -{freq[31], freq} : {freq[31], freq};
-  assign drift_sum = {drift[31], drift} + drift_term;
+  assign coupling_sign = coupling_bit & (bit_index == 5'd31);
+
+  // Operand registers
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic        operand_carry;
+  logic [32:0] drift_term;
+  logic        drift_carry;
+
+  always_ff @(posedge clk) begin
+    operand_a <= alu_a;
+    operand_b <= alu_subtract ? ~alu_shifted : alu_shifted;
+    operand_carry <= alu_subtract;
+    drift_term <= !coupling_bit ? 33'd0 : coupling_sign ? ~{freq[31], freq} : {freq[31], freq};
+    drift_carry <= coupling_sign;
+  end
+
+  // Add cycle
+  logic [32:0] drift_sum;
+
+  assign alu_sum = operand_a + operand_b + 32'(operand_carry);
+  assign drift_sum = {drift[31], drift} + drift_term + 33'(drift_carry);
 
   // Sequence
   always_ff @(posedge clk) begin
@@ -169,6 +193,7 @@ module pgd_ssb_loop (
         IDLE: begin
           word <= '0;
           op <= '0;
+          add_cycle <= 1'b0;
           if (update | fetch) begin
             updating <= update;
             state <= (update & load) ? OPERATE : READ;
@@ -189,9 +214,12 @@ module pgd_ssb_loop (
           end
         end
         OPERATE: begin
-          op <= op + 6'd1;
-          if (op == 6'd42) begin
-            state <= WRITE;
+          add_cycle <= !add_cycle;
+          if (add_cycle) begin
+            op <= op + 6'd1;
+            if (op == 6'd42) begin
+              state <= WRITE;
+            end
           end
         end
         WRITE: begin
@@ -240,7 +268,7 @@ module pgd_ssb_loop (
           count <= (ram_rdata[23:16] == 8'hff) ? 8'hff : ram_rdata[23:16] + 8'd1;
         end
       endcase
-    end else if (state == OPERATE) begin
+    end else if ((state == OPERATE) & add_cycle) begin
       case (op)
         6'd0, 6'd4: measured <= alu_sum;
         6'd1, 6'd5: error <= alu_sum;
