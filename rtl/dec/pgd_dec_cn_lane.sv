@@ -68,6 +68,9 @@ module pgd_dec_cn_lane (
   logic [4:0] final_min2;
   logic [3:0] final_idx;
   logic [3:0] final_idx_record;
+  logic [4:0] final_offset1;
+  logic [4:0] final_offset2;
+  logic       final_parity;
   logic [9:0] final_signs;
 
   // Q store, Q in bits 7:0 and the read hard decision in bit 8
@@ -211,6 +214,16 @@ module pgd_dec_cn_lane (
     end
   end
 
+  // The offset and the sign product are taken when the search ends, not in stage 5,
+  // so that the write path keeps only the select and the add.
+  always_ff @(posedge clk) begin
+    if (update_valid && update_last) begin
+      final_offset1 <= (next_min1 == 5'd0) ? 5'd0 : next_min1 - 5'd1;
+      final_offset2 <= (next_min2 == 5'd0) ? 5'd0 : next_min2 - 5'd1;
+      final_parity <= ^next_signs;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 10; slot++) begin
       if (update_valid && update_slot[slot]) begin
@@ -227,7 +240,6 @@ module pgd_dec_cn_lane (
   logic [8:0] entry;
   logic [7:0] entry_q;
   logic       entry_hd;
-  logic [4:0] new_chosen;
   logic [4:0] new_magnitude;
   logic       new_sign;
   logic [8:0] new_wide;
@@ -244,9 +256,8 @@ module pgd_dec_cn_lane (
 
   assign entry_q = entry[7:0];
   assign entry_hd = entry[8];
-  assign new_chosen = (write_position == final_idx) ? final_min2 : final_min1;
-  assign new_magnitude = (new_chosen == 5'd0) ? 5'd0 : new_chosen - 5'd1;
-  assign new_sign = (^final_signs) ^ entry_q[7];
+  assign new_magnitude = (write_position == final_idx) ? final_offset2 : final_offset1;
+  assign new_sign = final_parity ^ entry_q[7];
   assign new_wide = new_sign ? {entry_q[7], entry_q} - {4'd0, new_magnitude}
                              : {entry_q[7], entry_q} + {4'd0, new_magnitude};
 
