@@ -24,6 +24,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(PGD_ROOT)/flow/outline.tcl
+# Core outline frozen at RTL freeze: 46% utilisation at 1.6:1 on the synthesis of commit ca024b4
+export PGD_CORE_SIZE = 274.482 171.180
 export POST_FLOORPLAN_TCL = $(PGD_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PGD_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PGD_ROOT)/flow/macros.tcl
