@@ -3,8 +3,8 @@
 include tools/tools.mk
 
 CHECKS_BUILD := build/checks
-ROUTED_DEF ?= build/back/final/pgd_top.def
-ROUTED_NETLIST ?= build/back/final/pgd_top.v
+ROUTED_DEF ?= $(BACK_FINAL)/pgd_top.def
+ROUTED_NETLIST ?= $(BACK_FINAL)/pgd_top.v
 
 # Lists of the placement that the back end started from
 ROUTED_LISTS ?= $(or $(BACK_RESULTS),build/back/orfs/results/asap7/pgd/back)

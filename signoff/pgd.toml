@@ -2,10 +2,13 @@ include = "signoff/pgd.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+back = "build/back"
+
 [files]
 synth = "build/flow/synth/pgd_top.v"
-def = "build/flow/final/pgd_top.def"
-gds = "build/flow/final/pgd_top.gds"
+def = "$back/final/pgd_top.def"
+gds = "$back/final/pgd_top.gds"
 
 [[mode]]
 name = "func"
