@@ -24,3 +24,20 @@ foreach inst [$block getInsts] {
 if {[llength $::pgd_sram_clocks] != 7} {
   error "cts: [llength $::pgd_sram_clocks] SRAM clock pins found, 7 expected"
 }
+
+# Port buffers
+# Timing repair after the tree folded the input buffer of dec_ready into the logic behind it,
+# which leaves the port with no buffer, so the buffer at each port is kept out of repair.
+set kept 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts: $kept port buffers kept out of repair"

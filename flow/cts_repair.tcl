@@ -21,14 +21,24 @@ proc driver_inst {net} {
   return NULL
 }
 
-# Leaf nets of the register tree, by the place of their buffer
+# The net at the top of a buffer chain: a port's net or a clock gate's output
+proc tree_root {net} {
+  set driver [driver_inst $net]
+  while {$driver ne "NULL" && [string match "BUF*" [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [driver_inst $net]
+  }
+  return [$net getName]
+}
+
+# Leaf nets of the register tree, by the place of their buffer and the root of their tree
 set leaves {}
 foreach net [$block getNets] {
   if {![drives_registers $net]} continue
   set driver [driver_inst $net]
   if {$driver eq "NULL" || ![string match "BUF*" [[$driver getMaster] getName]]} continue
   lassign [$driver getLocation] x y
-  lappend leaves [list $x $y $driver]
+  lappend leaves [list $x $y $driver [tree_root $net]]
 }
 puts "cts: [llength $leaves] leaf nets drive registers"
 
@@ -58,22 +68,29 @@ foreach entry $::pgd_sram_clocks {
   $gate setPlacementStatus PLACED
   $gate setLocation $gate_x $pin_y
 
+  # Only a leaf of the tree that fed the gate will do: a leaf behind another clock gate would
+  # clock the SRAM only while that gate is open.
+  set gate_root [tree_root [[$gate findITerm CLK] getNet]]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf x y leaf_buffer
+    lassign $leaf x y leaf_buffer leaf_root
+    if {$leaf_root ne $gate_root} continue
     set distance [expr {abs($x - $gate_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf_buffer
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "cts: no leaf of $gate_root near [$gate getName]"
+  }
   set feed [[$best findITerm A] getNet]
   set gate_clock [$gate findITerm CLK]
   $gate_clock disconnect
   $gate_clock connect $feed
-  puts [format "cts: %s/clk on %s, its gate %s beside it on %s above %s, %.1f um away" \
-    $macro_name $net_name [$gate getName] [$feed getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "cts: %s/clk on %s, its gate %s beside it on %s above %s of the %s tree, %.1f um away" \
+    $macro_name $net_name [$gate getName] [$feed getName] [$best getName] $gate_root [ord::dbu_to_microns $best_distance]]
 }
 detailed_placement
 

@@ -43,12 +43,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronised into clk and pclk with synchronous assertion and release"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode replaces each synchronised reset by its pin, so scan capture resets the logic directly"
-
 # Toggles and levels between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
