@@ -81,9 +81,7 @@ has 19, and a tree sized for the default comes out longer than it needs to be.
      - SLVT, see above
 
 The four unit clock gates (SSB engine, de-rate-matcher, decoder core, output
-unit) are balanced against the free branches by the builder itself. The first
-run gave a latency of 267 to 277 ps with 10 ps of skew in the builder's own
-estimate. ``pclk`` gets its own small tree (420 sinks, 17 buffers). Should the
+unit) are balanced against the free branches by the builder itself. ``pclk`` gets its own small tree (420 sinks, 17 buffers). Should the
 builder leave ``pclk`` on its port net, the post-tree hook puts a buffer on it,
 because sign-off does not count a port net as a tree.
 
@@ -105,6 +103,14 @@ A later SRAM clock would cost hold buffers on every SRAM input, which needs
 50 ps of hold at every corner. With the gate on a leaf net and buffers alone,
 the repair after the tree added 6,780 hold buffers. With the gate one level up
 and the delay cells of the next section it adds about 3,000.
+
+Input buffers
+~~~~~~~~~~~~~
+
+Sign-off wants a buffer, an inverter or a register as the first cell behind
+every switching input. The post-tree hook gives any input port that reaches
+logic straight a ``BUFx4_ASAP7_75t_L`` under ``set_dont_touch``, so that
+later repairs keep it. On the current placement this is ``dec_ready``.
 
 Constraints after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,8 +161,8 @@ one lies in a band. A global route is taken on to detailed routing only if it
 has no overflow beyond what the detailed router can fill and setup is within
 20 ps of being met. ``flow/groute_post.tcl`` stops the flow when the worst
 setup slack at global route is below ``PGD_GRT_SLACK_LIMIT`` (-20 ps), before
-the detailed router is started. ASAP7 has no antenna rules, so the antenna repair after
-each route finds nothing. The rows are filled with the platform's filler and
+the detailed router is started. ASAP7 has no antenna rules, so the antenna
+repair after each route finds nothing. The rows are filled with the platform's filler and
 decap cells. Metal fill is not added.
 
 The final report reads the extracted parasitics once for each corner (the
@@ -197,11 +203,10 @@ abstract LEF comes from the slow session.
 Results
 -------
 
-The figures below come from the placed design of the first complete floorplan
-(7 SRAMs, 92,446 cells and 5,850 taps before the tree). The flow's own figures
-use the estimated wires up to global route and the extracted ones at the end;
-the sign-off column is the sign-off tool's own extraction and timing on
-``final/pgd_top.def``. Setup is at SS, hold at FF, in ps.
+The figures below come from the placed design of the frozen outline (7 SRAMs,
+95,566 cells and 6,009 taps before the tree). The flow's own figures use the
+estimated wires up to global route and the extracted ones at the end. Setup is
+at SS, hold at FF, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -210,39 +215,38 @@ the sign-off column is the sign-off tool's own extraction and timing on
      - After the tree
      - Global route
      - Final
-     - Sign-off
    * - worst setup slack
-     - -48.8
-     - -7.9
-     - +4.8
-     - +11.1
+     - -18.1
+     - +9.1
+     - +16.8
    * - total negative setup slack
-     - -4,358
-     - -179
+     - -1,342
      - 0
-     -
+     - 0
    * - worst hold slack
-     - +11.9
-     - +12.0
-     - +2.7
-     - +7.8
-   * - hold buffers added
-     - 2,989
-     - 981
+     - +8.0
+     - +8.0
+     - +6.6
+   * - hold cells added
+     - 2,244
+     - 1,239
      -
-     -
-   * - cell area (um2)
-     - 23,054
-     - 23,324
-     - 23,324
-     -
+   * - cell and macro area (um2)
+     - 23,868
+     - 24,137
+     - 24,137
 
-Global routing ended with 28 gcell edges 28 tracks over their derated
-capacity, all with free tracks, and 0.2% of the die above what the detailed
+Global routing ended with 17 gcell edges 17 tracks over their derated
+capacity, all with free tracks, and 0.1% of the die above what the detailed
 router can fill. The detailed route closed with no violations, and no signal
-wire lies in an M7 band. The clock tree had a latency of 267 to 277 ps at SS
-(10 ps of skew by the builder's estimate, 60 ps of slew at the registers), and
-every register on a port path lies within 14 ps of the mean arrival of its
-clock. The routed block has 96,892 cells (8.3% of them SLVT) at 51% of the
-core. The whole back end, from the placed design to the views, takes about
-three minutes on four cores.
+wire lies in an M7 band. The ``clk`` tree has 19,761 sinks and 584 buffers,
+with a latency of 312 to 319 ps at SS and 7 ps of skew by the builder's
+estimate. Every register on a port path lies within 10 ps of the mean arrival
+of its clock, and no clock pin is over 60 ps of slew at TT. The routed block
+has about 99,300 cells at 51% of the core, close to the sign-off ceiling of
+100,000. Of its 3,482 hold cells, 2,175 stand on scan hops between
+neighbouring registers and 1,023 at SRAM inputs. 5.8% of the cells are SLVT.
+Sign-off reads +26.6 ps of setup slack and +6.1 ps of hold slack on this
+layout, and its size, electrical, slack and routing checks pass. The whole back
+end, from the placed design to the views, takes about three minutes on four
+cores.

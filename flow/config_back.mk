@@ -25,8 +25,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
   -max_slew $(PGD_CLOCK_SLEW) -max_skew $(PGD_CLOCK_SKEW) -distance_between_buffers $(PGD_CLOCK_BUFFER_DISTANCE)
 
 # Timing repair, in picoseconds
+# The constraints carry 8 ps of hold uncertainty, and sign-off reads hold some 5 ps better than
+# the flow's extraction, so a small hold margin suffices. Each picosecond more costs about 350
+# hold cells, most of them on scan hops.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
 
 # Global route

@@ -103,6 +103,28 @@ if {[drives_registers $pclk_net]} {
   puts "cts: pclk drove registers from its port net, buffered"
 }
 
+# Input buffers
+# Sign-off wants a buffer, an inverter or a register between every switching input and its
+# logic. An input port that the placement left straight on logic gets a buffer here, kept from
+# later repairs.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk pclk}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set name [$bterm getName]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name input_$name -net_name input_$name]
+  set_dont_touch $buffer
+  puts "cts: input $name reached logic unbuffered, buffered"
+}
+detailed_placement
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 set here [pwd]
