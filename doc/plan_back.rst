@@ -29,8 +29,8 @@ placed results are never overwritten.
      - ``flow/droute_post.tcl``
      - ``5_route.odb``, ``5_route.def``
    * - ``make final``
-     - final report, DEF, netlist, clock slew check
-     - ``flow/final_pre.tcl``, ``flow/final_post.tcl``, ``flow/clock_slew.tcl``
+     - final report, DEF, netlist
+     - ``flow/final_pre.tcl``, ``flow/final_post.tcl``
      - ``final/pgd_top.def``, ``final/pgd_top.v``
    * - ``make gds``
      - GDS merge
@@ -168,12 +168,9 @@ decap cells. Metal fill is not added.
 The final report reads the extracted parasitics once for each corner (the
 platform has one set of extraction rules, so both read the same file). It
 gives M8 and M9 the resistance of the extraction rules (8.4e-3 and 8.9e-3
-ohm/um), without which the drop analysis stops. ``flow/clock_slew.tcl`` then
-loads the typical corner alone and fails ``make final`` if any pin of the
-clock network, from the port through the buffers and gates to the register and
-SRAM pins, is over 60 ps. The final report also writes
-``pgd_port_skew.rpt``, the clock arrival of the registers on port paths against
-the mean of their clock at each corner.
+ohm/um), without which the drop analysis stops. Clock slew, port skew and
+every other limit are judged by the sign-off command alone, so the flow has no
+check of its own for them.
 
 Views
 -----

@@ -59,10 +59,7 @@ $(BACK_FINAL)/pgd_top.def: $(BACK_RESULTS)/6_final.odb
 	cp $(BACK_RESULTS)/6_final.v $(BACK_FINAL)/pgd_top.v
 	cp $(BACK_RESULTS)/6_final.def $@
 
-$(BACK_REPORTS)/pgd_clock_slew.rpt: $(BACK_RESULTS)/6_final.odb flow/clock_slew.tcl
-	$(BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=pgd_clock_slew
-
-final: $(BACK_FINAL)/pgd_top.def $(BACK_REPORTS)/pgd_clock_slew.rpt
+final: $(BACK_FINAL)/pgd_top.def
 
 # GDS from the flow's merge
 $(BACK_FINAL)/pgd_top.gds: $(BACK_FINAL)/pgd_top.def
