@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=${BUILD_DIR:-$root/build/apb}/mutants
+work=${BUILD_DIR:-$root/build/apb}/planted_faults
 python=${PYTHON:-python3}
 
 # Each line: file, original text, faulty text, separated by '@'
