@@ -279,7 +279,7 @@ Verification
 
 ``tests/unit/apb/run.sh`` runs the unit testbench of ``pgd_apb`` in
 Verilator from eight random start states, with stand-ins for the pager and
-the SSB engine. ``tests/unit/apb/mutants.sh`` runs it on faulty copies of
+the SSB engine. ``tests/unit/apb/planted_faults.sh`` runs it on faulty copies of
 the RTL, each of which must fail.
 
 .. list-table::
