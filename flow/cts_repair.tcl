@@ -156,3 +156,34 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 pgd_stage_report cts
+
+# Port buffers after repair
+# In a clean build, repair still left rst_n reaching logic and scan_out[15] driven straight by
+# logic (sign-off electrical: port_buffers), so every port is checked again once repair is done.
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || $name in {clk pclk}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![regexp {^(BUF|SDF|DFF)} $master]} {
+      set bare 1
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match "BUF*" $master]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  regsub -all {[][]} $name _ plain
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name port_$plain -net_name port_$plain]
+  set_dont_touch $buffer
+  incr added
+  puts "cts: port $name had no buffer after repair, buffered"
+}
+if {$added} {
+  detailed_placement
+  estimate_parasitics -placement
+}
