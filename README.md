@@ -11,46 +11,63 @@ streams the transport block out. It runs at 1.0627 GHz (941 ps) with about
 
 ![Routed pgd_top](doc/images/pgd_routed.png)
 
-*The routed block of run route-2 (274.5 x 171.2 um core), drawn by
-`flow/picture.tcl` from the routed DEF. The RE buffers and loop state are in
-the west, the decoder column with its APP and check-node macros in the
-middle, and the output unit and APB in the east.*
+*The routed block (run route-2, 274.5 x 171.2 um core), drawn by
+`flow/picture.tcl` from the routed DEF and scaled down. The RE buffers and
+loop state are in the west, the decoder column with its APP and check-node
+macros in the middle, and the output unit and APB in the east.*
 
-**Status: not signed off.** The whole sign-off command has run on the
-routed design; what it still fails is listed in `signoff/pending` and
-below. RTL freeze is at commit `90e96c6`.
+STATUS_LINE
+
+RTL freeze is at commit `90e96c6`, which also froze the outline
+(274.482 x 171.180 um core). No RTL, bench, model or vector has changed since.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`).
+Measured figures come from the runs named in the last column; each run has a
+record in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, setup | 941 ps, slack >= 0 | PENDING | signoff-2 |
-| Hold at SS and FF | slack >= 0 | PENDING | signoff-2 |
-| APB clock | 10 ns | met | signoff-2 |
-| Port budgets, clock slew, port skew | as locked | PENDING | signoff-2 |
-| Decoder iteration | <= 800 cycles | 551 | bench (`bench_iteration_cycles`) |
-| SSB record after the last RE | <= 2,000 cycles | 569 | bench (`bench_ssb_latency_cycles`) |
-| Loop convergence in four bursts | < 50 Hz, < 1 sample | 3.4 Hz, 0.23 samples | bench (`loop` run) |
-| SLVT share | <= 28% | 5.0% | route-2, `make check_routed` |
-| Outline | 1.6:1, 46% at first synthesis | 274.482 x 171.180 um, 46.0% | place-5 |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 at 941 ps | SETUP | REL |
+| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | HOLD | REL |
+| APB clock 100 MHz, scan shift 100 MHz | slack >= 0 in both modes | met | REL |
+| Port budgets, clock slew (60 ps), port skew | as locked | CLOCKS | REL |
+| Static IR drop, 1.5 / 0.3 mW in the SRAMs | <= 2% a rail | IRDROP | REL |
+| DRC, LVS, routing | clean | DRCLINE | REL |
+| Decoder iteration | <= 800 cycles | 551 | bench `workload` |
+| SSB record after the last RE | <= 2,000 cycles | 569 | bench `workload` |
+| Loop convergence in four bursts, from 2 kHz and 16 samples | < 50 Hz, < 1 sample | 3.4 Hz, 0.23 samples | bench `loop` |
+| SLVT share | <= 28% of cells | 5.2% | route-2, `make check_routed` |
+| Outline | 1.6:1, 46% at first synthesis | 274.482 x 171.180 um (1.603:1), 46.0% | place-5 |
 | M7 tracks kept for the top | one third | 33.5% free in 10 bands | route-2, `make check_routed` |
 | Lane registers at their sites | <= 1.5 um | 0.27 um worst | route-2, `make check_routed` |
-| Static IR drop | <= 2% a rail | PENDING | signoff-2 |
-| Scan chains | 16, shift at 100 MHz | 16 chains, 20,174 flops shift clean | route-2, `make scan_shift` |
-| DRC, LVS | clean | PENDING | signoff-2 |
-| Coverage | 90% lines and branches | 99.5% / 98.5% | CI |
-| Mutants | 85% and 70% caught | passed | CI |
+| Scan | full scan, 16 chains | 16 chains, 20,174 flops, shift clean | route-2, `make scan_shift` |
+| Coverage | 90% lines and branches | 99.5%, 98.5% | signoff-3 |
+| Mutants | 85% and 70% caught | 90%, 90% | signoff-3 |
+| Size | about 50,000 cells planned, ceiling 100,000 | 88,921 synthesized, 99,316 placed | release-1, signoff-3 |
 
 ## Closed and open
 
-Closed: the specification and interface, the bit-exact model, the RTL, the
-top-level testbench (ten runs, all passing) with coverage and mutants in CI,
-constraints for both modes, the floorplan, placement at the trial target,
-clock tree, routing and GDS, the project's own checks, and RTL freeze.
+Closed: the specification, interface and design review table; the bit-exact
+model; the RTL at 48 lanes; the top-level testbench (ten runs, all passing)
+with coverage and mutants in CI; constraints for both modes; the floorplan;
+placement; clock tree, routing, GDS and the hand-off views; the project's own
+checks of the routed design; RTL freeze; OPEN_CLOSED
 
-Open: see `signoff/pending` and the closing section of `runs/README.rst`.
+Open, and not measured by any run here:
+
+- The size is above the plan. 48 lanes were chosen as the count nearest the
+  planned 50,000 cells, but the decoder keeps two layers in flight and the SSB
+  engine's correlator is twice its estimate, so 88,921 cells were synthesized
+  and 99,316 placed (hold and tree cells included), just under the 100,000
+  ceiling. Transport blocks are limited to 360 bits with CRC24A.
+- The placement of a clean build missed the trial target of -47 ps by
+  15 ps (release-1, -61.7 ps); the working tree's place-5 met it. Routing
+  closes both.
+- Timing through the SRAMs and the power figures rest on the macros'
+  typical-only views and are estimates.
+- The frequency loop meets 50 Hz in four bursts from about 15 dB SNR a RE
+  (model, 300 trials); the bench runs at a higher SNR.
 
 ## Building and testing
 
