@@ -111,3 +111,73 @@ named in the last column.
      - 0
      - 24,130
      - ``route_signoff.rst``
+   * - signoff-2
+     - 7c70959
+     - whole sign-off on route-2
+     - +28.6
+     - 0
+     - +4.3
+     -
+     - 0 (deck)
+     -
+     - ``route_signoff.rst``
+   * - route-3
+     - c96e252
+     - GDS
+     - +16.8
+     - 0
+     - +6.6
+     - 33 (global), 0 after detailed
+     - 0
+     - 24,137
+     - ``route_signoff.rst``
+   * - signoff-3
+     - c96e252
+     - whole sign-off on route-3: SIGNOFF PASS
+     - +26.6
+     - 0
+     - +6.1
+     -
+     - 0 (deck)
+     -
+     - ``route_signoff.rst``
+   * - release-1
+     - 2fb746f
+     - clean checkout, ``make signoff`` prerequisites, placement
+     - -61.7
+     - -441
+     -
+     -
+     -
+     - 21,408 (46.0%)
+     - ``route_signoff.rst``
+   * - release-1
+     - 2fb746f
+     - GDS and views
+     - +48.0
+     - 0
+     - +0.5
+     - 13 (global), 0 after detailed
+     - 0
+     - 24,093
+     - ``route_signoff.rst``
+   * - release-2
+     - 5992c75
+     - clean checkout, GDS and views
+     - +18.4
+     - 0
+     - +7.1
+     -
+     - 0
+     -
+     - ``route_signoff.rst``
+   * - release-2
+     - 5992c75
+     - whole sign-off: SIGNOFF PASS
+     - +30.7
+     - 0
+     - +6.4
+     -
+     - 0 (deck)
+     -
+     - ``route_signoff.rst``

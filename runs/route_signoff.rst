@@ -70,3 +70,99 @@ detailed router resolved. The project's own checks passed on it (``make
 check_routed scan_shift``): lane registers at most 0.270 um from their
 sites, 1,450 of 4,323 M7 tracks (33.5%) free in the ten bands, every pin on
 its edge, 5.2% SLVT cells, and all 16 chains shifting clean at 10 ns.
+
+signoff-2 ran the whole command on route-2. 27 checks passed; setup +28.6
+ps, hold +4.3 ps. One failed::
+
+    FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: dec_ready
+
+Keeping the port buffers out of repair had not helped, because the
+placement had already left ``dec_ready`` without a buffer. The step after the
+tree now puts a buffer on any input port that reaches logic directly and
+keeps it out of later repairs (``flow/cts_repair.tcl``, commit c96e252). The
+hold margin of the flow's repair went from 12 to 8 ps at the same time, the
+constraints' own hold uncertainty, which saved about 1,400 hold cells.
+
+route-3 is route-2 with that step (setup +16.8 ps, hold +6.6 ps by the
+flow, 33 global-route edges over their derated capacity and no router
+violations, 99,316 placed cells). signoff-3 ran the whole command on it
+(``signoff run signoff/pgd.toml -D back=build/backrf3 -j 8 --record``, 25
+minutes) and ended::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS pgd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff-3)
+     - Value
+   * - setup slack, func SS / TT / FF
+     - +26.6 / +179.9 / +221.9 ps
+   * - hold slack, func SS / TT / FF
+     - +16.2 / +13.2 / +6.1 ps
+   * - clock latency, skew, slew at TT
+     - 289.8 ps at SS, 15.8 ps, 43.6 ps
+   * - port skew
+     - 7.9 ps
+   * - power on the workload
+     - 44.7 mW (macros 16.2, clock 6.3, leakage 1.1)
+   * - static IR drop
+     - 7.4 mV, 1.06% of 0.7 V
+   * - DRC, router
+     - 0 violations, 50,115 markers in rules that stock blocks break too
+   * - coverage, mutants
+     - 99.5% lines, 98.5% branches; 90% and 90% caught
+
+Notes from signoff-3 that are not misses: paths through the SRAM macros and
+the power figures rest on the macros' typical-only views, so they are
+estimates; the deck ran on 101 of the die's 504 windows; 24 of 61,852 RTL
+compare points (the correlator's metric) rest on 20,000 random cycles rather
+than a proof.
+
+release-1 rebuilt the design from a clean checkout of 2fb746f in a folder
+of its own (``make place check_floorplan check_floorplan_fails equiv final gds
+views check_routed check_routed_fails scan_shift scan_shift_fails``, then the
+sign-off command with ``--record``). The clean build does not repeat the
+working tree's netlist: its synthesis gave 88,921 cells against 89,089, and
+its placement missed the trial target (WNS -61.7 ps, TNS -441 ps, against
+-40.0 and -204 ps in place-5). The cause was not traced; the working tree
+had built its first synthesis pass incrementally over several commits. Its routed result met the
+flow's timing (setup +48.0 ps, hold +0.5 ps, no router violations), and the
+project's checks passed on it.
+
+release-1's sign-off then failed one item::
+
+    FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: rst_n, scan_out[15]
+
+Repair had folded those ports' buffers into the logic again. The step after
+repair now checks every port once more and buffers any that drives, or is
+driven by, anything but a buffer (a register also counts for an input), and
+keeps the buffer out of later changes (commit 5992c75). On the clean build
+this added 61 buffers; the flow's final figures were setup +18.4 ps, hold
++7.1 ps and no router violations.
+
+release-2 is that clean build with this step: the checkout of 2fb746f with
+``flow/cts_repair.tcl`` of 5992c75, which differs from 2fb746f only in that
+file and in documents. The back end, the views and the project's checks were
+rerun, then ``signoff run signoff/pgd.toml -j 8 --record`` (27 minutes)::
+
+    PASS  slack        33 of 33 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS pgd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack +30.7 ps at SS, hold +6.4 ps at FF (+22.2 ps at SS), clock slew
+45.4 ps, skew 21.2 ps, port skew 11.0 ps, IR drop 1.05%, power 44.5 mW,
+88,914 synthesized and 99,025 placed cells. ``runs/signoff.csv`` holds its
+figures. The project's checks on the same layout: lane registers at most
+0.270 um from their sites, 1,450 of 4,323 M7 tracks (33.5%) free in the
+bands, all pins on their edges, 5.0% SLVT cells, and all 16 chains shifting
+clean. A landing run of ``make ci`` on a clone of 133084a passed 11 of 11
+steps in 22 minutes.

@@ -1,0 +1,19 @@
+name,figure,value
+pgd,bench_apb_max_wait_cycles,2
+pgd,bench_iteration_cycles,551
+pgd,bench_loop_freq_error_hz,3.39
+pgd,bench_loop_timing_error_samples,0.2298
+pgd,bench_ssb_latency_cycles,569
+pgd,cell_area_um2,15106
+pgd,core_area_um2,46985.8
+pgd,die_area_um2,47953.1
+pgd,excepted_endpoints,2268
+pgd,exceptions,8
+pgd,hold_slack_ns,0.006389
+pgd,max_delays_ns,10.941
+pgd,period_ns,0.941
+pgd,power_mw,44.4635
+pgd,setup_slack_ns,0.03072
+pgd,synth_cells,88914
+pgd,timed_endpoints,81369
+pgd,wire_length_um,690662
