@@ -95,3 +95,10 @@ max = 49.999
 [[goal]]
 figure = "bench_loop_timing_error_samples"
 max = 0.999
+
+# Outline frozen at RTL freeze: 1.6:1 at 46% starting utilisation,
+# core 274.482 x 171.180 um inside a 1.08 um margin, die 276.642 x 173.340 um
+[[goal]]
+figure = "die_area_um2"
+min = 47953.0
+max = 47953.3
