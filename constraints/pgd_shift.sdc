@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # Test pins
-# Scan flops shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free. On the tester it switches between shift and capture at the
+# shift clock, so its network to the scan flops and the clock gates' test enables
+# must meet this period and hold, and only this mode times it at sign-off.
 # Resets come straight from their pins
 set_case_analysis 1 [get_ports test_mode]
 

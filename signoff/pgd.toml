@@ -43,6 +43,15 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronised into clk and pclk with synchronous assertion and release"
 
+# In test mode both resets bypass their synchronisers and reach the registers of
+# either clock. The tester holds them still through shift and capture, so they
+# change only between patterns, with the clocks stopped.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode: both resets bypass their synchronisers and are held static by the tester during shift and capture"
+
 # Toggles and levels between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
