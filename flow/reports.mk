@@ -1,0 +1,19 @@
+# Path reports of the routed pgd_top, run from the repository root
+
+PATHS_BUILD := build/checks/paths
+# One set of extraction rules serves every corner, so one SPEF serves both.
+PATHS_SPEF ?= $(BACK_RESULTS)/6_final.spef
+PATHS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PATHS_LIBS = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+               $(wildcard $(PATHS_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
+             $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(PATHS_LIB_DIR)/$(macro).lib)
+PATHS_CASES := func_SS func_FF shift_SS shift_FF
+
+.PHONY: worst_paths
+worst_paths: $(foreach case,$(PATHS_CASES),$(PATHS_BUILD)/$(case).rpt)
+
+$(PATHS_BUILD)/%.rpt: $(ROUTED_DEF) flow/worst_paths.tcl
+	mkdir -p $(dir $@)
+	PGD_DEF=$(ROUTED_DEF) PGD_SPEF=$(PATHS_SPEF) PGD_MODE=$(word 1,$(subst _, ,$*)) PGD_CORNER=$(word 2,$(subst _, ,$*)) \
+	  LIB_FILES="$(call PATHS_LIBS,$(word 2,$(subst _, ,$*)))" $(CHECKS_OPENROAD) flow/worst_paths.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	grep -A1000 '^worst_paths: mode' $@.log > $@
