@@ -60,4 +60,18 @@ comma := ,
 xcheck:
 	sh tools/xcheck.sh
 
+# Cells, flops and area by unit, with the hierarchy kept
+# The floorplan of the second synthesis pass is named in flow/flow.mk, which is read
+# after this file, so it is made by a make call of its own.
+UNIT_SIZES_DIR ?= $(BUILD)/size/units
+
+.PHONY: unit_sizes
+unit_sizes:
+	$(MAKE) --no-print-directory $(SYNTH_FLOORPLAN)
+	mkdir -p $(UNIT_SIZES_DIR)
+	FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) tools/synth_units.tcl $(RTL_LIST) $(UNIT_SIZES_DIR) $(SYNTH_FLOORPLAN) \
+	  > $(UNIT_SIZES_DIR).log 2>&1 || (tail -20 $(UNIT_SIZES_DIR).log; exit 1)
+	$(SYNTH_LOG_CHECK) $(UNIT_SIZES_DIR).log
+	cat $(UNIT_SIZES_DIR)/units.txt
+
 endif
