@@ -83,6 +83,156 @@ reads the 240 words of one half once, and the CORDIC, loop update and state
 memory add about 160 cycles, so about 400 cycles are used. The SSB section
 gives the figure the RTL reaches.
 
+The design is planned at about 89,000 synthesized cells with 48 lanes, and
+about 99,000 placed cells once the clock tree, hold and port buffers are in
+(88,914 and 99,025 in run release-2). The limits set the size at 100,000
+cells, and sign-off allows a synthesized netlist 1.5 times that.
+The first estimate was about 63,000 cells at 64 lanes, already above the
+50,000 then planned, and the first synthesis took 48 lanes as the count
+nearest that plan. The table gives each unit as synthesized with every module
+kept (run unit-sizes, ``make unit_sizes``) beside its first estimate. The
+estimates are for 64 lanes, so the lanes' one is 19,200 cells at 48 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - First estimate
+     - Cells
+     - Flops
+     - Area (um2)
+   * - decoder lanes
+     - ``pgd_dec_cn_lane`` (48), ``pgd_dec_q_slots``
+     - 25,600
+     - 45,642
+     - 9,954
+     - 6,267
+   * - QSN
+     - ``pgd_dec_qsn``
+     - 8,000
+     - 4,949
+     - 774
+     - 760
+   * - sequencer and scoreboard
+     - ``pgd_dec_sequencer``, ``pgd_dec_bg2_rom``, ``pgd_dec_scoreboard``,
+       ``pgd_dec_rotation``, ``pgd_dec_early_stop``, ``pgd_dec_core`` (own
+       logic)
+     - 3,000
+     - 5,100
+     - 600
+     - 603
+   * - APP memory interface
+     - ``pgd_dec_app_mem``
+     - 2,500
+     - 1,950
+     - 776
+     - 307
+   * - check-node memory interface
+     - ``pgd_dec_cn_mem``
+     - 3,500
+     - 6,244
+     - 1,686
+     - 863
+   * - de-rate-matcher
+     - ``pgd_page_derate``, ``pgd_page_divider``, ``pgd_page_llr_input``
+     - 6,000
+     - 4,365
+     - 801
+     - 589
+   * - output unit
+     - ``pgd_page_output``
+     - 2,000
+     - 1,191
+     - 314
+     - 171
+   * - job check and control
+     - ``pgd_pager``, ``pgd_page_check``
+     -
+     - 659
+     - 123
+     - 86
+   * - SSB input and correlator
+     - ``pgd_ssb_input``, ``pgd_ssb_correlator``, ``pgd_ssb_gold``
+     - 6,000
+     - 14,295
+     - 3,034
+     - 2,091
+   * - CORDIC and loops
+     - ``pgd_ssb_cordic``, ``pgd_ssb_divider``, ``pgd_ssb_loop``
+     - 4,000
+     - 3,715
+     - 652
+     - 522
+   * - SSB estimator control and correction port
+     - ``pgd_ssb_estimator``, ``pgd_ssb_engine``
+     -
+     - 3,381
+     - 865
+     - 490
+   * - APB and crossings
+     - ``pgd_apb``, ``pgd_apb_registers``, ``pgd_apb_clk_side``,
+       ``pgd_apb_window``, ``pgd_sync``, ``pgd_reset_sync``
+     - 2,500
+     - 2,183
+     - 595
+     - 313
+   * - other
+     - 11 ``pgd_clock_gate``, the access gating of the 7 SRAM wrappers, the
+       scan-out tie with its 16 buffers and 4 gates at the top
+     -
+     - 46
+     - 0
+     - 5
+   * - SRAM macros
+     - 4 fakeram_256x128, 2 fakeram7_64x256, 1 fakeram7_64x28
+     -
+     - 7
+     - 0
+     - 8,614
+   * - total
+     -
+     - about 63,000
+     - 93,727
+     - 20,174
+     - 21,680
+
+The registers decide most of the size. The only register cell allowed is a
+plain flop with an inverted output and no enable, and every register keeps
+its name and polarity, so a register bit costs about three cells: the flop,
+an inverter on its output and an AO32 that holds its value. In the flat
+netlist of release-2 about 59,000 cells are of these three kinds. The units well above
+their estimates are the ones that hold the most state:
+
+- A decoder lane has 204 flops, because two layers are in flight. It holds
+  the old record and message of the layer being read, its running minimum
+  search, the finished search of the layer being written with its offset
+  minimums, and a ten-slot Q store that both layers share. The flops, 258
+  inverters and 164 AO32 gates make up 626 of its 938 cells. The estimate of
+  400 cells a lane had a ten-entry Q FIFO and one layer at a time.
+- The check-node memory interface stages a whole layer's records (48 lanes of
+  24 bits, 1,152 flops), so that the next layer's records are read while the
+  lanes still work on the current one, and the lanes take them at a layer
+  change. With the 256 read and 256 write registers at the macro pins it
+  holds 1,686 flops.
+- In the sequencer group the base graph ROM alone is 2,499 cells of logic.
+  The rotation table (52 columns of 6 bits with the reduction mod Zc) and the
+  scoreboard's 52 column flags add 1,818 cells that the estimate left out.
+- The correlator keeps 32 accumulators of 25 bits (slope and cross, real and
+  imaginary, for each of the eight hypotheses), 800 flops with an adder each,
+  and the Gold generator keeps a start state and a working state of 31 bits
+  for both streams of every hypothesis (992 flops).
+- The SSB estimator's control with the pending configuration, the record and
+  the correction port, and the pager's job check and control, had no
+  estimate.
+
+The QSN, the APP interface, the de-rate-matcher, the output unit, the CORDIC
+and loops and the APB are within their estimates. Kept borders stop
+optimization across modules, so the run has 93,720 cells without the macros,
+4,806 (5.4%) more than the flat synthesis of release-2 with the same 20,174
+flops. The unit figures are therefore a little high, and the flat count is
+the planned total.
+
 Memories
 --------
 

@@ -305,53 +305,56 @@ column. The first iteration is shorter because it reads no records. From
 Size
 ----
 
-Synthesis of the core alone with 48 lanes (ASAP7 LVT slow corner, 941 ps)
-gives 49,300 cells, 12,965 of them registers, and meets the clock by its
-layout estimate. The worst paths are stage 5 in the lanes, from the write
-position and the Q slot through the R_new selection and the 8-bit add to
-``new_value_q``, and QSN stage 2 into Q. With inferred register clock gating
-the count is 43,200. Both are above the 40,000 cells planned for the core. A
-lane has 189 registers (Q store 90, old record and old message 31, Q and its
-read hard decision 9, running and finished searches 48, L_new 8, early stop
-3), and an ASAP7 flop with its output inverter and enable costs about three
-cells.
+With 48 lanes the core has 63,886 cells, 13,790 of them registers, when it is
+synthesized with the rest of the design and every module kept (run
+unit-sizes). The main sizes give the planned size of the whole design and the
+reasons why the core is above the 40,000 cells first estimated for 64 lanes. A
+lane has 204 registers (Q store 90, old record and old message 31, Q and its
+read hard decision 9, running search 24, finished search with its offset
+minimums, record index and parity 39, L_new 8, early stop 3), and an ASAP7
+flop with its output inverter and enable costs about three cells.
 
-.. list-table:: Cells by module, synthesized with kept hierarchy
+.. list-table:: Cells by module, run unit-sizes
    :header-rows: 1
 
    * - Module
      - Cells
      - Registers
    * - ``pgd_dec_cn_lane`` (each, 48 of them)
-     - 815
-     - 189
+     - 938
+     - 204
    * - ``pgd_dec_qsn``
-     - 5,661
+     - 4,949
      - 774
    * - ``pgd_dec_cn_mem``
-     - 5,074
+     - 6,244
      - 1,686
    * - ``pgd_dec_app_mem``
-     - 1,954
+     - 1,950
      - 776
    * - ``pgd_dec_sequencer`` with ROM and scoreboard
-     - 3,180
-     - 204
+     - 3,468
+     - 242
    * - ``pgd_dec_rotation``
-     - 1,273
+     - 1,556
      - 348
    * - ``pgd_dec_q_slots``
-     - 468
-     - 102
+     - 618
+     - 162
    * - ``pgd_dec_early_stop``
-     - 62
+     - 61
      - 10
 
-Kept hierarchy stops optimization across module borders, so these counts add
-up to 56,800, more than the flat synthesis. The counts were taken before the
-write position and slot copies and the ahead registers of the write order were
-added. With 48 lanes these add 38 registers to the sequencer and 60 to the slot
-allocator.
+The core's own gate and glue add 16 cells, and the four SRAM wrappers 12
+besides their macros. Kept hierarchy stops optimization across module
+borders, so these counts are a little higher than in the flat netlist.
+
+An earlier synthesis of the core alone, before the write position and slot
+copies, the ahead registers of the write order and the search offsets were
+added, gave 49,300 cells and met the clock by its layout estimate. Its worst
+paths were stage 5 in the lanes, from the write position and the Q slot
+through the R_new selection and the 8-bit add to ``new_value_q``, and QSN
+stage 2 into Q. With inferred register clock gating that count was 43,200.
 
 Verification
 ------------

@@ -227,26 +227,33 @@ unit is not yet back in its idle state, and while ``rst`` is high. The core gate
 Size
 ----
 
-Synthesis of ``pgd_pager`` with the core as a black box, on the LVT slow-corner
-libraries at 941 ps, gives these counts. The clock is met by the synthesis estimate.
+Synthesized with the rest of the design and every module kept (run unit-sizes), the
+pager's own units give these counts. The de-rate-matcher was first estimated at 6,000
+cells and the output unit at 2,000.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells
+     - Flops
    * - de-rate-matcher, LLR input and divider
-     - 4,972
+     - 4,365
+     - 801
    * - output unit
-     - 1,150
+     - 1,191
+     - 314
    * - job check
-     - 351
+     - 362
+     - 39
    * - job control and status
-     - 307
-   * - total, 1,370 of them flops
-     - 6,782
+     - 297
+     - 84
+   * - total, with the two clock gates
+     - 6,217
+     - 1,238
 
-The held column word alone is 512 of the de-rate-matcher's flops.
+The held column word alone is 384 of the de-rate-matcher's flops (48 lanes of 8 bits).
 
 Verification
 ------------

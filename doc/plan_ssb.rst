@@ -327,28 +327,30 @@ Size
 
    * - Part
      - Estimate
-     - Synthesized (LVT SS, 941 ps)
+     - Synthesized (run unit-sizes)
    * - Input and buffer control
      - 1,000
-     - 901
+     - 982
    * - Correlator
      - 5,000 with the Gold streams
-     - 8,484
+     - 9,346
    * - Gold streams and sequences
      -
-     - 3,401
+     - 3,967
    * - CORDIC, divider and loops
      - 4,000
-     - 3,766
+     - 3,715
    * - Estimator control, configuration and port
      -
-     - about 3,300
-   * - Engine
+     - 3,381
+   * - Engine, with clock gates and without the macros
      - 10,000
-     - 19,820 (3,690 registers)
+     - 21,401 (4,551 registers)
 
 The engine is about twice its estimate. The 32 hypothesis accumulators and their adders,
-the 12-bit complex multiplier and the 1,054 Gold stream registers take most of it.
+the 12-bit complex multiplier and the 1,054 Gold stream registers take most of it. Since
+the engine was first synthesized alone, the configuration and correction handling and the
+pipeline stages added for timing have raised its registers from 3,690 to 4,551.
 
 Verification
 ------------
