@@ -42,6 +42,7 @@ include flow/flow.mk
 include flow/back.mk
 include flow/checks.mk
 include flow/reports.mk
+include flow/pictures.mk
 
 # Every result from a clean checkout to GDS and the hand-off views, then the sign-off
 # command and the project's own checks of what it does not measure
