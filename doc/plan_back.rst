@@ -172,6 +172,77 @@ ohm/um), without which the drop analysis stops. Clock slew, port skew and
 every other limit are judged by the sign-off command alone, so the flow has no
 check of its own for them.
 
+Spare cells
+-----------
+
+Changes after release are made in the metal layers alone, so the block
+carries 501 spare cells for them, about 0.5% of its cells. ``flow/spares.tcl``
+creates them after global placement, once the scan chains are stitched, and
+the detailed placement of the front end legalises them with the other cells.
+They stand in small clusters. In each cluster one ``TIELOx1`` drives every
+input, so no input floats and VDD and VSS stay on supply pins. The outputs are
+left open. The spares, their tie cells and the tie nets are ``dont_touch``,
+which keeps the repairs of the later stages off them.
+
+Each cluster is centred by the placed cells it serves and then put on the
+nearest stretch of row that holds it whole, so a centre that falls on a macro
+moves to the macro's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Centres
+     - Clusters
+     - Spares of a cluster
+   * - ``lanes``
+     - the median position of each decoder lane's cells
+       (``u_pager.u_dec.g_lane[N]``)
+     - 48
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AO22x1``
+   * - ``ssb``
+     - one for every 500 cells of each SSB engine unit of 150 cells or more,
+       at the median of an equal slice of the unit by x
+     - 13
+     - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``INVx1``,
+       ``INVx2``, ``BUFx2``, ``AO22x1``
+   * - ``core``
+     - a grid of 6 by 4 over the core, about 45 um apart
+     - 24
+     - ``NAND2x2``, ``NOR2x2``, ``INVx2``, ``BUFx2``, ``AO22x1``
+
+With their tie cells the groups hold 240, 117 and 144 cells, all LVT. Every
+lane has a cluster of its own because a fix in the lane logic has to be made
+in all 48 copies. The kit has no two-input multiplexer, so ``AO22x1`` stands
+in for one, with a spare inverter on its select.
+
+There are no spare flip-flops. The floorplan check wants every scan flop on
+a chain, and a spare ``SDFHx1`` with its inputs tied would stand outside
+every chain. Its clock pin would have to be tied too, because a
+``dont_touch`` flop on a clock net stops the tree builder. A spare flop was
+not tried in sign-off's equivalence check.
+
+A cluster is named after its lane, unit or grid point (``lane7``,
+``ssb_estimator_correlator_2``, ``core_3_1``). Its spares are
+``spare_CLUSTER_N``, its tie cell ``spare_CLUSTER_tie`` and the tie net
+``spare_CLUSTER_low``. Placement writes ``spares.tsv`` beside its results with
+the instance, cell, position and group of each spare. The positions are those
+before legalisation.
+
+An ECO takes the nearest spare of the kind it needs and proceeds as follows:
+
+#. Clear ``dont_touch`` on the spare and on its tie net. The database refuses
+   to change a pin of a ``dont_touch`` cell or to connect one to a
+   ``dont_touch`` net.
+#. Move the spare's inputs from the tie net to the nets of the new logic, and
+   put its output on the loads that it is to drive.
+#. Destroy the wires of every net whose pins changed and route them again
+   between ``global_route -start_incremental`` and ``-end_incremental``,
+   followed by ``detailed_route``.
+#. Run sign-off with a ``[frozen]`` section that names the released database
+   as the start and keeps ``base_layers``. It shows that no cell moved or
+   changed.
+
 Views
 -----
 

@@ -38,7 +38,7 @@ export POST_PDN_TCL = $(PGD_ROOT)/flow/slices.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PGD_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PGD_ROOT)/flow/global_place_post.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
