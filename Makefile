@@ -44,10 +44,12 @@ include flow/checks.mk
 include flow/reports.mk
 include flow/pictures.mk
 
-# Every result from a clean checkout to GDS and the hand-off views, then the sign-off
-# command and the project's own checks of what it does not measure
-signoff: place check_floorplan check_floorplan_fails equiv final gds views check_routed check_routed_fails scan_shift scan_shift_fails
-	signoff run signoff/pgd.toml -j 8
+# Every result from a clean checkout to GDS and the hand-off views, the project's own checks
+# of what the sign-off command does not measure, then the command itself (SIGNOFF_ARGS adds
+# --release and --record for the release run)
+signoff: place check_floorplan check_floorplan_fails equiv final gds views check_routed check_routed_fails scan_shift scan_shift_fails \
+  check_lef_bands check_lef_bands_fails check_models check_models_fails
+	signoff run signoff/pgd.toml -j 8 $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/tb $(BUILD)/signoff

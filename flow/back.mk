@@ -19,8 +19,6 @@ BACK_DEF = $(BACK_PIN) env PGD_ODB=$(1) PGD_DEF=$(2) $(LAYOUT_RUN) flow/write_de
 
 BACK_COMMON := flow/config.mk flow/config_back.mk flow/stage_report.tcl
 
-.PHONY: cts grt route final gds views
-
 # Placed design from the front of the flow
 # The copy is kept while the front of the flow is being run again.
 BACK_PLACED ?= $(ORFS_RESULTS)
@@ -68,24 +66,51 @@ $(BACK_FINAL)/pgd_top.gds: $(BACK_FINAL)/pgd_top.def
 
 gds: $(BACK_FINAL)/pgd_top.gds
 
-# Hand-off views, each corner in a session of its own
+# Hand-off views
+VIEWS_NAMES := func_ss func_ff shift_ss shift_ff
+VIEWS_MODELS := $(foreach name,$(VIEWS_NAMES),$(BACK_VIEWS)/pgd_top_$(name).lib)
+VIEWS_SDC := $(addprefix $(BACK_VIEWS)/model_sdc/constraints/,pgd_func.sdc pgd_shift.sdc pgd_common.sdc)
+VIEWS_SPEF := $(BACK_VIEWS)/pgd_top_rc_nominal.spef
+VIEWS_RUN = $(BACK_ORFS) run PGD_VIEW_DIR=$(abspath $(BACK_VIEWS))
+
+# Parasitics, one extraction for every corner
+# ASAP7 has one set of extraction rules. The layout tool's own extraction of them gave 8.5% more
+# capacitance than sign-off's, so the final DEF is extracted in OpenROAD as sign-off does it.
+VIEWS_EXTRACTOR ?= openroad
+$(VIEWS_SPEF): $(BACK_FINAL)/pgd_top.def flow/views_rcx.tcl
+	mkdir -p $(BACK_VIEWS)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_rcx.tcl RUN_LOG_NAME_STEM=views_rcx \
+	  OPENROAD_EXE=$$(command -v $(VIEWS_EXTRACTOR)) PGD_VIEW_DEF=$(abspath $<)
+	test -s $@
+
+# Model constraints without driving cells
 $(BACK_VIEWS)/model_sdc/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(dir $@)
 	sed '/set_driving_cell/d' $< > $@
 
-$(BACK_VIEWS)/pgd_top_%.lib: $(BACK_RESULTS)/6_final.odb flow/views.tcl \
-  $(BACK_VIEWS)/model_sdc/constraints/pgd_func.sdc $(BACK_VIEWS)/model_sdc/constraints/pgd_common.sdc
-	$(BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  PGD_VIEW_CORNER=$* PGD_VIEW_DIR=$(abspath $(BACK_VIEWS))
+# Timing models, each mode and corner in a session of its own
+$(BACK_VIEWS)/pgd_top_%.lib: $(BACK_RESULTS)/6_final.odb $(VIEWS_SPEF) $(VIEWS_SDC) flow/views.tcl
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* PGD_VIEW_NAME=$*
+	test -s $@
 
-$(BACK_VIEWS)/pgd_top.lef: $(BACK_VIEWS)/pgd_top_slow.lib
+# Abstract with the M7 bands open
+$(BACK_VIEWS)/pgd_top.lef: $(BACK_RESULTS)/6_final.odb flow/views_lef.tcl
+	mkdir -p $(BACK_VIEWS)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef
+	test -s $@
 
+# Port timing and clock insertion for the integration notes
+$(BACK_VIEWS)/pgd_top_timing.txt: $(VIEWS_MODELS) flow/views_report.tcl
+	tclsh flow/views_report.tcl $(BACK_VIEWS) $(VIEWS_NAMES) > $@.tmp
+	mv $@.tmp $@
+
+# Netlist and constraints as they are
+# Views of earlier layouts under older names are removed, so that none is handed off by mistake.
 $(BACK_VIEWS)/pgd_top.v: $(BACK_FINAL)/pgd_top.def
 	mkdir -p $(BACK_VIEWS)
+	rm -f $(addprefix $(BACK_VIEWS)/pgd_top_,slow.lib fast.lib slow.spef fast.spef)
 	cp $(BACK_FINAL)/pgd_top.v $@
-	cp $(BACK_RESULTS)/6_final.spef $(BACK_VIEWS)/pgd_top_slow.spef
-	cp $(BACK_RESULTS)/6_final.spef $(BACK_VIEWS)/pgd_top_fast.spef
 	cp constraints/pgd_func.sdc constraints/pgd_shift.sdc constraints/pgd_common.sdc $(BACK_VIEWS)/
 
-views: $(BACK_VIEWS)/pgd_top_slow.lib $(BACK_VIEWS)/pgd_top_fast.lib $(BACK_VIEWS)/pgd_top.lef \
+views: $(VIEWS_MODELS) $(BACK_VIEWS)/pgd_top.lef $(BACK_VIEWS)/pgd_top_timing.txt \
   $(BACK_VIEWS)/pgd_top.v $(BACK_FINAL)/pgd_top.gds

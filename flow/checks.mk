@@ -81,3 +81,66 @@ scan_shift_fails: $(SCAN_BUILD)/cells.v
 	python3 tests/scan/swap_chains.py $(ROUTED_NETLIST) $(SCAN_CHAINS) $(SCAN_BUILD)/swapped.v
 	! $(SCAN_SIM) $(SCAN_BUILD)/swapped.v $(SCAN_BUILD) > $(SCAN_BUILD)/scan_shift_fails.log 2>&1
 	grep -E "^chain .* [1-9][0-9]* (wrong|changes)|SCAN SHIFT FAIL" $(SCAN_BUILD)/scan_shift_fails.log
+
+# M7 tracks that the hand-off LEF leaves to the top
+VIEWS_LEF ?= $(BACK_VIEWS)/pgd_top.lef
+LEF_BANDS_CHECK = python3 signoff/check_lef_bands.py
+
+.PHONY: check_lef_bands check_lef_bands_fails check_models check_models_fails
+
+check_lef_bands:
+	mkdir -p $(CHECKS_BUILD)
+	$(LEF_BANDS_CHECK) $(VIEWS_LEF) $(ROUTED_DEF) $(ROUTED_LISTS)/m7_bands.txt > $(CHECKS_BUILD)/check_lef_bands.log 2>&1 \
+	  || (cat $(CHECKS_BUILD)/check_lef_bands.log; exit 1)
+	cat $(CHECKS_BUILD)/check_lef_bands.log
+
+# The same check must fail on a copy of the LEF with the first band's blockage put back.
+$(CHECKS_BUILD)/bad/band.lef: $(VIEWS_LEF) $(ROUTED_LISTS)/m7_bands.txt
+	mkdir -p $(dir $@)
+	awk -v bands=$(ROUTED_LISTS)/m7_bands.txt \
+	  'BEGIN { while ((getline line < bands) > 0) if (line !~ /^#/) { split(line, band, " "); break } } \
+	  $$1 == "SIZE" { height = $$4 } { print } \
+	  $$1 == "OBS" && !done { print "    LAYER M7 ;"; print "     RECT  " band[1] " 0 " band[2] " " height " ;"; done = 1 }' $< > $@
+
+check_lef_bands_fails: $(CHECKS_BUILD)/bad/band.lef
+	! $(LEF_BANDS_CHECK) $< $(ROUTED_DEF) $(ROUTED_LISTS)/m7_bands.txt > $(CHECKS_BUILD)/bad/band_lef.log 2>&1
+	cat $(CHECKS_BUILD)/bad/band_lef.log
+	grep -E "^band  1 .*:  +0 of" $(CHECKS_BUILD)/bad/band_lef.log
+	grep -E "^check_lef_bands FAILED" $(CHECKS_BUILD)/bad/band_lef.log
+
+# Timing models against flat timing of the routed block, each mode and corner
+MODELS_BUILD := $(CHECKS_BUILD)/models
+MODELS_NAMES := func_ss func_ff shift_ss shift_ff
+MODELS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MODELS_LIBS = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+                $(wildcard $(MODELS_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
+              $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(MODELS_LIB_DIR)/$(macro).lib)
+MODELS_SPEF ?= $(BACK_VIEWS)/pgd_top_rc_nominal.spef
+MODELS_STA = PGD_NETLIST=$(ROUTED_NETLIST) PGD_SDC_DIR=$(BACK_VIEWS)/model_sdc \
+  $(LAYOUT_RUN) signoff/check_models.tcl
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z)
+
+$(MODELS_BUILD)/flat_%.tsv: $(ROUTED_NETLIST) $(MODELS_SPEF) signoff/check_models.tcl
+	mkdir -p $(dir $@)
+	PGD_SIDE=flat PGD_MODE=$(call mode_of,$*) PGD_LIBS="$(call MODELS_LIBS,$(call corner_of,$*))" \
+	  PGD_SPEF=$(MODELS_SPEF) PGD_OUT=$@ $(MODELS_STA) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); rm -f $@; exit 1)
+
+$(MODELS_BUILD)/model_%.tsv: $(BACK_VIEWS)/pgd_top_%.lib signoff/check_models.tcl
+	mkdir -p $(dir $@)
+	PGD_SIDE=model PGD_MODE=$(call mode_of,$*) PGD_MODEL=$< \
+	  PGD_OUT=$@ $(MODELS_STA) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); rm -f $@; exit 1)
+
+MODELS_PAIRS = $(foreach name,$(MODELS_NAMES),$(name):$(MODELS_BUILD)/flat_$(name).tsv:$(MODELS_BUILD)/model_$(name).tsv)
+
+check_models: $(foreach name,$(MODELS_NAMES),$(MODELS_BUILD)/flat_$(name).tsv $(MODELS_BUILD)/model_$(name).tsv)
+	python3 signoff/check_models.py $(MODELS_PAIRS) > $(MODELS_BUILD)/check_models.log 2>&1 \
+	  || (cat $(MODELS_BUILD)/check_models.log; exit 1)
+	cat $(MODELS_BUILD)/check_models.log
+
+# The same check must fail on the FF model of mode func against flat timing at SS.
+check_models_fails: $(MODELS_BUILD)/flat_func_ss.tsv $(MODELS_BUILD)/model_func_ff.tsv
+	! python3 signoff/check_models.py func_ff_against_ss:$(word 1,$^):$(word 2,$^) > $(MODELS_BUILD)/check_models_fails.log 2>&1
+	head -20 $(MODELS_BUILD)/check_models_fails.log
+	grep -m 3 -E "^  func_ff_against_ss: .* differs by" $(MODELS_BUILD)/check_models_fails.log
+	grep -E "^check_models FAILED" $(MODELS_BUILD)/check_models_fails.log
