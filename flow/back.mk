@@ -19,6 +19,18 @@ BACK_DEF = $(BACK_PIN) env PGD_ODB=$(1) PGD_DEF=$(2) $(LAYOUT_RUN) flow/write_de
 
 BACK_COMMON := flow/config.mk flow/config_back.mk flow/stage_report.tcl
 
+# Inputs of each stage, by content (flow/stamps.mk)
+BACK_STAMPS := $(BACK_BUILD)/stamps
+$(eval $(call content_stamp,$(BACK_STAMPS)/cts.sha,flow/cts.tcl flow/macro_tracks.tcl flow/cts_repair.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,$(BACK_STAMPS)/grt.sha,flow/groute_post.tcl))
+$(eval $(call content_stamp,$(BACK_STAMPS)/route.sha,flow/droute_post.tcl))
+$(eval $(call content_stamp,$(BACK_STAMPS)/final.sha,flow/final_pre.tcl flow/final_post.tcl))
+$(eval $(call content_stamp,$(BACK_STAMPS)/rcx.sha,flow/views_rcx.tcl))
+$(eval $(call content_stamp,$(BACK_STAMPS)/models.sha,flow/views.tcl))
+$(eval $(call content_stamp,$(BACK_STAMPS)/lef.sha,flow/views_lef.tcl))
+
+.PHONY: cts grt route final gds views
+
 # Placed design from the front of the flow
 # The copy is kept while the front of the flow is being run again.
 BACK_PLACED ?= $(ORFS_RESULTS)
@@ -28,28 +40,28 @@ $(BACK_RESULTS)/3_place.odb: $(wildcard $(BACK_PLACED)/3_place.odb)
 	cp $(BACK_PLACED)/3_place.odb $@
 
 # Clock tree and its repair
-$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb flow/cts.tcl flow/macro_tracks.tcl flow/cts_repair.tcl $(BACK_COMMON)
+$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb $(BACK_STAMPS)/cts.sha
 	$(BACK_ORFS) do-4_1_cts do-4_cts
 	$(call BACK_DEF,$@,$(BACK_RESULTS)/4_cts.def)
 
 cts: $(BACK_RESULTS)/4_cts.odb
 
 # Global route, judged before detailed routing
-$(BACK_RESULTS)/5_1_grt.odb: $(BACK_RESULTS)/4_cts.odb flow/groute_post.tcl
+$(BACK_RESULTS)/5_1_grt.odb: $(BACK_RESULTS)/4_cts.odb $(BACK_STAMPS)/grt.sha
 	$(BACK_ORFS) do-5_1_grt
 	$(call BACK_DEF,$@,$(BACK_RESULTS)/5_1_grt.def)
 
 grt: $(BACK_RESULTS)/5_1_grt.odb
 
 # Detailed route and filler cells
-$(BACK_RESULTS)/5_route.odb: $(BACK_RESULTS)/5_1_grt.odb flow/droute_post.tcl
+$(BACK_RESULTS)/5_route.odb: $(BACK_RESULTS)/5_1_grt.odb $(BACK_STAMPS)/route.sha
 	$(BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call BACK_DEF,$@,$(BACK_RESULTS)/5_route.def)
 
 route: $(BACK_RESULTS)/5_route.odb
 
 # Final report, DEF and netlist
-$(BACK_RESULTS)/6_final.odb: $(BACK_RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl
+$(BACK_RESULTS)/6_final.odb: $(BACK_RESULTS)/5_route.odb $(BACK_STAMPS)/final.sha
 	$(BACK_ORFS) do-finish
 
 $(BACK_FINAL)/pgd_top.def: $(BACK_RESULTS)/6_final.odb
@@ -77,7 +89,7 @@ VIEWS_RUN = $(BACK_ORFS) run PGD_VIEW_DIR=$(abspath $(BACK_VIEWS))
 # ASAP7 has one set of extraction rules. The layout tool's own extraction of them gave 8.5% more
 # capacitance than sign-off's, so the final DEF is extracted in OpenROAD as sign-off does it.
 VIEWS_EXTRACTOR ?= openroad
-$(VIEWS_SPEF): $(BACK_FINAL)/pgd_top.def flow/views_rcx.tcl
+$(VIEWS_SPEF): $(BACK_FINAL)/pgd_top.def $(BACK_STAMPS)/rcx.sha
 	mkdir -p $(BACK_VIEWS)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_rcx.tcl RUN_LOG_NAME_STEM=views_rcx \
 	  OPENROAD_EXE=$$(command -v $(VIEWS_EXTRACTOR)) PGD_VIEW_DEF=$(abspath $<)
@@ -89,12 +101,12 @@ $(BACK_VIEWS)/model_sdc/constraints/%.sdc: constraints/%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
 # Timing models, each mode and corner in a session of its own
-$(BACK_VIEWS)/pgd_top_%.lib: $(BACK_RESULTS)/6_final.odb $(VIEWS_SPEF) $(VIEWS_SDC) flow/views.tcl
+$(BACK_VIEWS)/pgd_top_%.lib: $(BACK_RESULTS)/6_final.odb $(VIEWS_SPEF) $(VIEWS_SDC) $(BACK_STAMPS)/models.sha
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* PGD_VIEW_NAME=$*
 	test -s $@
 
 # Abstract with the M7 bands open
-$(BACK_VIEWS)/pgd_top.lef: $(BACK_RESULTS)/6_final.odb flow/views_lef.tcl
+$(BACK_VIEWS)/pgd_top.lef: $(BACK_RESULTS)/6_final.odb $(BACK_STAMPS)/lef.sha
 	mkdir -p $(BACK_VIEWS)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef
 	test -s $@

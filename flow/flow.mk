@@ -24,6 +24,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages.mk \
 RTL_FILES := $(wildcard $(shell grep -v '^ *\(#\|//\)' $(RTL_LIST) 2>/dev/null))
 EQUIV_CANDIDATE_DB = $(ORFS_RESULTS)/3_place.odb
 
+# Inputs of each stage, by content
+include flow/stamps.mk
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/stages.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
+  flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/bands.tcl flow/slices.tcl flow/write_def.tcl flow/check_stage.tcl
+PLACE_INPUTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/picture.tcl flow/report_timing.tcl
+$(eval $(call content_stamp,$(FLOW_STAMPS)/synth.sha,$(SYNTH_INPUTS)))
+$(eval $(call content_stamp,$(FLOW_STAMPS)/floorplan.sha,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,$(FLOW_STAMPS)/place.sha,$(PLACE_INPUTS)))
+
 .PHONY: synth synth_floorplan floorplan place check_floorplan check_floorplan_fails equiv
 
 synth: $(ORFS_RESULTS)/1_2_yosys.v
@@ -37,7 +48,7 @@ else
 SYNTH_FLOORPLAN_INPUT := $(SYNTH_FLOORPLAN)
 endif
 
-$(SYNTH_DIR)/pgd_top.v: $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_FLOORPLAN_INPUT)
+$(SYNTH_DIR)/pgd_top.v: $(FLOW_STAMPS)/synth.sha $(SYNTH_FLOORPLAN_INPUT)
 	rm -rf $(SYNTH_DIR)/sources
 	mkdir -p $(SYNTH_DIR)/sources
 	tar cf - $(RTL_FILES) | tar xf - -C $(SYNTH_DIR)/sources
@@ -49,7 +60,7 @@ $(SYNTH_DIR)/pgd_top.v: $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) t
 # fixed lane registers) the second synthesis then reads.
 FIRST_PASS := $(FLOW_BUILD)/first_pass
 
-$(SYNTH_FLOORPLAN): $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(wildcard flow/*.tcl) flow/config.mk
+$(SYNTH_FLOORPLAN): $(FLOW_STAMPS)/synth.sha $(FLOW_STAMPS)/floorplan.sha
 	$(MAKE) --no-print-directory FLOW_BUILD=$(FIRST_PASS) PGD_FIRST_PASS=1 floorplan
 	cp $(FIRST_PASS)/orfs/results/asap7/pgd/base/2_4_floorplan_pdn.def $@
 
@@ -60,10 +71,10 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pgd_top.v
 	cp constraints/pgd_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	cp $< $@
 
-floorplan: synth
+floorplan: synth $(FLOW_STAMPS)/floorplan.sha
 	$(ORFS) floorplan pgd_floorplan_outputs
 
-place: floorplan
+place: floorplan $(FLOW_STAMPS)/place.sha
 	$(ORFS) place pgd_place_outputs
 
 check_floorplan: place

@@ -1,10 +1,9 @@
 # Stage dependencies and per-stage outputs, read by the ORFS make after its own Makefile
 
-# Each stage is rebuilt when one of its own scripts changes.
-$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(SDC_FILE) $(PGD_ROOT)/constraints/pgd_common.sdc
-$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL)
-$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(PGD_ROOT)/flow/bands.tcl $(POST_PDN_TCL)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+# Each stage is rebuilt when the content of its own scripts or settings changes. The
+# stamps are written by the outer make (flow/flow.mk) before it calls the flow.
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PGD_BUILD)/stamps/floorplan.sha
+$(RESULTS_DIR)/3_3_place_gp.odb: $(PGD_BUILD)/stamps/place.sha
 
 # A DEF beside each database
 $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb $(PGD_ROOT)/flow/write_def.tcl
