@@ -43,12 +43,13 @@ include flow/back.mk
 include flow/checks.mk
 include flow/reports.mk
 include flow/pictures.mk
+include flow/power.mk
 
 # Every result from a clean checkout to GDS and the hand-off views, the project's own checks
 # of what the sign-off command does not measure, then the command itself (SIGNOFF_ARGS adds
 # --release and --record for the release run)
 signoff: place check_floorplan check_floorplan_fails equiv final gds views check_routed check_routed_fails scan_shift scan_shift_fails \
-  check_lef_bands check_lef_bands_fails check_models check_models_fails
+  check_lef_bands check_lef_bands_fails check_models check_models_fails power_scenarios power_scenarios_fails
 	signoff run signoff/pgd.toml -j 8 $(SIGNOFF_ARGS)
 
 clean:

@@ -1580,6 +1580,114 @@ module pgd_tb;
     ssb_closed_loop();
   endtask
 
+  // Power scenarios
+  // Each test opens a window of steady activity. The bench writes no file: with +vcd, the power
+  // runs' own dump module records the design while power_window is set, and the run ends with it.
+  localparam int POWER_N_ID  = 302;
+  localparam int POWER_INDEX = 2;
+
+  bit      power_window = 1'b0;
+  realtime power_window_start = 0.0;
+
+  task automatic power_configure();
+    apb_write(ADDR_SSB_CELL, 32'(POWER_N_ID));
+    apb_write(ADDR_SSB_SERVING, 32'(POWER_INDEX));
+    apb_write(ADDR_SSB_CTRL, 32'h1);
+    job_write_fields(job_size_word(360, 1'b0), job_code_word(48, 1, 0, 2, 8), 32'd1200);
+    wait_block_ready();
+    apb_read_expect(ADDR_SSB_CTRL, 32'h1, '1);
+    apb_read_expect(ADDR_JOB_STATUS, 32'h0, '1);
+    fe_corr_ready = 1'b1;
+  endtask
+
+  task automatic power_window_open();
+    power_window_start = $realtime;
+    power_window = 1'b1;
+    step("power window opens");
+  endtask
+
+  task automatic power_window_close();
+    $display("FIGURE power_window_ns %.3f", $realtime - power_window_start);
+    power_window = 1'b0;
+    if ($test$plusargs("vcd=")) begin
+      #0;
+      bench_finish();
+    end
+  endtask
+
+  // Both engines configured and idle, clocks running, no traffic on any port
+  task automatic test_idle();
+    int cycles;
+    if (!$value$plusargs("power_cycles=%d", cycles)) begin
+      cycles = 10000;
+    end
+    power_configure();
+    apb_read_expect(ADDR_STATUS, 32'h0, '1);
+    apb_read_expect(ADDR_EVENTS, 32'h0, '1);
+    wait_clk(200);
+
+    power_window_open();
+    for (int c = 0; c < cycles; c++) begin
+      if ({fe_re_ready, llr_ready, fe_corr_valid, dec_valid} !== 4'b1000) begin
+        tb_fail($sformatf("idle: fe_re_ready %b llr_ready %b fe_corr_valid %b dec_valid %b", fe_re_ready, llr_ready,
+                          fe_corr_valid, dec_valid));
+        break;
+      end
+      @(negedge clk);
+    end
+    power_window_close();
+  endtask
+
+  // SSBs of the serving index at a fixed spacing, each answered by a record, no paging job.
+  // The warm-up SSBs come back to back, and the window starts once the loop has converged.
+  task automatic test_ssb_track();
+    int bursts;
+    int spacing;
+    int warm_up;
+    longint start;
+    real true_samples;
+    real true_hz;
+    if (!$value$plusargs("power_bursts=%d", bursts)) begin
+      bursts = 4;
+    end
+    if (!$value$plusargs("burst_cycles=%d", spacing)) begin
+      spacing = 4000;
+    end
+    warm_up = 4;
+    power_configure();
+    ssb_watch = 1'b1;
+    true_samples = 0.3;
+    true_hz = 40.0;
+
+    for (int burst = 0; burst < warm_up + bursts; burst++) begin
+      if (burst == warm_up) begin
+        wait_clk(200);
+        power_window_open();
+      end
+      start = ssb_cycle;
+      ssb_send_synth(POWER_N_ID, POWER_INDEX, true_samples, true_hz, 1'b1);
+      if (burst >= warm_up - 1) begin
+        ssb_check_near(true_samples, true_hz, POWER_INDEX, $sformatf("tracking burst %0d", burst));
+      end
+      if (burst >= warm_up) begin
+        if (ssb_cycle > start + longint'(spacing)) begin
+          tb_fail($sformatf("burst %0d took %0d cycles, more than its spacing of %0d", burst, ssb_cycle - start,
+                            spacing));
+        end
+        while (ssb_cycle < start + longint'(spacing)) begin
+          @(negedge clk);
+        end
+      end
+      true_samples += 0.05;
+      true_hz -= 2.0;
+    end
+    ssb_watch = 1'b0;
+    $display("FIGURE power_burst_cycles %0d", spacing);
+    $display("FIGURE power_bursts %0d", bursts);
+    power_window_close();
+    apb_read_expect(ADDR_JOB_STATUS, 32'h0, '1);
+  endtask
+
   // Each test runs in a process of its own, because Verilator inlines every task call
   // and one process that held all tests took half an hour to compile.
   bit run_started = 1'b0;
@@ -1587,7 +1695,7 @@ module pgd_tb;
 
   initial begin
     wait (run_started);
-    if (!(test_name inside {"workload", "loop", "ssb_cases", "paging", "registers", "llr_framing", "reset_clk", "reset_apb", "reset_sweep", "backpressure"})) begin
+    if (!(test_name inside {"workload", "loop", "ssb_cases", "paging", "registers", "llr_framing", "reset_clk", "reset_apb", "reset_sweep", "backpressure", "idle", "ssb_track"})) begin
       tb_fail($sformatf("unknown test '%s'", test_name));
       run_finished = 1'b1;
     end
@@ -1669,6 +1777,22 @@ module pgd_tb;
     wait (run_started);
     if (test_name == "backpressure") begin
       test_backpressure();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "idle") begin
+      test_idle();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ssb_track") begin
+      test_ssb_track();
       run_finished = 1'b1;
     end
   end
