@@ -86,7 +86,7 @@ VIEWS_SPEF := $(BACK_VIEWS)/pgd_top_rc_nominal.spef
 VIEWS_RUN = $(BACK_ORFS) run PGD_VIEW_DIR=$(abspath $(BACK_VIEWS))
 
 # Parasitics, one extraction for every corner
-# ASAP7 has one set of extraction rules. The layout tool's own extraction of them gave 8.5% more
+# ASAP7 has one set of extraction rules. The router's own extraction of them gives about 9% more
 # capacitance than sign-off's, so the final DEF is extracted in OpenROAD as sign-off does it.
 VIEWS_EXTRACTOR ?= openroad
 $(VIEWS_SPEF): $(BACK_FINAL)/pgd_top.def $(BACK_STAMPS)/rcx.sha

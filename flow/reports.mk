@@ -1,8 +1,8 @@
 # Path reports of the routed pgd_top, run from the repository root
 
 PATHS_BUILD := build/checks/paths
-# One set of extraction rules serves every corner, so one SPEF serves both.
-PATHS_SPEF ?= $(BACK_RESULTS)/6_final.spef
+# One set of extraction rules serves every corner, so the views' SPEF, extracted as sign-off does, serves both.
+PATHS_SPEF ?= $(BACK_VIEWS)/pgd_top_rc_nominal.spef
 PATHS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PATHS_LIBS = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
                $(wildcard $(PATHS_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
