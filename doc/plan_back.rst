@@ -37,8 +37,9 @@ placed results are never overwritten.
      -
      - ``final/pgd_top.gds``
    * - ``make views``
-     - LEF, Liberty per corner, SPEF, SDC, netlist
-     - ``flow/views.tcl``
+     - LEF, Liberty per mode and corner, SPEF, SDC, netlist
+     - ``flow/views.tcl``, ``flow/views_lef.tcl``, ``flow/views_rcx.tcl``,
+       ``flow/views_report.tcl``
      - ``views/``
 
 Every stage writes ``pgd_STAGE.rpt`` into ``build/back/orfs/reports/asap7/pgd/back``
@@ -246,11 +247,24 @@ An ECO takes the nearest spare of the kind it needs and proceeds as follows:
 Views
 -----
 
-Each Liberty model is written in a session that loads one corner only, since
-with both loaded the fast model took the slow clock-to-output. The model reads
-a copy of the functional constraints without ``set_driving_cell``, because the
-model would otherwise count the clock port's driver into every arc. The
-abstract LEF comes from the slow session.
+The views are written from the routed database, each in a session of its own.
+A timing model is written for each mode and corner, in a session that loads
+that corner alone, because with both loaded the fast model took the slow
+clock-to-output. The model reads a copy of its mode's constraints without
+``set_driving_cell``, because the model would otherwise count the clock
+port's driver into every arc.
+
+The kit has one set of extraction rules, and sign-off extracts every corner
+with it. ``flow/views_rcx.tcl`` extracts the final DEF in OpenROAD with those
+rules and the platform's via resistances, as sign-off does, and both corners'
+models rest on that one SPEF. The router's own extraction gives about 9% more
+capacitance, so it is used only inside the flow.
+
+The ten M7 bands are routing blockages in the database, so that the router
+leaves them free, and the abstract writer would copy them into the LEF's OBS,
+where they would keep the top out of the bands as well. ``flow/views_lef.tcl``
+removes the band blockages in its own session, which never writes the
+database back, and then writes the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +272,30 @@ abstract LEF comes from the slow session.
    * - File in ``build/back/views``
      - Contents
    * - ``pgd_top.lef``
-     - abstract of the routed block
-   * - ``pgd_top_slow.lib``, ``pgd_top_fast.lib``
-     - timing models at SS and FF
+     - abstract of the routed block, M7 bands open
+   * - ``pgd_top_func_ss.lib``, ``pgd_top_func_ff.lib``,
+       ``pgd_top_shift_ss.lib``, ``pgd_top_shift_ff.lib``
+     - timing models by mode and corner
    * - ``pgd_top.v``
      - final netlist, without filler and tap cells
-   * - ``pgd_top_slow.spef``, ``pgd_top_fast.spef``
-     - extracted parasitics
+   * - ``pgd_top_rc_nominal.spef``
+     - extracted parasitics, one RC set for every corner
    * - ``pgd_func.sdc``, ``pgd_common.sdc``, ``pgd_shift.sdc``
      - constraints by mode
+   * - ``pgd_top_timing.txt``
+     - clock insertion at the port registers and the worst port arcs of each
+       model (``flow/views_report.tcl``)
+
+Two checks of the views run before sign-off. ``make check_lef_bands`` reads
+the LEF and counts, band by band and over the die, the M7 tracks that no OBS
+or pin shape blocks, keeping the technology's spacing around each shape. It
+fails if a band has a blocked track or fewer than a third of the tracks are
+free. ``make check_models`` times every port of each model in a wrapper and
+compares each input's setup and hold and each output's clock-to-output delay
+with flat timing of the routed netlist in the same mode and corner, within 1%
+or 2 ps. Both checks have a ``_fails`` twin that must fail: the LEF with one
+band's blockage put back, and the FF model of ``func`` against flat timing at
+SS.
 
 Results
 -------
