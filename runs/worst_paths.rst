@@ -1,0 +1,186 @@
+Worst paths
+===========
+
+These are the worst setup and hold paths of release 1.0 (run release-3,
+commit f7feb22), from ``make worst_paths`` (``flow/worst_paths.tcl``) on the
+twin clean build of the same commit, whose routed DEF and SPEF equal the
+release run's byte for byte (rebuild-2 in ``runs/rebuild.rst``). The
+report reads the routed DEF with the views' SPEF, which equals sign-off's
+extraction, and the constraints of each mode with propagated clocks, in
+OpenROAD. Its worst slacks equal sign-off's within 0.3 ps (setup +44.5 ps
+at SS, hold +6.1 ps at FF). Slack and stage delays are in ps. A stage is the
+delay from the pin before it, so a cell's output pin carries the cell's
+delay and its input pin the wire's.
+
+Setup in ``func`` at SS
+-------------------------
+
+.. code-block:: text
+
+   == register to register (max)
+         44.5 ps  u_pager.u_dec.u_q_slots.free_slot_copy_q[48]$_DFF_P_/QN -> u_pager.u_dec.g_lane[32].u_lane.new_value_q[0]$_DFFE_PP_/D
+         45.7 ps  u_ssb.u_estimator.u_correlator.square_in[3]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_correlator.metric[31]$_DFFE_PP_/D
+         46.3 ps  u_ssb.u_estimator.n_id[4]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_gold.sss_start_x1[2]$_DFFE_PP_/D
+         46.4 ps  u_ssb.u_estimator.u_correlator.piece_product[3][0][7]$_DFF_P_/QN -> u_ssb.u_estimator.u_correlator.partial_product[3][23]$_DFF_P_/D
+         46.6 ps  u_ssb.u_estimator.n_id[4]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_gold.sss_start_x1[5]$_DFFE_PP_/D
+     largest stages of the worst path:
+          75.5 ps  _144253_/Y (XNOR2x2_ASAP7_75t_L)
+          58.8 ps  _156480_/SN (FAx1_ASAP7_75t_L)
+          47.9 ps  rebuffer1307/Y (BUFx3_ASAP7_75t_SL)
+          47.1 ps  _122461_/Y (OA222x2_ASAP7_75t_L)
+          46.5 ps  _156479_/CON (FAx1_ASAP7_75t_L)
+   
+   == input to register (max)
+         92.2 ps  dec_ready -> u_pager.u_output.dec_last$_DFFE_PP_/D
+         97.8 ps  dec_ready -> u_pager.u_output.stage_valid$_DFFE_PP_/D
+        107.0 ps  dec_ready -> u_pager.u_output.dec_data[56]$_DFFE_PP_/D
+        120.7 ps  dec_ready -> u_pager.u_output.dec_keep[4]$_DFFE_PP_/D
+        121.2 ps  dec_ready -> u_pager.u_output.dec_data[11]$_DFFE_PP_/D
+     largest stages of the worst path:
+          43.5 ps  rebuffer11745/Y (INVx2_ASAP7_75t_SL)
+          40.3 ps  _129792_/Y (AO33x2_ASAP7_75t_SL)
+          33.9 ps  port_dec_ready14061/Y (BUFx4_ASAP7_75t_L)
+          30.0 ps  _123816_/Y (OR2x6_ASAP7_75t_SL)
+          22.3 ps  rebuffer2476/Y (INVx3_ASAP7_75t_SL)
+   
+   == register to output (max)
+        129.6 ps  u_pager.u_output.dec_last$_DFFE_PP_/QN -> dec_last
+        151.8 ps  u_pager.u_output.dec_valid$_DFFE_PP_/QN -> dec_valid
+        193.0 ps  u_pager.u_dec.g_lane[44].u_lane.final_parity$_DFFE_PP_/QN -> scan_out[11]
+        200.9 ps  u_pager.u_output.dec_data[63]$_DFFE_PP_/QN -> dec_data[63]
+        201.5 ps  u_pager.u_output.dec_data[56]$_DFFE_PP_/QN -> dec_data[56]
+     largest stages of the worst path:
+          57.7 ps  load_slew10093/Y (BUFx2_ASAP7_75t_L)
+          43.4 ps  output612/Y (BUFx2_ASAP7_75t_SL)
+          36.5 ps  _103490_/Y (INVx2_ASAP7_75t_SL)
+          34.8 ps  rebuffer2187/Y (BUFx2_ASAP7_75t_SL)
+          11.6 ps  rebuffer2187/A (BUFx2_ASAP7_75t_SL)
+   
+   == into the SRAMs (max)
+        197.6 ps  u_pager.u_dec.u_app_mem.access_ce_q$_DFF_P_/QN -> u_pager.u_dec.u_app_mem.u_app0.u_macro/wd_in[190]
+        203.1 ps  u_pager.u_dec.u_app_mem.access_ce_q$_DFF_P_/QN -> u_pager.u_dec.u_app_mem.u_app0.u_macro/wd_in[191]
+        203.7 ps  u_pager.u_dec.u_app_mem.access_ce_q$_DFF_P_/QN -> u_pager.u_dec.u_app_mem.u_app1.u_macro/wd_in[155]
+        205.9 ps  u_pager.u_dec.u_app_mem.access_ce_q$_DFF_P_/QN -> u_pager.u_dec.u_app_mem.u_app1.u_macro/wd_in[161]
+        209.7 ps  u_pager.u_dec.u_app_mem.access_ce_q$_DFF_P_/QN -> u_pager.u_dec.u_app_mem.u_app1.u_macro/wd_in[41]
+     largest stages of the worst path:
+         100.2 ps  hold12040/Y (HB3xp67_ASAP7_75t_L)
+          70.3 ps  rebuffer4999/Y (BUFx4f_ASAP7_75t_L)
+          67.7 ps  rebuffer4998/Y (BUFx6f_ASAP7_75t_L)
+          65.2 ps  rebuffer4997/Y (BUFx4f_ASAP7_75t_L)
+          57.1 ps  _118947_/Y (AO32x1_ASAP7_75t_L)
+   
+   == out of the SRAMs (max)
+        354.0 ps  u_ssb.u_loop.u_macro/rd_out[17] -> u_ssb.u_estimator.u_loop_update.count[1]$_DFFE_PP_/D
+        389.3 ps  u_ssb.u_loop.u_macro/rd_out[17] -> u_ssb.u_estimator.u_loop_update.count[0]$_DFFE_PP_/D
+        390.5 ps  u_ssb.u_loop.u_macro/rd_out[17] -> u_ssb.u_estimator.u_loop_update.count[5]$_DFFE_PP_/D
+        391.4 ps  u_ssb.u_loop.u_macro/rd_out[17] -> u_ssb.u_estimator.u_loop_update.count[3]$_DFFE_PP_/D
+        395.2 ps  u_ssb.u_loop.u_macro/rd_out[17] -> u_ssb.u_estimator.u_loop_update.count[2]$_DFFE_PP_/D
+     largest stages of the worst path:
+          41.3 ps  _094263_/Y (AND3x1_ASAP7_75t_L)
+          40.0 ps  _094619_/Y (XNOR2x2_ASAP7_75t_L)
+          36.3 ps  _094615_/Y (AND3x1_ASAP7_75t_L)
+          36.2 ps  _094261_/Y (AND3x1_ASAP7_75t_L)
+          33.8 ps  _125594_/Y (AO32x1_ASAP7_75t_L)
+   
+   == clock gate enables (max)
+        295.8 ps  u_pager.u_dec.u_sequencer.running_q$_DFFE_PP_/QN -> u_pager.u_dec.u_gate.u_icg/ENA
+        389.6 ps  u_pager.u_derate.state[2]$_DFFE_PP_/QN -> u_pager.u_derate_gate.u_icg/ENA
+        428.3 ps  u_pager.u_output.state[0]$_DFFE_PP_/QN -> u_pager.u_output_gate.u_icg/ENA
+        432.7 ps  u_apb.u_rst_clk.u_sync.sync_out$_DFF_P_/QN -> u_ssb.u_estimator_gate.u_icg/ENA
+        436.1 ps  u_ssb.u_input.read_half$_DFFE_PP_/QN -> u_ssb.u_re1.u_gate.u_icg/ENA
+     largest stages of the worst path:
+          96.3 ps  _116702_/Y (AND5x1_ASAP7_75t_L)
+          66.9 ps  _117251_/Y (AND4x2_ASAP7_75t_SL)
+          56.0 ps  _098728_/Y (INVx1_ASAP7_75t_SL)
+          32.1 ps  rebuffer9066/Y (INVx2_ASAP7_75t_SL)
+          15.9 ps  _117252_/Y (INVx5_ASAP7_75t_SL)
+
+Every group has room. The worst, register to register, is a decoder path
+from the QSN's free-slot register into a lane's new value. Its largest
+stages are an ``XNOR2x2``, the sum and carry of a full adder (``FAx1``)
+and an ``OA222x2``: the lane's offset min-sum update, where the check-node
+message is formed and compared. The SSB correlator's accumulation
+(``square_in`` to ``metric``) and the Gold sequence start follow
+within 2 ps, so no single unit limits the clock. Inputs to registers have
+92 ps and more, outputs 130 ps, SRAM inputs 198 ps, SRAM outputs 354 ps
+and the clock gates' enables 296 ps.
+
+If the margin had to grow, the next steps would be, in order: let the
+repair use more SLVT cells on the lane and correlator paths (5% of the cells
+are SLVT against a limit of 28%), swap the lanes' ``FAx1`` adders for
+faster gate-level adders at synthesis, and give the lanes' result registers
+useful skew from the tree. Each costs leakage or hold cells, and none is
+needed for the 941 ps target.
+
+Hold in ``func`` at FF
+------------------------
+
+.. code-block:: text
+
+   == all endpoints (min)
+          6.4 ps  u_pager.u_dec.u_app_mem.app_write_q[161]$_DFF_P_/QN -> u_pager.u_dec.u_app_mem.app_write_q[167]$_DFF_P_/SI
+          6.5 ps  u_pager.u_dec.g_lane[45].u_lane.search_idx[1]$_DFFE_PP_/QN -> u_pager.u_dec.g_lane[45].u_lane.search_min2[3]$_DFFE_PP_/SI
+          6.6 ps  u_pager.u_dec.g_lane[15].u_lane.final_signs[6]$_DFFE_PP_/QN -> u_pager.u_dec.g_lane[15].u_lane.final_idx_record[1]$_DFFE_PP_/SI
+          7.0 ps  u_ssb.u_estimator.re_ce$_DFF_P_/QN -> u_ssb.u_re1.u_macro/ce_in
+          7.1 ps  u_pager.u_dec.g_lane[14].u_lane.search_signs[9]$_DFFE_PP_/QN -> u_pager.u_dec.g_lane[4].u_lane.final_min1[4]$_DFFE_PP_/SI
+
+Four of the five end on the scan input (``SI``) of a scan flop, fed
+straight from its neighbour on the chain: a scan hop, timed in ``func``
+too, because the flop's hold check on ``SI`` does not depend on
+``scan_en``. The other, fourth in the list, is the chip enable of an RE buffer SRAM
+(``u_ssb.u_re1.u_macro/ce_in``), a macro pin. None is at a port or a
+synchroniser. The margin is the repair's 8 ps hold margin less the
+difference between the flow's extraction and sign-off's. Each picosecond of
+hold margin costs about 350 hold cells, most of them on scan hops.
+
+Shift, at SS and FF
+-------------------
+
+``scan_en`` is free in ``shift`` and timed at the 10 ns shift period
+with a 5 ns port budget. Its worst setup path and the worst setup endpoint
+of the mode are the same, and the worst hold of the mode is the SRAM chip
+enable above.
+
+.. code-block:: text
+
+   shift, SS
+   worst slack max 3197.3379
+   worst slack min 21.9000
+   == scan enable (max)
+       3197.3 ps  scan_en -> u_pager.u_dec.g_lane[5].u_lane.search_min2[3]$_DFFE_PP_/SE
+       3197.4 ps  scan_en -> u_pager.u_dec.g_lane[5].u_lane.search_min2[2]$_DFFE_PP_/SE
+       3197.6 ps  scan_en -> u_pager.u_dec.g_lane[3].u_lane.new_value_q[0]$_DFFE_PP_/SE
+       3197.8 ps  scan_en -> u_pager.u_dec.g_lane[5].u_lane.search_min2[4]$_DFFE_PP_/SE
+       3198.0 ps  scan_en -> u_pager.u_dec.g_lane[5].u_lane.final_offset2[4]$_DFFE_PP_/SE
+     largest stages of the worst path:
+         107.7 ps  rebuffer10734/Y (HB1xp67_ASAP7_75t_L)
+         102.1 ps  rebuffer10735/Y (HB1xp67_ASAP7_75t_L)
+          98.2 ps  rebuffer10733/Y (HB1xp67_ASAP7_75t_L)
+          86.9 ps  rebuffer6921/Y (HB1xp67_ASAP7_75t_L)
+          78.2 ps  rebuffer4544/Y (HB1xp67_ASAP7_75t_L)
+   == scan enable (min)
+         30.4 ps  scan_en -> u_pager.u_derate.nfree[3]$_DFFE_PP_/SE
+         30.6 ps  scan_en -> u_pager.u_dec.u_early_stop.iterations[1]$_DFFE_PP_/SE
+         30.6 ps  scan_en -> u_pager.u_dec.u_early_stop.iterations[2]$_DFFE_PP_/SE
+         32.3 ps  scan_en -> u_pager.crc16$_DFFE_PP_/SE
+         33.2 ps  scan_en -> u_pager.tbs[4]$_DFFE_PP_/SE
+
+   shift, FF
+   worst slack max 4011.9224
+   worst slack min 6.0815
+   == all endpoints (min)
+          6.1 ps  u_ssb.u_estimator.re_ce$_DFF_P_/QN -> u_ssb.u_re1.u_macro/ce_in
+          6.4 ps  u_pager.u_dec.u_app_mem.app_write_q[161]$_DFF_P_/QN -> u_pager.u_dec.u_app_mem.app_write_q[167]$_DFF_P_/SI
+          6.5 ps  u_pager.u_dec.g_lane[45].u_lane.search_idx[1]$_DFFE_PP_/QN -> u_pager.u_dec.g_lane[45].u_lane.search_min2[3]$_DFFE_PP_/SI
+          6.6 ps  u_pager.u_dec.g_lane[15].u_lane.final_signs[6]$_DFFE_PP_/QN -> u_pager.u_dec.g_lane[15].u_lane.final_idx_record[1]$_DFFE_PP_/SI
+          7.1 ps  u_pager.u_dec.g_lane[14].u_lane.search_signs[9]$_DFFE_PP_/QN -> u_pager.u_dec.g_lane[4].u_lane.final_min1[4]$_DFFE_PP_/SI
+   == scan enable (min)
+         18.9 ps  scan_en -> u_pager.crc16$_DFFE_PP_/SE
+         19.6 ps  scan_en -> u_pager.u_derate.nfree[3]$_DFFE_PP_/SE
+         20.0 ps  scan_en -> u_pager.tbs[6]$_DFFE_PP_/SE
+         20.5 ps  scan_en -> u_pager.tbs[5]$_DFFE_PP_/SE
+         20.9 ps  scan_en -> u_pager.u_dec.u_early_stop.iterations[1]$_DFFE_PP_/SE
+
+The scan-enable network meets the shift period by more than 3 ns at SS, and
+its shortest path, to the scan-enable pin of a pager register, holds by
+18.9 ps at FF.
