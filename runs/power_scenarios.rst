@@ -1,0 +1,207 @@
+Power of an idle block and of SSB tracking
+==========================================
+
+The top's power budget needs two figures that sign-off does not give: the
+block at rest, with both engines configured and their clock gates closed, and
+the block tracking the serving cell's SSBs with no paging job. Both come from
+gate-level simulation of the routed netlist, so the clock tree, the clock
+gates and the flops' clock pins carry the activity that the layout really
+has.
+
+power-1
+-------
+
+The netlist is ``build/back/final/pgd_top.v`` with the SPEF of the same
+build (MD5 ``d8005c554f632e31`` and ``41df84d1a1a1d93b``). It is the working
+tree's build of commit a5c182a plus the spare cells and flow changes that
+were then uncommitted (501 spare cells, inputs tied low). They were committed
+after the run as 1f9b283, cde4314 and 31329bb. Whether a clean checkout of
+31329bb rebuilds the same netlist was not checked. The netlist holds 99,361
+cells and the seven SRAMs.
+
+The command, from the repository root on cores 0 to 3::
+
+    taskset -c 0-3 make -f Makefile power_scenarios POWER_BUILD=build/pw
+
+It runs the bench tests ``idle`` and ``ssb_track`` on the netlist in the
+simulator (``tools/power_sim.sh``, zero delay, the LVT and SLVT cells on the
+kit's RVT models), each dumping the cell pins over its window alone. In
+power-1 the bench itself wrote the dump; sign-off's design check rejects a
+bench that writes files, so the dump moved into ``tests/power/pgd_power_dump.sv``,
+which the power runs compile beside the bench, before power-2. Then
+the layout tool reads both dumps with ``flow/power_scenarios.tcl`` at the
+typical corner (TT, 0.7 V, 25 C, NLDM) with the routed SPEF and the
+functional SDC, and reports power by group. The two simulations took 6 s
+and 27 s, and the whole target 49 s.
+
+====================== ======================================================
+Scenario               Window
+====================== ======================================================
+idle                   20,000 ``clk`` cycles (18,820 ns), both engines
+                       configured, ``fe_corr_ready`` high, no traffic, both
+                       clocks running
+ssb_track              16 SSBs of the serving index (N_ID 302, index 2), one
+                       every 4,000 cycles (60,224 ns), after four SSBs back to
+                       back that let the loops settle; each record is checked
+                       against the drifting true offset
+====================== ======================================================
+
+Both runs ended with ``BENCH PASS``. The dump gave an activity to each of
+the 423,493 pins that the analysis counts, and it took 422,148 of the
+423,542 cell pins from the dumps (99.67%). The other 1,394 are pins of the ungated clock tree,
+which it takes at the clock's own rate, as the dump has them. The clock gates
+in the windows, in output edges a ``clk`` cycle:
+
+.. code-block:: text
+
+   == idle
+   gate u_pager.*  (7 gates)                0.0000 edges a cycle (vcd)
+   gate u_ssb.u_estimator_gate.u_icg        0.0000 edges a cycle (vcd)
+   gate u_ssb.u_loop.u_gate.u_icg           0.0000 edges a cycle (vcd)
+   gate u_ssb.u_re0.u_gate.u_icg            0.0000 edges a cycle (vcd)
+   gate u_ssb.u_re1.u_gate.u_icg            0.0000 edges a cycle (vcd)
+   == ssb_track
+   gate u_pager.*  (7 gates)                0.0000 edges a cycle (vcd)
+   gate u_ssb.u_estimator_gate.u_icg        0.2625 edges a cycle (vcd)
+   gate u_ssb.u_loop.u_gate.u_icg           0.0050 edges a cycle (vcd)
+   gate u_ssb.u_re0.u_gate.u_icg            0.1205 edges a cycle (vcd)
+   gate u_ssb.u_re1.u_gate.u_icg            0.1205 edges a cycle (vcd)
+
+Results
+-------
+
+Power in mW by group. "SSB tracking, window" is the simulated rate of one SSB
+every 3.764 us. For one SSB every 20 ms we take the energy of one SSB above
+the idle power (6.53 nJ, from the window) and spread it over 20 ms on top of
+the idle power. The SRAM figures come from the kit's typical-only views of
+the macros, so the macro group and every total are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Idle
+     - SSB tracking, window
+     - SSB tracking, one SSB every 20 ms
+   * - Clock
+     - 0.642
+     - 0.891
+     - 0.642
+   * - Sequential
+     - 1.215
+     - 2.046
+     - 1.215
+   * - Combinational
+     - 0.098
+     - 0.397
+     - 0.098
+   * - Macro (SRAMs, estimate)
+     - 0.902
+     - 1.259
+     - 0.902
+   * - Total
+     - 2.858
+     - 4.592
+     - 2.858
+
+At 20 ms an SSB adds 0.33 uW, so SSB tracking costs no more than the idle
+block to three places. The idle figure is 1.087 mW of leakage, of which
+0.902 mW is the SRAM views' flat 0.129 mW a macro, 1.344 mW of internal power
+and 0.427 mW of clock net switching. Most of the internal power (1.150 mW) is
+in the clock pins of the registers that no gate stops: 861 on ``clk`` (563 in
+the SSB engine, of which 305 in its input, 175 on the APB's ``clk`` side and
+123 job and check registers of the pager) and 420 on ``pclk``. Of the 6.53 nJ
+of one SSB, 3.13 nJ is in the registers, 1.34 nJ in the SRAMs, 1.12 nJ in the
+logic and 0.93 nJ in the clock tree.
+
+The figures hold the SRAMs' own Liberty power only. The 1.5 mW a large SRAM
+and 0.3 mW for the 64x28 that the IR-drop limit assumes (9.3 mW for the
+seven) are not in them.
+
+power-2
+-------
+
+power-2 is the same target in the release run's checkout (commit f7feb22,
+run release-3), as a prerequisite of ``make signoff``, with two changes: the
+dump module outside the bench, and the views' SPEF in place of the router's
+own extraction, since the views' SPEF equals sign-off's (``runs/views.rst``).
+Both simulations passed, 99.67% of the cell pins took their activity from the
+dumps again, every clock gate was closed in ``idle`` and only the four SSB
+gates opened in ``ssb_track``, and both bad inputs failed as intended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Idle
+     - SSB tracking, window
+     - SSB tracking, one SSB every 20 ms
+   * - Clock
+     - 0.631
+     - 0.872
+     - 0.631
+   * - Sequential
+     - 1.213
+     - 2.042
+     - 1.214
+   * - Combinational
+     - 0.098
+     - 0.392
+     - 0.098
+   * - Macro (SRAMs, estimate)
+     - 0.902
+     - 1.259
+     - 0.902
+   * - Total
+     - 2.845
+     - 4.565
+     - 2.845
+
+One SSB costs 6.47 nJ above idle. The smaller capacitance of sign-off's
+extraction took 0.013 mW off the idle clock power and 0.027 mW off the
+tracking window. The integration notes give these figures.
+
+
+The check
+---------
+
+``flow/power_scenarios.tcl`` fails when less than 95% of the cell pins take
+their activity from the dump, when a clock gate's output has no activity of
+its own from the dump, when a pager gate opens in either scenario or any gate
+opens in ``idle``, and when an SSB gate never opens in ``ssb_track``.
+``make power_scenarios_fails`` gives it two bad inputs and passes only if
+both fail for the right reason:
+
+.. code-block:: text
+
+   idle=ssb_track.vcd   power_scenarios: FAIL idle: clock gate u_ssb.u_estimator_gate.u_icg is open
+                        (and the loop, re0 and re1 gates)
+   idle=ports.vcd       annotated: 0 of 423542 cell pins used from the dump (0.00%), ...
+                        power_scenarios: FAIL idle: only 0.00% of the pins annotated
+
+``ports.vcd`` is the idle dump with its cell scopes renamed, so that only the
+367 ports of ``pgd_top`` match. Both failed as intended, in 26 s.
+
+On dumps of the same runs OpenSTA 3.1.0 gave totals within 0.1% of these, but it
+carries no activity through the SRAM macros, which left their read data and
+2,397 pins without activity. A count of the read-data toggles in the
+tracking dump (186,700 on 220 nets of 2.6 fF on average) gives 0.0016 mW of
+switching, which is what the layout tool reports for the macros.
+
+Not run or not checked
+----------------------
+
+- Only the typical corner. Leakage at a hot corner will be many times the
+  25 C figure.
+- The simulation has zero delay, so glitches in the logic are not counted
+  and the combinational figures are low.
+- No paging job ran, so the decoder's power is not measured here.
+- The scaling to 20 ms assumes that the block between SSBs draws the idle
+  power and that an SSB costs the same at any spacing. A run at a realistic
+  spacing was not made.
+- The static IR drop was not recomputed with these activities.
+- The new tests are not in sign-off's list of bench runs. On the RTL both
+  passed in the simulator and in Verilator (``+power_cycles=2000
+  +power_bursts=2`` and the defaults), and the ten existing tests still pass
+  in both (run power-1; after the dump moved out of the bench, sign-off's
+  design check passed on the bench and the two tests ran again in power-2).
