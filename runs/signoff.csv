@@ -4,16 +4,16 @@ pgd,bench_iteration_cycles,551
 pgd,bench_loop_freq_error_hz,3.39
 pgd,bench_loop_timing_error_samples,0.2298
 pgd,bench_ssb_latency_cycles,569
-pgd,cell_area_um2,15106
+pgd,cell_area_um2,15129.8
 pgd,core_area_um2,46985.8
 pgd,die_area_um2,47953.1
-pgd,excepted_endpoints,2268
-pgd,exceptions,8
-pgd,hold_slack_ns,0.006389
+pgd,excepted_endpoints,3108
+pgd,exceptions,7
+pgd,hold_slack_ns,0.006081
 pgd,max_delays_ns,10.941
 pgd,period_ns,0.941
-pgd,power_mw,44.4635
-pgd,setup_slack_ns,0.03072
+pgd,power_mw,44.386
+pgd,setup_slack_ns,0.044506
 pgd,synth_cells,88914
-pgd,timed_endpoints,81369
-pgd,wire_length_um,690662
+pgd,timed_endpoints,103189
+pgd,wire_length_um,690064
