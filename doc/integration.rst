@@ -2,8 +2,10 @@ Integration notes
 =================
 
 ``pgd_top`` is a hard macro for the modem top. This page gives what the top
-needs to place it, route over it, power it and time it. The ports and their
-behaviour are in ``doc/interface.rst``.
+needs to place it, route over it, power it, time it and test it. The ports
+and their behaviour are in ``doc/interface.rst``. Figures come from release
+1.0 (run release-3, commit 58b7b35, whose layout commit f7feb22 builds) unless
+another run is named.
 
 Outline and pins
 ----------------
@@ -26,11 +28,20 @@ M4 at the die edge.
 Routing over the block
 ----------------------
 
-The block routes signals on M1 to M7 and keeps ten vertical bands of M7 free
-for the top's front-end buses. The bands are routing blockages in the
-block's LEF. They hold 1,450 of the 4,323 M7 tracks (33.5%), evenly spaced
-at a pitch of 27.664 um, and run the full die height. ``flow/bands.tcl``
-writes this list with every layout.
+The block routes its signals on M2 to M7, and its power on M1 to M9. The top
+may route over the block only in the ten vertical M7 bands, which are kept
+free for the top's front-end buses. Each band runs the full die height and
+is open in the LEF: its M7 OBS covers only the block's own M7 shapes, which
+are signal wires and the power straps between the bands. M8 and M9 carry the
+block's power straps and pins, and everything else on M1 to M9 is OBS.
+
+``make check_lef_bands`` counts the M7 tracks that the hand-off LEF leaves
+free of OBS and pins, with the spacing of the technology LEF around each
+shape. In the release LEF every one of the 145 tracks of each band is free,
+1,450 of the 4,323 M7 tracks in all, and 87 more between the bands
+(1,537 or 35.6%). The check fails when a band has a blocked track or when
+fewer than a third of the tracks are free. The LEF that earlier releases
+wrote kept each band as an obstruction and leaves 67 tracks (1.6%).
 
 .. list-table::
    :header-rows: 1
@@ -75,32 +86,487 @@ Power
 VDD and VSS come in on M9 straps (1.6 um wide, 21.6 um pitch), which are the
 block's power pins. M8 straps run under them, and M7 straps between the
 bands connect M8 to the M5 and M6 straps of the core grid. The top must
-connect every M9 strap. Static drop is judged with the stated SRAM power
-(1.5 mW a large macro, 0.3 mW for the 64x28) on top of the macros' own
-Liberty power, against 2% a rail for this level. The top's own drop adds to
-it.
+connect every M9 strap.
 
-Clocks and resets
------------------
+Static IR drop at the typical corner, with the workload's activity and the
+stated SRAM power (1.5 mW for each large macro, 0.3 mW for the 64x28) added
+to the macros' own Liberty power, fed from every M9 strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Limit at this level
+   * - VDD
+     - 7.4 mV (1.06%)
+     - 2%
+   * - VSS
+     - 6.6 mV (0.94%)
+     - 2%
+
+The top's own drop to the M9 straps adds to these figures.
+
+No power target applies to the block. The figures below are for the top's
+budget, at the typical corner (TT, 0.7 V, 25 C), in mW. The workload comes
+from sign-off's power check, with the activity of an RTL simulation of the
+bench's ``workload`` test (a paging job with SSB tracking), and its SRAM
+column adds the stated 9.3 mW for the seven macros to their views' own
+6.9 mW. The groups are sign-off's own (``-v`` prints them). Idle and SSB tracking come from gate-level simulations of
+the routed netlist (``make power_scenarios``, record in
+``runs/power_scenarios.rst``) and hold only the SRAM views' own power, most
+of it their flat leakage. Every figure that includes the SRAMs is an
+estimate, because their views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Clock tree and gates
+     - Registers
+     - Logic
+     - SRAMs
+     - Total
+   * - workload, sign-off
+     - 5.96
+     - 17.58
+     - 4.64
+     - 16.21
+     - 44.39
+   * - idle, both engines' gates closed, clocks running
+     - 0.63
+     - 1.21
+     - 0.10
+     - 0.90
+     - 2.84
+   * - SSB tracking alone, one SSB every 3.76 us (simulated)
+     - 0.87
+     - 2.04
+     - 0.39
+     - 1.26
+     - 4.56
+   * - SSB tracking alone, one SSB every 20 ms
+     - 0.63
+     - 1.21
+     - 0.10
+     - 0.90
+     - 2.84
+
+One SSB costs 6.5 nJ above the idle block, so at one SSB every 20 ms the
+tracking adds 0.3 uW. Most of the idle power is the clock pins of the 1,281
+registers that no clock gate stops (861 on ``clk``, 420 on ``pclk``) and the
+SRAM views' leakage. Leakage at SS would be several times these typical
+figures, and none of the simulations has cell delays, so glitch power is left
+out.
+
+Clocks
+------
 
 ``clk`` and ``pclk`` each have their own tree inside the block, rooted at
-the pin. The mean arrival at the port registers, which the port budgets
-count from, is given in the sign-off record of the release run in ``runs/``.
+the pin. The tree of ``clk`` reaches about 20,000 registers and the seven
+SRAMs, that of ``pclk`` 420 registers. The top balances its own tree
+against the arrival at the port registers, the registers that an input
+reaches or that drive an output. The table gives their mean arrival and its
+spread, from the pin, without the constraints' derates, in the models of
+each mode and corner (``views/pgd_top_timing.txt``). In ``shift`` every scan
+flop is a port register, because each one lies on a chain from
+``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock
+     - Port registers
+     - Mean (ps)
+     - Spread (ps)
+   * - ``func``
+     - SS
+     - ``clk``
+     - 399
+     - 239.8
+     - 228.8 to 250.9
+   * - ``func``
+     - SS
+     - ``pclk``
+     - 266
+     - 130.1
+     - 127.8 to 131.4
+   * - ``func``
+     - FF
+     - ``clk``
+     - 399
+     - 154.4
+     - 146.6 to 165.6
+   * - ``func``
+     - FF
+     - ``pclk``
+     - 266
+     - 90.8
+     - 88.5 to 92.1
+   * - ``shift``
+     - SS
+     - ``clk``
+     - 19,761
+     - 242.1
+     - 228.8 to 259.6
+   * - ``shift``
+     - SS
+     - ``pclk``
+     - 420
+     - 130.0
+     - 127.8 to 131.4
+   * - ``shift``
+     - FF
+     - ``clk``
+     - 19,761
+     - 156.4
+     - 145.5 to 170.0
+   * - ``shift``
+     - FF
+     - ``pclk``
+     - 420
+     - 90.7
+     - 88.5 to 92.1
+
+Resets
+------
+
 ``rst_n`` and ``presetn`` are asynchronous at the pins and synchronised
 inside, and each must stay low for at least 40 ns with both clocks running.
+Both are timed as inputs of their own clock (``rst_n`` to ``clk``,
+``presetn`` to ``pclk``).
 
 Port timing
 -----------
 
-Port budgets are counted from the mean clock arrival at the port registers:
-380 ps for ``fe_*`` and ``llr_*``, 520 ps for ``dec_*`` and 5 ns for
-``apb_*`` in mode ``func``, and 5 ns for every port in ``shift``. Every
-input is registered next to its pin and every output comes from a register.
+The constraints give each port a budget counted from the mean clock arrival
+at the port registers: 380 ps for ``fe_*``, ``llr_*``, ``rst_n``, ``scan_*``
+and ``test_mode``, 520 ps for ``dec_*`` and 5 ns for ``apb_*`` in mode
+``func``, and 5 ns for every port in ``shift``. Every input is registered
+next to its pin and every output comes from a register. The budgets assume
+that a ``BUFx4_ASAP7_75t_L`` drives each input, and a load of 4 fF on each
+output, 10 fF on ``dec_*``.
 
-Hand-off views
+The models carry the port timing of the routed block. They are written
+without the driving cell, because the model writer would count the clock
+pin's driver into every arc, and the top times its own drivers. The table
+gives the worst arc of each port group at an ideal clock edge and input
+slew, with the outputs at the loads above. Input setup and hold are the
+models' check values, so a larger value is worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Clock
+     - ``func`` SS
+     - ``func`` FF
+     - ``shift`` SS
+     - ``shift`` FF
+     - Worst port at SS
+   * - ``fe_*``, ``llr_*``
+     - input setup
+     - ``clk``
+     - 88.7
+     - 31.9
+     - 88.7
+     - 31.9
+     - ``llr_valid``
+   * - ``fe_*``, ``llr_*``
+     - input hold
+     - ``clk``
+     - 162.9
+     - 118.1
+     - 162.9
+     - 118.1
+     - ``fe_re_data[26]``
+   * - ``fe_*``, ``llr_*``
+     - clock to output, late
+     - ``clk``
+     - 422.2
+     - 245.0
+     - 422.2
+     - 245.0
+     - ``fe_corr_timing[25]``
+   * - ``fe_*``, ``llr_*``
+     - clock to output, early
+     - ``clk``
+     - 349.2
+     - 210.8
+     - 349.2
+     - 210.8
+     - ``fe_corr_freq[30]``
+   * - ``dec_*``
+     - input setup
+     - ``clk``
+     - 37.1
+     - 14.3
+     - 37.1
+     - 14.3
+     - ``dec_ready``
+   * - ``dec_*``
+     - input hold
+     - ``clk``
+     - 135.8
+     - 94.5
+     - 135.8
+     - 94.5
+     - ``dec_ready``
+   * - ``dec_*``
+     - clock to output, late
+     - ``clk``
+     - 486.2
+     - 284.3
+     - 486.2
+     - 284.3
+     - ``dec_last``
+   * - ``dec_*``
+     - clock to output, early
+     - ``clk``
+     - 339.2
+     - 204.7
+     - 339.2
+     - 204.7
+     - ``dec_data[33]``
+   * - ``apb_*``
+     - input setup
+     - ``pclk``
+     - 715.8
+     - 360.6
+     - 715.8
+     - 360.6
+     - ``apb_paddr[5]``
+   * - ``apb_*``
+     - input hold
+     - ``pclk``
+     - 9.1
+     - 15.4
+     - 9.1
+     - 15.4
+     - ``apb_pwdata[29]``
+   * - ``apb_*``
+     - clock to output, late
+     - ``pclk``
+     - 323.0
+     - 183.1
+     - 323.0
+     - 183.1
+     - ``apb_pslverr``
+   * - ``apb_*``
+     - clock to output, early
+     - ``pclk``
+     - 205.9
+     - 110.9
+     - 205.9
+     - 110.9
+     - ``apb_prdata[23]``
+   * - scan, test and resets
+     - input setup
+     - ``clk``
+     - 18.2
+     - -14.8
+     - 1496.6
+     - 785.4
+     - ``scan_in[14]``, in ``shift`` ``scan_en``
+   * - scan, test and resets
+     - input setup
+     - ``pclk``
+     - 48.6
+     - 22.2
+     - 873.9
+     - 490.5
+     - ``presetn``, in ``shift`` ``scan_en``
+   * - scan, test and resets
+     - input hold
+     - ``clk``
+     - 196.3
+     - 130.0
+     - 196.3
+     - 130.0
+     - ``scan_in[8]``
+   * - scan, test and resets
+     - input hold
+     - ``pclk``
+     - 56.9
+     - 56.2
+     - 56.9
+     - 56.2
+     - ``scan_in[15]``
+   * - scan, test and resets
+     - clock to output, late
+     - ``clk``
+     - 516.1
+     - 311.5
+     - 516.1
+     - 311.5
+     - ``scan_out[10]``
+   * - scan, test and resets
+     - clock to output, late
+     - ``pclk``
+     - 236.8
+     - 146.3
+     - 236.8
+     - 146.3
+     - ``scan_out[15]``
+   * - scan, test and resets
+     - clock to output, early
+     - ``clk``
+     - 319.8
+     - 189.6
+     - 319.8
+     - 189.6
+     - ``scan_out[2]``
+   * - scan, test and resets
+     - clock to output, early
+     - ``pclk``
+     - 220.0
+     - 140.6
+     - 220.0
+     - 140.6
+     - ``scan_out[15]``
+
+``make check_models`` compares every port arc of each model with flat timing
+of the routed block in the router's timer at the same corner and mode, with
+the same SPEF and constraints. All 2,918 port checks of the four models lie
+within 1% or 2 ps (0.7 ps at most). The check fails on the FF model of
+``func`` compared with flat timing at SS, on 714 arcs. Three paths are not
+compared, because flat timing bounds them by the crossings' ``set_max_delay
+-ignore_clock_latency``, which a check arc can't express: ``presetn`` to the
+``clk`` registers, ``rst_n`` to the ``pclk`` registers and, in ``shift``,
+``scan_en`` to the ``pclk`` synchronisers. The models time them against the
+clock as ordinary inputs.
+
+The router's timer bounds the delay of a cell with state-dependent arcs
+(such as ``AO331x1`` and ``OA331x1``) by the extremes over all its states,
+while the open timer that sign-off runs takes fewer of them. The models
+therefore carry that bound. Read against the open timer's flat timing of the
+same SPEF, the models are pessimistic on a few inputs with deep logic behind
+them (run views-1): at FF, input hold by up to 14.6 ps (``apb_paddr[0]``),
+5.9 ps on ``fe_re_first`` and 2.6 ps on ``dec_ready``, and at SS by up to
+25.4 ps (``apb_paddr[0]``). Outputs and the other inputs agree within
+1.3 ps.
+
+Parasitics
+----------
+
+The kit gives one set of extraction rules, and sign-off extracts every corner
+with it, so the SS and FF SPEF of a sign-off run are the same. The block
+therefore ships one SPEF, ``pgd_top_rc_nominal.spef``, extracted from the
+final DEF as sign-off extracts it, and both the SS and the FF models rest on
+it. Its total capacitance equals sign-off's (105.2 pF). The router's own
+extraction of the same layout gives 115.2 pF, so the flow's slack figures
+lie a few picoseconds off sign-off's.
+
+Scan
+----
+
+The block is full scan with 16 chains of scan flops (``SDFHx1``), stitched
+by location after global placement. Each chain runs from ``scan_in[N]`` to
+``scan_out[N]`` and shifts on the rising edge. The scan flops' output is
+inverted, so a chain inverts its data once for every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Ports
+   * - 0
+     - ``clk``
+     - 1,316
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 14
+     - ``clk``
+     - 1,317
+     - ``scan_in[1:14]``, ``scan_out[1:14]``
+   * - 15
+     - ``pclk``
+     - 420
+     - ``scan_in[15]``, ``scan_out[15]``
+
+The tester drives both clocks at the shift period of 10 ns and holds
+``test_mode`` at 1 for the whole test. In ``test_mode`` each synchronised
+reset is replaced by its pin, so that a pattern can reset the logic
+directly, and both reset pins are held still through shift and capture.
+``scan_en`` at 1 shifts and at 0 captures. It also forces every clock gate
+open (its ``SE`` pin), so that every scan flop shifts, and blocks each SRAM's
+chip enable, so that the memories keep their contents through shift. The
+mode ``shift`` of the constraints times ``scan_en`` as a signal at the shift
+period, because it switches between shift and capture at the shift clock.
+In functional use both ``scan_en`` and ``test_mode`` must be held at 0.
+
+``make scan_shift`` shifts a pattern through all 16 chains of the routed
+netlist in the simulator and checks each chain's length and data
+(``tools/scan_shift.sh``). ``make scan_shift_fails`` shows the same run
+failing on a netlist with two chains crossed. No ATPG patterns are made
+here.
+
+Spare cells
+-----------
+
+The block carries 501 spare cells for metal-only ECOs, all LVT, with their
+inputs tied low by a ``TIELOx1`` of their cluster and their outputs open.
+The specification's back-end section gives their clusters and the steps of
+an ECO. Placement writes their positions into ``spares.tsv`` beside its
+results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clusters
+     - Cells of a cluster
+   * - decoder lanes
+     - 48, one a lane
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AO22x1`` and the tie cell
+   * - SSB engine
+     - 13
+     - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``INVx1``,
+       ``INVx2``, ``BUFx2``, ``AO22x1`` and the tie cell
+   * - core grid
+     - 24, 6 by 4
+     - ``NAND2x2``, ``NOR2x2``, ``INVx2``, ``BUFx2``, ``AO22x1`` and the
+       tie cell
+
+Hand-off files
 --------------
 
-``make views`` writes into ``build/back/views``: the GDS, the LEF, Liberty
-timing models for SS and FF (each written in a session with that corner
-alone, from constraints without the driving cell), the routed netlist, the
-SPEF and the constraints of both modes.
+``make views`` writes these into ``build/back/views``, and the GDS into
+``build/back/final``. The release section of the README gives their
+checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``pgd_top.gds``
+     - layout, with the SRAMs as empty cells of their LEF names
+   * - ``pgd_top.lef``
+     - abstract for placement and routing at the top, M7 bands open
+   * - ``pgd_top.v``
+     - routed netlist, for flat timing, gate-level simulation and LVS at the
+       top
+   * - ``pgd_top_rc_nominal.spef``
+     - parasitics of the routed block, for every corner
+   * - ``pgd_top_func_ss.lib``, ``pgd_top_func_ff.lib``
+     - timing models of mode ``func`` at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - ``pgd_top_shift_ss.lib``, ``pgd_top_shift_ff.lib``
+     - timing models of mode ``shift``, with the scan ports and ``scan_en``
+   * - ``pgd_func.sdc``, ``pgd_shift.sdc``, ``pgd_common.sdc``
+     - constraints of both modes, as signed off. They read the sign-off
+       command's ``at_mean_arrival`` helper to count the port budgets from
+       the registers' mean clock arrival.
+   * - ``pgd_top_timing.txt``
+     - the clock insertion and port timing tables of this page
+
+The SRAMs have typical-only timing and power views. Every path into or out of
+them is derated by 10% in place of 5% and is an estimate at SS and FF, and so
+are the models' arcs that pass through them (none of the port arcs does, since
+every port is registered). All power and IR drop figures include the SRAMs
+and are estimates.

@@ -181,3 +181,93 @@ named in the last column.
      - 0 (deck)
      -
      - ``route_signoff.rst``
+   * - unit-sizes
+     - 2929820
+     - synthesis with every module kept, cells by unit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21,680
+     - ``unit_sizes.rst``
+   * - rebuild-1
+     - 2929820
+     - two clean builds to the routed DEF, compared: all equal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``rebuild.rst``
+   * - views-1
+     - 31329bb
+     - working tree: spare cells, views of both modes, LEF and model checks
+     - +34.5 (flow)
+     - 0
+     - +6.4 (flow)
+     - -
+     - 0
+     - -
+     - ``views.rst``
+   * - power-1
+     - 31329bb
+     - working tree: idle and SSB-tracking power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_scenarios.rst``
+   * - wt1
+     - 31329bb
+     - working tree: whole sign-off, design and record failed
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``release.rst``
+   * - rebuild-2
+     - f7feb22
+     - two clean builds with the views, compared: all equal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``rebuild.rst``
+   * - power-2
+     - f7feb22
+     - clean checkout: idle and SSB-tracking power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_scenarios.rst``
+   * - record-3
+     - f7feb22
+     - clean checkout: whole sign-off with ``--record``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``release.rst``
+   * - release-3
+     - 58b7b35
+     - clean checkout: release 1.0, whole sign-off with ``--release``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``release.rst``
