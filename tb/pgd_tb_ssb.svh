@@ -1029,6 +1029,14 @@ task automatic ssb_reset_checks_run();
   ssb_wait_record(taken, "the first block after rst_n");
   ssb_check_near(true_samples, true_hz, index, "after rst_n");
 
+  // presetn alone keeps the accepted correction, which a later rst_n restores
+  reset_apb();
+  ssb_configure(n_id, index);
+  reset_clk();
+  ssb_wait_settled();
+  ssb_send_synth(n_id, index, true_samples, true_hz, 1'b1);
+  ssb_check_near(true_samples, true_hz, index, "after presetn and then rst_n");
+
   // Beats without fe_re_first are dropped, a new fe_re_first discards a partial block
   ssb_write(ssb_addr_events, 32'h1F);
   ssb_read(ssb_addr_events, events);
