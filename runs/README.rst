@@ -271,3 +271,13 @@ named in the last column.
      - 0 (deck)
      - -
      - ``release.rst``
+   * - mutants-4
+     - 3825693
+     - bench, coverage and mutants after a new reset check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release.rst``

@@ -140,3 +140,44 @@ branches 98.5% covered, and mutants 86.7% (26 of 30) and 90% (18 of 20)
 caught. The six survivors are listed in the README as open. Not run here:
 the ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` checks,
 which do not apply to this configuration.
+
+mutants-4
+---------
+
+release-3 caught 26 of 30 drawn mutants (86.7%) and 18 of 20 control
+mutants (90%). Four of the six survivors were read:
+
+- The clk reset stuck in the both-resets term (``pgd_apb.sv:97``) makes
+  ``presetn`` alone clear the SSB engine's copy of the accepted correction,
+  which the interface keeps until both resets. No test looked at that copy
+  after ``presetn`` alone. The bench's ``reset_clk`` test now applies
+  ``presetn`` alone and then ``rst_n`` alone after a record and checks that
+  the next record still starts from the accepted correction. On the RTL with
+  that mutant put in by hand the step fails (residual 7.54 samples and
+  -645 Hz, the lost correction), and on the unchanged RTL it passes.
+- The loop SRAM's clock gate held open through its test enable, and
+  ``cfg_pending`` stuck at 1, which keeps the estimator's clock gate open,
+  change only power. No port of the block shows them. The idle check of
+  ``make power_scenarios`` fails on any open gate of a netlist, as its faulty
+  input shows, but these mutants were not built into a netlist.
+- The inverted load condition of the last-record register
+  (``pgd_apb_clk_side.sv:247``), the reset value of the check-node memory's
+  read flag (``pgd_dec_cn_mem.sv:92``) and the inverted write condition of a
+  lane's dirty flag (``pgd_dec_cn_lane.sv:302``) have no better test yet.
+
+mutants-4 ran ``signoff run signoff/pgd.toml --only
+design,bench,coverage,mutants -j 8`` on commit 3825693 (7 minutes):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+           pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 2 set aside)
+           pass control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The both-resets mutant is caught. The open gate of the loop SRAM was set
+aside by sign-off's rules in this draw. The four survivors left are listed
+in the README. The bench change came after release 1.0 and touches no
+design file, so the release's layout and views stand.

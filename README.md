@@ -52,7 +52,7 @@ record in `runs/`. release-3 is the release 1.0 run of commit `58b7b35`.
 | Scan | full scan, 16 chains | 16 chains, 20,174 flops, shift clean | release-3, `make scan_shift` |
 | Timing models | within 1% or 2 ps of flat timing | 0.7 ps worst, 4 models | release-3, `make check_models` |
 | Coverage | 90% lines and branches | 99.5%, 98.5% | release-3 |
-| Mutants | 85% and 70% caught | 86.7% (26 of 30), 90% (18 of 20); six survivors listed below | release-3 |
+| Mutants | 85% and 70% caught | 93.3% (28 of 30), 90% (18 of 20); four survivors listed below | mutants-4, commit `3825693` (86.7% in release-3) |
 | Size | about 89,000 synthesized and 99,000 placed cells planned at 48 lanes, ceiling 100,000 | 88,914 synthesized, 99,361 placed (with 501 spare cells) | release-3 |
 
 ## Closed and open
@@ -86,14 +86,18 @@ Open, and not measured by any run here:
   restored build folder, because it compares two script dates. The results
   are the same, and a change of content is caught by the stages' content
   stamps.
-- Six drawn mutants survive the bench in release-3 and have no better test
-  yet: the loop SRAM's clock gate held open through its test enable (power
-  only), the inverted condition that loads the last accepted record on a
-  status send (`pgd_apb_clk_side.sv:247`), a reset value of the check-node
-  memory's read flag (`pgd_dec_cn_mem.sv:92`), the clk reset stuck in the
-  both-resets term (`pgd_apb.sv:97`), `cfg_pending` of the SSB engine stuck
-  after a configuration (`pgd_ssb_engine.sv:67`) and an inverted write
-  condition of a lane's dirty flag (`pgd_dec_cn_lane.sv:302`).
+- Four drawn mutants survive the bench and have no better test yet (run
+  mutants-4): the inverted condition that loads the last accepted record on
+  a status send (`pgd_apb_clk_side.sv:247`), a reset value of the check-node
+  memory's read flag (`pgd_dec_cn_mem.sv:92`), `cfg_pending` of the SSB
+  engine stuck after a configuration (`pgd_ssb_engine.sv:67`, which keeps the
+  estimator's clock gate open, so that only power changes) and an inverted
+  write condition of a lane's dirty flag (`pgd_dec_cn_lane.sv:302`). Two
+  more survived release-3: the clk reset stuck in the both-resets term
+  (`pgd_apb.sv:97`), which a new step of the bench's `reset_clk` test now
+  catches, and the loop SRAM's clock gate held open through its test enable,
+  which only changes power and was set aside by sign-off's rules in
+  mutants-4.
 - The frequency loop meets 50 Hz in four bursts from about 15 dB SNR a RE
   (model, 300 trials); the bench runs at a higher SNR.
 
