@@ -85,7 +85,8 @@ gives the figure the RTL reaches.
 
 The design is planned at about 89,000 synthesized cells with 48 lanes, and
 about 99,000 placed cells once the clock tree, hold and port buffers are in
-(88,914 and 99,025 in run release-2). The limits set the size at 100,000
+(88,914 and 99,025 in run release-2, and 99,361 with the 501 spare cells in
+release 1.0, run release-3). The limits set the size at 100,000
 cells, and sign-off allows a synthesized netlist 1.5 times that.
 The first estimate was about 63,000 cells at 64 lanes, already above the
 50,000 then planned, and the first synthesis took 48 lanes as the count
