@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of about 50,000 cells, taken twice as the ceiling.
+# Ceiling on the synthesised size: twice the first plan of about 50,000 cells.
+# The plan corrected after the first synthesis is about 89,000 cells at 48 lanes.
 cells = 100000
 
 [limits]
