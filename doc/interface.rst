@@ -225,6 +225,12 @@ bits return 0. An access to an address that is not listed completes with
 ``apb_pslverr`` and reads 0. ``apb_pready`` is high in the access phase unless
 a table entry says otherwise.
 
+A write to a read-only (RO) register changes nothing in either release. Release
+1.0 completes it without ``apb_pslverr``, and release 1.1 completes it with
+``apb_pslverr``. Software tells the two releases apart by ``ID``. Reads, writes
+to the other registers and the error of an unlisted address are the same in
+both releases.
+
 .. list-table::
    :header-rows: 1
 
@@ -236,8 +242,8 @@ a table entry says otherwise.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50474401
-     - block identifier
+     - 0x50474401 (1.0), 0x50474402 (1.1)
+     - block identifier, which gives the release
    * - 0x004
      - ``STATUS``
      - RO

@@ -53,8 +53,11 @@ The interface specification leaves a few access cases open. We settle them
 as follows:
 
 - A write to a read-only register (``ID``, ``STATUS``, ``JOB_STATUS``,
-  ``JOB_CYCLES``, ``SSB_STATUS``, ``SSB_METRIC``, ``CORR_*``) is ignored and
-  completes without ``apb_pslverr``. A read of ``JOB_START`` returns 0.
+  ``JOB_CYCLES``, ``SSB_STATUS``, ``SSB_METRIC``, ``CORR_*``) is ignored. In
+  release 1.0 it completes without ``apb_pslverr``. Release 1.1 answers it
+  with ``apb_pslverr``, from one more term of the error decode and no new
+  register, so that it fits the spare cells of a metal-only change. A read of
+  ``JOB_START`` returns 0.
 - An address with ``apb_paddr[1:0]`` not zero counts as unlisted, so it
   completes with ``apb_pslverr`` and reads 0.
 - A write of 0 to ``JOB_START`` starts nothing but follows the same
