@@ -45,6 +45,7 @@ include flow/reports.mk
 include flow/pictures.mk
 include flow/power.mk
 include flow/eco.mk
+include flow/eco_back.mk
 
 # Every result from a clean checkout to GDS and the hand-off views, the project's own checks
 # of what the sign-off command does not measure, then the command itself (SIGNOFF_ARGS adds
