@@ -44,6 +44,7 @@ include flow/checks.mk
 include flow/reports.mk
 include flow/pictures.mk
 include flow/power.mk
+include flow/views_sdc.mk
 include flow/eco.mk
 include flow/eco_back.mk
 
