@@ -209,6 +209,13 @@ idle, never during a pass, so every SSB is estimated with one configuration. A n
 ``n_id`` starts the 215-cycle setup. A change of ``serving`` then gives the record rule
 above. While ``enable`` is 0 the estimator releases full halves without estimating them.
 
+The estimator's clock gate is open only while the estimator is busy, a full half waits or a
+configuration waits to be taken. It is therefore closed in idle, and after a configuration
+has been taken it closes as soon as the estimator is back in idle, once the setup and any
+loop fetch that the configuration needs are done. The gates of the RE buffer halves and of
+the loop macro open only for an access, so in idle and after a configuration a macro of the
+engine never sees a clock edge with its ``ce`` low.
+
 Registers
 ---------
 

@@ -134,6 +134,17 @@ module pgd_tb;
   // Set while no correction record may arrive
   bit fe_corr_forbidden = 1'b0;
 
+  // The SRAM wrappers clock a macro only for an access, so in idle and after a configuration no
+  // macro may see a clock edge with ce_in low. The macro models count such edges.
+  int unsigned deselected_seen = 0;
+
+  always @(negedge clk) begin
+    if (checks_on && pgd_macro_clocks::deselected_edges != deselected_seen) begin
+      tb_fail($sformatf("%0d macro clock edges with ce_in low", pgd_macro_clocks::deselected_edges - deselected_seen));
+    end
+    deselected_seen = pgd_macro_clocks::deselected_edges;
+  end
+
   // Clocks
   initial begin
     realtime high_time;
@@ -935,12 +946,37 @@ module pgd_tb;
   endtask
 
   task automatic test_paging();
+    logic [31:0] status;
+    logic [47:0] llrs;
     need_paging();
     dec_stall_percent = 30;
     foreach (paging_case_at[i]) begin
       paging_run_case(paging_case_at[i], 20, 1'b1);
     end
     dec_stall_percent = 0;
+
+    // All-zero codeword with one weak wrong LLR. LLR 2189 of this frame is bit 38 of column 51,
+    // which only the last row of base graph 2 checks, so the first iteration corrects it in its
+    // last layer and the job must end after exactly two iterations, as the reference model gives.
+    step("One weak wrong LLR on the parity bit of the last row");
+    job_write_fields(job_size_word(360, 1'b0), job_code_word(48, 1, 0, 2, 8), 32'd2400);
+    apb_write(ADDR_JOB_START, 32'h1);
+    for (int k = 0; k < 6; k++) begin
+      dec_expected.push_back({1'b1, 64'h0, (k == 5) ? 8'h1F : 8'hFF, k == 5, 1'b1});
+    end
+    @(negedge clk);
+    for (int b = 0; b < 300; b++) begin
+      for (int l = 0; l < 8; l++) begin
+        llrs[6*l +: 6] = (8 * b + l == 2189) ? 6'h3F : 6'd31;
+      end
+      llr_send(b == 0, b == 299, llrs);
+    end
+    dec_wait_empty();
+    job_wait_end(status);
+    if (status !== 32'h0001_0032) begin
+      tb_fail($sformatf("weak LLR on the last row: JOB_STATUS 0x%08h, expected 0x00010032", status));
+    end
+    events_expect_job_done();
     $display("FIGURE iteration_cycles %0d", max_job_cycles);
   endtask
 

@@ -1162,6 +1162,9 @@ task automatic ssb_review_restore();
   real true_samples;
   real lead;
   int steps;
+  logic [66:0] earlier;
+  logic [66:0] corr;
+  logic [31:0] index_word;
 
   // Walk the front end out to +300 samples. With SSB_STALE at 1, one block of another index makes the
   // serving index stale, so each of its blocks loads the state from the measurement and moves 16 samples.
@@ -1209,12 +1212,34 @@ task automatic ssb_review_restore();
   // rst_n in the cycle after the front end takes a record that moved it by 12 samples
   target_samples += 12.0;
   ssb_send_synth(n_id, filler, target_samples, true_hz, 1'b0);
+  earlier = {ssb_fe_timing_word, ssb_fe_freq_word, ssb_last_ssb};
   ssb_send_synth(n_id, serving, target_samples, true_hz, 1'b1);
   ssb_check_near(target_samples, true_hz, serving, "step before rst_n");
   ssb_watch = 1'b0;
   reset_clk(43);
   ssb_wait_settled();
   ssb_watch = 1'b1;
+
+  // The reset drops the status word of that record, so the next word may still carry the one
+  // before it, but the three CORR_* words must always come from one accepted record.
+  ssb_write(ssb_addr_events, 32'h1F);
+  ssb_send_synth(n_id, filler, target_samples, true_hz, 1'b0);
+  steps = 0;
+  do begin
+    ssb_read(ssb_addr_events, index_word);
+    steps++;
+  end while (!index_word[1] && steps < 300);
+  if (!index_word[1]) begin
+    tb_fail("ssb: no EVENTS.ssb_update for a block of another index after rst_n");
+  end
+  ssb_read(ssb_addr_corr_timing, corr[66:35]);
+  ssb_read(ssb_addr_corr_freq, corr[34:3]);
+  ssb_read(ssb_addr_corr_ssb, index_word);
+  corr[2:0] = index_word[2:0];
+  if (corr !== {ssb_fe_timing_word, ssb_fe_freq_word, ssb_last_ssb} && corr !== earlier) begin
+    tb_fail($sformatf("ssb: CORR_* %08h %08h %0d after rst_n, not the words of one accepted record", corr[66:35],
+                      corr[34:3], corr[2:0]));
+  end
   ssb_send_synth(n_id, serving, target_samples, true_hz, 1'b1);
   ssb_check_near(target_samples, true_hz, serving, "rst_n right after a record");
   ssb_watch = 1'b0;
@@ -1310,6 +1335,7 @@ task automatic ssb_review_missed();
   real amplitude;
   logic [31:0] value;
   logic [31:0] metric;
+  longint start;
 
   n_id = 131;
   serving = 0;
@@ -1356,6 +1382,27 @@ task automatic ssb_review_missed();
   if (value[11]) begin
     tb_fail($sformatf("ssb: SSB_STATUS %08h, last_missed set after a good block", value));
   end
+
+  // A threshold written while a block arrives, with the block before it still being estimated,
+  // applies from the next block on
+  ssb_send_synth(n_id, serving + 1, true_samples, true_hz, 1'b0);
+  fork
+    ssb_send_synth(n_id, serving, true_samples, true_hz, 1'b1);
+    begin
+      wait (ssb_beat_count >= 100);
+      ssb_write(ssb_addr_threshold, 32'hFFFF_FFFF);
+    end
+  join
+  ssb_send_synth(n_id, serving, true_samples, true_hz, 1'b0);
+  start = ssb_cycle;
+  do begin
+    ssb_read(ssb_addr_ssb_status, value);
+  end while (!value[11] && ssb_cycle < start + 3000);
+  if (!value[11]) begin
+    tb_fail($sformatf("ssb: SSB_STATUS %08h, the block after a new threshold of all ones was not missed", value));
+  end
+  ssb_write(ssb_addr_threshold, metric >> 2);
+  ssb_wait_settled();
   ssb_watch = 1'b0;
 endtask
 
