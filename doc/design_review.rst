@@ -159,3 +159,51 @@ Second review
      - An ``llr_first`` input marks a frame's first beat, and a started job
        drops beats until it sees one.
      - ``llr_framing``
+
+Release 1.0 review
+------------------
+
+These findings were raised on the signed-off release 1.0. The first changes
+the hand-off views of release 1.1, the others the bench and the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 28
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+   * - 1
+     - The hand-off SDC sources the sign-off helper from an absolute path of
+       the build machine and sources the common file by a relative path, so
+       the top cannot read the block's constraints.
+     - From release 1.1 the views carry one SDC a mode that stands alone:
+       the common part inlined, periods as numbers and the port budgets'
+       reference pins of the routed layout (``flow/views_sdc.tcl``).
+       Sign-off keeps its own SDC with the helper.
+     - ``make check_views_sdc`` on the release 1.1 views in a plain timer;
+       ``make check_views_sdc_fails`` on the release 1.0 views
+   * - 2
+     - Four drawn mutants survived the bench: the condition that loads the
+       last accepted record on a status send, the reset value of the
+       check-node memory's read flag, ``cfg_pending`` of the SSB engine
+       stuck at 1, and a lane's dirty-flag write condition. The loop SRAM's
+       clock gate held open through its test enable survived as well.
+     - New bench steps in ``ssb_cases``, ``paging`` and every run (see
+       ``tb/README.rst``), and the SSB plan states when the engine's clock
+       gates are closed. The read flag's reset value still survives: it
+       causes one extra write into an unreset staging register that, as far
+       as we can see, is never read before it is written again, but no
+       proof of that has been run.
+     - Sign-off ``mutants`` (29 of 30 and 20 of 20 in the run of the bench
+       changes)
+   * - 3
+     - Once the ECO machinery is in, nothing showed that ``make`` still
+       rebuilds release 1.0 as released.
+     - ``releases/1.0.sums`` holds the release table, and
+       ``flow/check_release.py`` compares a build with it, views byte for
+       byte and the GDS and SPEF by their digests without dates.
+     - ``make check_release10`` in ``make signoff``;
+       ``make check_release_fails``

@@ -5,7 +5,10 @@ Integration notes
 needs to place it, route over it, power it, time it and test it. The ports
 and their behaviour are in ``doc/interface.rst``. Figures come from release
 1.0 (run release-3, commit 58b7b35, whose layout commit f7feb22 builds) unless
-another run is named.
+another run is named. Release 1.1 changes only metal on M1 to M4 in the
+register file, so its outline, pins, M7 bands, clock tree, power grid and
+port timing are those of release 1.0 (``runs/eco1.rst``). Its hand-off SDC
+is new, as the last section describes.
 
 Outline and pins
 ----------------
@@ -512,7 +515,9 @@ The block carries 501 spare cells for metal-only ECOs, all LVT, with their
 inputs tied low by a ``TIELOx1`` of their cluster and their outputs open.
 The specification's back-end section gives their clusters and the steps of
 an ECO. Placement writes their positions into ``spares.tsv`` beside its
-results.
+results. Release 1.1 uses six of them, the ``NAND2x2``, ``NOR2x2`` and
+``AO22x1`` of the core clusters ``spare_core_1_0`` and ``spare_core_1_1``,
+so 495 are left.
 
 .. list-table::
    :header-rows: 1
@@ -535,9 +540,10 @@ results.
 Hand-off files
 --------------
 
-``make views`` writes these into ``build/back/views``, and the GDS into
-``build/back/final``. The release section of the README gives their
-checksums.
+``make views`` writes the files of release 1.0 into ``build/back/views``,
+and the GDS into ``build/back/final``. ``make eco_views`` writes those of
+release 1.1 into ``build/eco1/views`` and ``build/eco1/final``. The release
+sections of the README give their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -558,10 +564,17 @@ checksums.
        (0.77 V, 0 C)
    * - ``pgd_top_shift_ss.lib``, ``pgd_top_shift_ff.lib``
      - timing models of mode ``shift``, with the scan ports and ``scan_en``
+   * - ``pgd_func.sdc``, ``pgd_shift.sdc``
+     - release 1.1: constraints of each mode, each complete in itself. They
+       hold the periods as numbers and count the port budgets from a
+       reference pin, the register nearest the mean clock arrival of this
+       layout at SS and FF. They keep the ``BUFx4_ASAP7_75t_L`` driving
+       cell, behind which the budgets were signed off.
    * - ``pgd_func.sdc``, ``pgd_shift.sdc``, ``pgd_common.sdc``
-     - constraints of both modes, as signed off. They read the sign-off
-       command's ``at_mean_arrival`` helper to count the port budgets from
-       the registers' mean clock arrival.
+     - release 1.0: constraints of both modes, as signed off. They read the
+       sign-off command's ``at_mean_arrival`` helper from a path of the
+       build machine and read each other by a relative path, so the top
+       cannot read them as they are. Release 1.1 replaces them.
    * - ``pgd_top_timing.txt``
      - the clock insertion and port timing tables of this page
 
@@ -570,3 +583,10 @@ them is derated by 10% in place of 5% and is an estimate at SS and FF, and so
 are the models' arcs that pass through them (none of the port arcs does, since
 every port is registered). All power and IR drop figures include the SRAMs
 and are estimates.
+
+The release 1.1 constraints were read with the views netlist in a plain
+OpenSTA session with no error, every port delayed and no unconstrained
+endpoint (``make check_views_sdc``). On the release 1.0 layout they time
+every internal path as sign-off's constraints do. Port paths differ by up
+to 1.65 ps at FF, because sign-off picks the reference pin at each corner
+and these files name one pin for both corners.

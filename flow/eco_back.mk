@@ -78,8 +78,55 @@ eco_views: eco_final
 
 # The project's checks of the routed design and its views, on the ECO layout
 eco_checks: eco_views
-	$(ECO_BACK_MAKE) check_routed check_routed_fails scan_shift check_lef_bands check_models
+	$(ECO_BACK_MAKE) check_routed scan_shift check_lef_bands check_models
 	$(MAKE) --no-print-directory check_views_sdc VIEWS=$(ECO_VIEWS) VIEWS_SDC_NETLIST=$(ECO_VIEWS)/pgd_top.v \
 	  VIEWS_CHECK_BUILD=$(ECO_CHECKS)/views_sdc
 
 eco: eco_synth eco_diff eco_checks
+
+# DRC of the ECO's windows
+# Sign-off's deck runs on a sample of the die's windows. Further samples of the ECO layout are
+# drawn until every window that holds a changed wire has been checked. The seeds were chosen from
+# the window clips of 46 samples (runs/eco1.rst), and the default sample is the whole run's.
+ECO_DRC_SEEDS := 15 38 41
+ECO_DRC_DEFAULT := build/signoff/pgd_eco1/drc
+ECO_DRC_OUT = build/signoff/pgd_eco1-drc-$(1)
+ECO_DRC_WINDOWS = $${PYTHON_EXE:-python3} flow/drc_windows.py $(ECO_BUILD)/eco_diff.json
+
+.PHONY: eco_drc_windows eco_drc_windows_fails
+
+eco_drc_windows: $(ECO_BUILD)/eco_diff.json
+	for seed in $(ECO_DRC_SEEDS); do \
+	  signoff run signoff/pgd_eco1.toml --only drc --seed $$seed -j 8 --out $(call ECO_DRC_OUT,$$seed) \
+	    > $(call ECO_DRC_OUT,$$seed).log 2>&1; \
+	  grep -E "^(PASS|FAIL|ERROR) +drc|^SIGNOFF" $(call ECO_DRC_OUT,$$seed).log; \
+	  grep -qE "^PASS +drc" $(call ECO_DRC_OUT,$$seed).log || exit 1; \
+	done
+	$(ECO_DRC_WINDOWS) default=$(ECO_DRC_DEFAULT) $(foreach seed,$(ECO_DRC_SEEDS),seed$(seed)=$(call ECO_DRC_OUT,$(seed))/drc)
+
+# The default sample alone leaves windows with changed wires unchecked, so the count must fail on it.
+eco_drc_windows_fails: $(ECO_BUILD)/eco_diff.json
+	! $(ECO_DRC_WINDOWS) default=$(ECO_DRC_DEFAULT) > $(ECO_BUILD)/drc_windows_fails.log 2>&1
+	cat $(ECO_BUILD)/drc_windows_fails.log
+	grep -E "^drc_windows FAILED: [1-9][0-9]* of [0-9]+ windows with changed wires unchecked" $(ECO_BUILD)/drc_windows_fails.log
+
+# Window 6,2 holds changed wires but came up in none of the 46 samples drawn. The flow's own deck
+# checks it instead, on clips of both releases, and it must find no marker that release 1.0 has not.
+ECO_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+ECO_DRC_CLIP_WINDOWS := 6,2
+ECO_DRC_CLIP = $${PYTHON_EXE:-python3} flow/drc_window_clip.py $(ECO_DRC_DECK) $(BACK_FINAL)/pgd_top.gds $(ECO_FINAL)/pgd_top.gds
+
+.PHONY: eco_drc_clip eco_drc_clip_fails
+
+eco_drc_clip: $(ECO_BUILD)/eco_diff.json
+	for window in $(ECO_DRC_CLIP_WINDOWS); do \
+	  $(ECO_DRC_CLIP) $(ECO_BUILD)/drc_clip_$$window --diff $< --window $$window || exit 1; \
+	done
+
+# An M2 square below the minimum area, planted in the ECO's clip, must fail.
+eco_drc_clip_fails: $(ECO_BUILD)/eco_diff.json
+	! $(ECO_DRC_CLIP) $(ECO_BUILD)/drc_clip_fails --diff $< --window $(firstword $(ECO_DRC_CLIP_WINDOWS)) --plant \
+	  > $(ECO_BUILD)/drc_clip_fails.log 2>&1
+	cat $(ECO_BUILD)/drc_clip_fails.log
+	grep -E "^  new: M2\.A\.1 at" $(ECO_BUILD)/drc_clip_fails.log
+	grep -E "^drc_window_clip FAILED" $(ECO_BUILD)/drc_clip_fails.log

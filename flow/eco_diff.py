@@ -2,8 +2,9 @@
 """Wiring that an ECO changed, from the DEF before and after it.
 
 Lists the nets whose connections or wires differ, the layers of the added and removed wire
-statements, and the 10 um windows that hold them (the windows of the sign-off DRC sample,
-counted from the die's lower left corner, column first).
+statements, and the windows that hold them. The windows are those of the sign-off DRC sample:
+the die cut into as many equal columns and rows as it has 10 um (28 by 18 here, 9.88 by 9.63 um,
+as the sample's window clips show), counted from the lower left corner, column first.
 """
 
 import argparse
@@ -86,6 +87,9 @@ def main():
     layers = collections.Counter()
     windows = set()
     columns = int(-(-(die[2] - die[0]) // WINDOW_UM))
+    rows = int(-(-(die[3] - die[1]) // WINDOW_UM))
+    width = (die[2] - die[0]) / columns
+    height = (die[3] - die[1]) / rows
     for name in sorted(set(before) | set(after)):
         old_pins, old_wires = before.get(name, ((), []))
         new_pins, new_wires = after.get(name, ((), []))
@@ -99,8 +103,8 @@ def main():
             shape_layers, box = statement_shape(statement, units)
             record["layers"] |= shape_layers
             layers.update(shape_layers)
-            for column in range(int((box[0] - die[0]) // WINDOW_UM), int((box[2] - die[0]) // WINDOW_UM) + 1):
-                for row in range(int((box[1] - die[1]) // WINDOW_UM), int((box[3] - die[1]) // WINDOW_UM) + 1):
+            for column in range(int((box[0] - die[0]) // width), int((box[2] - die[0]) // width) + 1):
+                for row in range(int((box[1] - die[1]) // height), int((box[3] - die[1]) // height) + 1):
                     windows.add((column, row))
         record["layers"] = sorted(record["layers"])
         changed[name] = record
@@ -111,12 +115,13 @@ def main():
               f"{record['removed']} wire statements removed, {record['added']} added, "
               f"layers {' '.join(record['layers'])}")
     print(f"layers changed: {' '.join(sorted(layers))}")
-    print(f"windows of {WINDOW_UM:g} um holding changed wires ({len(windows)}, column row, "
-          f"{columns} columns): " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
+    print(f"windows of {width:.2f} by {height:.2f} um holding changed wires ({len(windows)}, column row, "
+          f"{columns} columns, {rows} rows): " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
     if args.json:
         with open(args.json, "w") as handle:
             json.dump({"nets": changed, "layers": sorted(layers),
-                       "windows": sorted(windows), "window_um": WINDOW_UM}, handle, indent=1)
+                       "windows": sorted(windows), "columns": columns, "rows": rows,
+                       "window_um": [round(width, 4), round(height, 4)]}, handle, indent=1)
 
 
 if __name__ == "__main__":
