@@ -48,6 +48,7 @@ include flow/views_sdc.mk
 include flow/eco.mk
 include flow/eco_back.mk
 include flow/release.mk
+include flow/eco_picture.mk
 
 # Every result from a clean checkout to GDS and the hand-off views, the project's own checks
 # of what the sign-off command does not measure, then the command itself (SIGNOFF_ARGS adds
