@@ -87,7 +87,7 @@ eco: eco_synth eco_diff eco_checks
 # DRC of the ECO's windows
 # Sign-off's deck runs on a sample of the die's windows. Further samples of the ECO layout are
 # drawn until every window that holds a changed wire has been checked. The seeds were chosen from
-# the window clips of 46 samples (runs/eco1.rst), and the default sample is the whole run's.
+# the window clips of 52 samples (runs/eco1.rst), and the default sample is the whole run's.
 ECO_DRC_SEEDS := 15 38 41
 ECO_DRC_DEFAULT := build/signoff/pgd_eco1/drc
 ECO_DRC_OUT = build/signoff/pgd_eco1-drc-$(1)
@@ -110,7 +110,7 @@ eco_drc_windows_fails: $(ECO_BUILD)/eco_diff.json
 	cat $(ECO_BUILD)/drc_windows_fails.log
 	grep -E "^drc_windows FAILED: [1-9][0-9]* of [0-9]+ windows with changed wires unchecked" $(ECO_BUILD)/drc_windows_fails.log
 
-# Window 6,2 holds changed wires but came up in none of the 46 samples drawn. The flow's own deck
+# Window 6,2 holds changed wires but came up in none of the 52 samples drawn. The flow's own deck
 # checks it instead, on clips of both releases, and it must find no marker that release 1.0 has not.
 ECO_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 ECO_DRC_CLIP_WINDOWS := 6,2
