@@ -281,3 +281,63 @@ named in the last column.
      - -
      - -
      - ``release.rst``
+   * - views-sdc-1
+     - c5c9567
+     - hand-off SDC that stands alone, checked and compared on the release 1.0 layout
+     - +44.5
+     - -
+     - +6.1
+     - -
+     - -
+     - -
+     - ``views_sdc.rst``
+   * - eco1-stage
+     - 7d23f30
+     - release 1.1 ECO stage: six spares rewired, incremental route, 0 router violations
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - ``eco1.rst``
+   * - eco1-record
+     - 7d23f30
+     - working tree: release 1.1, whole sign-off with ``--record``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``eco1.rst``
+   * - eco1-drc-15, -38, -41
+     - 7d23f30
+     - working tree: release 1.1 DRC on further samples: PASS each
+     - -
+     - -
+     - -
+     - -
+     - 0 (deck)
+     - -
+     - ``eco1.rst``
+   * - release-4
+     - 7d23f30
+     - clean checkout: release 1.0 rebuilt, equal to its table, whole sign-off with ``--release``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``eco1.rst``
+   * - eco1-release
+     - 7d23f30
+     - clean checkout: release 1.1, whole sign-off with ``--release``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``eco1.rst``

@@ -18,42 +18,56 @@ the west, the decoder lanes around the APP and check-node macros in the middle
 and east, with the QSN and the paging chain below them, and the hatched
 columns are the M7 bands kept for the top.*
 
-**Status: release 1.0, signed off.** The whole sign-off command with its
-release bars gave `SIGNOFF PASS` (29 checks passed, none open, the lock
-compared) on run release-3: a clean checkout of commit `58b7b35` built to GDS
-and the hand-off views by `make signoff`, with the project's own checks
-passing on the same layout. No item stands in a pending list.
+**Status: release 1.0 and release 1.1, both signed off.** Release 1.0 is the
+first layout. Its whole sign-off run with the release bars gave `SIGNOFF
+PASS` (29 checks passed, none open, the lock compared) on run release-3, a
+clean checkout of commit `58b7b35`. Release 1.1 is a metal-only ECO of that
+layout on six spare cells: a write to a read-only register now completes
+with `apb_pslverr`, and `ID` reads 0x50474402. Its own configuration
+(`signoff/pgd_eco1.toml`) passed the whole sign-off command with its release
+bars on run eco1-release, a clean checkout of commit `7d23f30`, in which
+`make signoff` also rebuilt release 1.0, found it equal to its release table
+and signed it off again (run release-4). One item of release 1.1 is pending
+in `signoff/pending`: a DRC window with changed wires that sign-off's sample
+never drew, which the flow's own deck checks instead (below).
 
-RTL freeze is at commit `90e96c6`, which also froze the outline
-(274.482 x 171.180 um core). No RTL, model or vector has changed since. The
+RTL freeze of release 1.0 is at commit `90e96c6`, which also froze the
+outline (274.482 x 171.180 um core). The RTL of release 1.0 has not changed
+since; release 1.1's RTL is the patch set in `eco/` applied to a copy. The
 bench gained two power scenarios (`idle`, `ssb_track`), which only mark a
-window of steady activity.
+window of steady activity, and steps that catch four of the five mutants
+that had survived.
 
 ## Targets and results
 
-Measured figures come from the runs named in the last column; each run has a
-record in `runs/`. release-3 is the release 1.0 run of commit `58b7b35`.
+Measured figures come from the runs named in the table; each run has a
+record in `runs/`. release-3 is the release 1.0 run of commit `58b7b35`, and
+eco1-record the whole run of release 1.1 that wrote its record
+(`runs/eco1.rst`). Where release 1.1 is not named, the ECO leaves the figure
+as it is, and eco1-record measured the same value.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 at 941 ps | +44.5 ps at SS | release-3 |
-| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | +6.1 ps at FF | release-3 |
-| APB clock 100 MHz, scan shift 100 MHz with `scan_en` timed | slack >= 0 in both modes | met; `scan_en` +3.2 ns setup, +18.9 ps hold | release-3, `runs/worst_paths.rst` |
-| Port budgets, clock slew (60 ps), port skew | as locked | met; clock slew 45.7 ps, skew 21.1 ps, port skew 10.9 ps | release-3 |
-| Static IR drop, 1.5 / 0.3 mW in the SRAMs | <= 2% a rail | VDD 1.06% (7.4 mV), VSS 0.94% at the typical corner, 44.4 mW | release-3 |
-| DRC, LVS, routing | clean | 0 DRC and router violations, LVS clean | release-3 |
-| Outline frozen at RTL freeze | die 47,953.0 to 47,953.3 um2 | 47,953.1 um2 (276.642 x 173.340 um) | release-3 |
-| Decoder iteration | <= 800 cycles | 551 | bench `workload` |
-| SSB record after the last RE | <= 2,000 cycles | 569 | bench `workload` |
-| Loop convergence in four bursts, from 2 kHz and 16 samples | < 50 Hz, < 1 sample | 3.4 Hz, 0.23 samples | bench `loop` |
-| SLVT share | <= 28% of cells | 5.5% | release-3, `make check_routed` |
-| M7 tracks kept for the top | one third, open in the LEF | 1,450 of 4,323 (33.5%) free in 10 bands; the LEF leaves every band track open (35.6% of the tracks) | release-3, `make check_routed`, `make check_lef_bands` |
-| Lane registers at their sites | <= 1.5 um | 0.27 um worst | release-3, `make check_routed` |
-| Scan | full scan, 16 chains | 16 chains, 20,174 flops, shift clean | release-3, `make scan_shift` |
-| Timing models | within 1% or 2 ps of flat timing | 0.7 ps worst, 4 models | release-3, `make check_models` |
-| Coverage | 90% lines and branches | 99.5%, 98.5% | release-3 |
-| Mutants | 85% and 70% caught | 93.3% (28 of 30), 90% (18 of 20); four survivors listed below | mutants-4, commit `3825693` (86.7% in release-3) |
-| Size | about 89,000 synthesized and 99,000 placed cells planned at 48 lanes, ceiling 100,000 | 88,914 synthesized, 99,361 placed (with 501 spare cells) | release-3 |
+| Target | Required | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 at 941 ps | +44.5 ps at SS | +44.5 ps | release-3, eco1-record |
+| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | +6.1 ps at FF | +6.1 ps | release-3, eco1-record |
+| APB clock 100 MHz, scan shift 100 MHz with `scan_en` timed | slack >= 0 in both modes | met; `scan_en` +3.2 ns setup, +18.9 ps hold | met | release-3 (`runs/worst_paths.rst`), eco1-record |
+| Port budgets, clock slew (60 ps), port skew | as locked | met; clock slew 45.7 ps, skew 21.1 ps, port skew 10.9 ps | met, same tree | release-3, eco1-record |
+| Static IR drop, 1.5 / 0.3 mW in the SRAMs | <= 2% a rail | VDD 1.06% (7.4 mV), VSS 0.94% at the typical corner, 44.4 mW | met, 44.4 mW | release-3, eco1-record |
+| DRC, LVS, routing | clean | 0 DRC and router violations, LVS clean | the same; DRC on 9 of the 10 windows with changed wires, the tenth by the flow's deck | release-3, eco1-record, `runs/eco1.rst` |
+| Outline frozen at RTL freeze | die 47,953.0 to 47,953.3 um2 | 47,953.1 um2 (276.642 x 173.340 um) | 47,953.1 um2 | release-3, eco1-record |
+| Metal-only ECO | no cell added, removed or moved; base layers, clock tree, pins, M5 to M9 unchanged | - | 0 cells added, removed, moved; 19 nets rerouted; M1 to M4 and V1 to V3 changed | eco1-record (`frozen`, `goals`) |
+| Decoder iteration | <= 800 cycles | 551 | 551 | bench `workload` |
+| SSB record after the last RE | <= 2,000 cycles | 569 | 569 | bench `workload` |
+| Loop convergence in four bursts, from 2 kHz and 16 samples | < 50 Hz, < 1 sample | 3.4 Hz, 0.23 samples | 3.4 Hz, 0.23 samples | bench `loop` |
+| SLVT share | <= 28% of cells | 5.5% | 5.5% | release-3, `make check_routed` on both |
+| M7 tracks kept for the top | one third, open in the LEF | 1,450 of 4,323 (33.5%) free in 10 bands; the LEF leaves every band track open (35.6% of the tracks) | the same | `make check_routed`, `make check_lef_bands` on both |
+| Lane registers at their sites | <= 1.5 um | 0.27 um worst | 0.27 um | `make check_routed` on both |
+| Scan | full scan, 16 chains | 16 chains, 20,174 flops, shift clean | the same | `make scan_shift` on both |
+| Timing models | within 1% or 2 ps of flat timing | 0.7 ps worst, 4 models | 0.7 ps worst | `make check_models` on both |
+| Hand-off SDC | readable by the top | sources the sign-off helper (finding 1 of the release 1.0 review) | stands alone, clean in a plain timer | `make check_views_sdc`, views-sdc-1 |
+| Coverage | 90% lines and branches | 99.5%, 98.5% | 99.5%, 98.5% | release-3, eco1-record |
+| Mutants | 85% and 70% caught | 96.7% (29 of 30), 100% (20 of 20) with the new bench steps (93.3% and 90% before, mutants-4) | 96.7% (29 of 30), 100% (20 of 20) | release-4, eco1-record |
+| Size | about 89,000 synthesized and 99,000 placed cells planned at 48 lanes, ceiling 100,000 | 88,914 synthesized, 99,361 placed (with 501 spare cells) | 99,361 placed, 6 spares used | release-3, eco1-record |
 
 ## Closed and open
 
@@ -64,18 +78,47 @@ floorplan; placement with spare cells; clock tree, routing, GDS and the
 hand-off views (LEF with the M7 bands open, SS and FF models of both modes
 checked against flat timing, one SPEF); the project's own checks of the
 routed design; a repeatable rebuild (two clean checkouts give the same
-results, `runs/rebuild.rst`); the per-unit size and the corrected plan; and
-release 1.0, whose run passed the whole sign-off command with its release
-bars.
+results, `runs/rebuild.rst`, and `make signoff` checks every rebuild of
+release 1.0 against its release table); the per-unit size and the corrected
+plan; release 1.0, whose run passed the whole sign-off command with its
+release bars; and release 1.1, the metal-only ECO with hand-off SDC that
+stands alone, whose run passed its own configuration with the release bars.
 
 Open, and not measured by any run here:
 
-- The size is above the first plan of 50,000 cells (the locked limits file
-  still says so in a comment). The decoder keeps two layers in flight and
-  the SSB engine's correlator is twice its estimate, so at 48 lanes the
-  design has 88,914 synthesized and 99,361 placed cells, under the 100,000
-  ceiling. `runs/unit_sizes.rst` and the specification give the size of each
-  unit. Transport blocks are limited to 360 bits with CRC24A.
+- Window 6,2 of the die (59.28 to 69.16 um, 19.26 to 28.89 um) holds
+  changed wires of release 1.1, but sign-off's DRC sample drew it in none of
+  52 samples (the default and seeds 1 to 50 and 53). It stands in
+  `signoff/pending` with a 'tool:' reason. In its place `make eco_drc_clip`
+  runs the flow's KLayout deck on clips of both releases and finds no marker
+  in the window that release 1.0 lacks.
+- One drawn mutant survives in both releases, with no test and no proof: the
+  reset value of the check-node memory's read flag (`pgd_dec_cn_mem.sv:92`).
+  It adds one write into an unreset staging register after reset. As far as
+  we can see that register is always written again before a lane reads it,
+  the last layer at the iteration limit included, but no equivalence or
+  induction run shows it.
+- After a `rst_n` reset that falls just after an SSB record was accepted,
+  `CORR_TIMING`, `CORR_FREQ` and `CORR_SSB` can keep the record before the
+  last accepted one until the next acceptance, because the reset drops the
+  status transfer that carries it. The interface says they hold the last
+  accepted record. The bench (`ssb_cases`) only requires the three words to
+  come from one accepted record. Both releases behave so; a fix needs an RTL
+  change.
+- The bench runs take 45 s on release 1.0 (release-4) and 47 s on release
+  1.1 (eco1-record), over the 40 s that sign-off asks for. In a run of the
+  function checks alone, on an idle machine, release 1.0's took 39.3 s with
+  the new mutant steps and 38.1 s without them. Release 1.1's
+  read-only test adds a paging case and an SSB replay so that the result
+  registers hold values. The checks pass, and sign-off notes that gate-level
+  runs and mutants get slower.
+- The size is above the first plan of 50,000 cells. The locked limits now
+  give the corrected plan of about 89,000 cells in their comment. The decoder
+  keeps two layers in flight and the SSB engine's correlator is twice its
+  estimate, so at 48 lanes the design has 88,914 synthesized and 99,361
+  placed cells, under the 100,000 ceiling. `runs/unit_sizes.rst` and the
+  specification give the size of each unit. Transport blocks are limited to
+  360 bits with CRC24A.
 - Timing through the SRAMs and every power and IR drop figure rest on the
   macros' typical-only views and are estimates.
 - The timing models come from the router's timer, which bounds cells with
@@ -86,18 +129,6 @@ Open, and not measured by any run here:
   restored build folder, because it compares two script dates. The results
   are the same, and a change of content is caught by the stages' content
   stamps.
-- Four drawn mutants survive the bench and have no better test yet (run
-  mutants-4): the inverted condition that loads the last accepted record on
-  a status send (`pgd_apb_clk_side.sv:247`), a reset value of the check-node
-  memory's read flag (`pgd_dec_cn_mem.sv:92`), `cfg_pending` of the SSB
-  engine stuck after a configuration (`pgd_ssb_engine.sv:67`, which keeps the
-  estimator's clock gate open, so that only power changes) and an inverted
-  write condition of a lane's dirty flag (`pgd_dec_cn_lane.sv:302`). Two
-  more survived release-3: the clk reset stuck in the both-resets term
-  (`pgd_apb.sv:97`), which a new step of the bench's `reset_clk` test now
-  catches, and the loop SRAM's clock gate held open through its test enable,
-  which only changes power and was set aside by sign-off's rules in
-  mutants-4.
 - The frequency loop meets 50 Hz in four bursts from about 15 dB SNR a RE
   (model, 300 trials); the bench runs at a higher SNR.
 
@@ -130,6 +161,8 @@ The GDS and the SPEF carry the time at which they were written, so a rebuild
 gives other checksums for them. Without those dates their digests are
 `05f8f09b72caab84` (`flow/gds_digest.py`) and `11102538332eb940` (the SPEF
 without its `*DATE` line), which `flow/compare_builds.sh` compares.
+`releases/1.0.sums` holds this table, and `make signoff` checks every
+rebuild of release 1.0 against it (`make check_release10`).
 
 Known limits of the views, described in `doc/integration.rst`:
 
@@ -143,27 +176,100 @@ Known limits of the views, described in `doc/integration.rst`:
 - The GDS holds the SRAMs as empty cells, to be replaced by the macros'
   layouts at the top.
 - The constraints source the sign-off command's `at_mean_arrival` helper to
-  count the port budgets from the registers' mean clock arrival.
+  count the port budgets from the registers' mean clock arrival, so the top
+  cannot read them as they are. Release 1.1 hands off constraints that stand
+  alone.
+
+## Release 1.1
+
+Release 1.1 answers two requests of the modem's integration. A write to a
+read-only register (`ID`, `STATUS`, `JOB_STATUS`, `JOB_CYCLES`,
+`SSB_STATUS`, `SSB_METRIC`, `CORR_TIMING`, `CORR_FREQ`, `CORR_SSB`)
+completes with `apb_pslverr` and changes nothing, so that a software fault
+is reported rather than dropped, and `ID` reads 0x50474402, so that
+software can tell the releases apart. `doc/interface.rst` gives both
+releases' behaviour.
+
+The change is made in metal only, on the routed database of release 1.0.
+The RTL and bench changes are the patches in `eco/`, which `make` applies to
+a copy; the copy's RTL is synthesised alone as the reference for
+equivalence. `flow/eco1.tcl` rewires the NAND2, NOR2 and AO22 spares of the
+two core clusters beside the register file to existing decode nets and
+routes the 19 touched nets incrementally. No cell is added, removed or
+moved. The metal and via layers that change are M1, M2, M3, M4, V1, V2 and
+V3, seven mask layers: seven masks where each is printed in one exposure,
+more where a process splits one of them (the kit defines no mask colours).
+M5 to M9, the M7 bands, the base layers, the clock tree and the pins are
+unchanged, as sign-off's frozen check shows. `runs/eco1.rst` has the logic,
+the route, the DRC windows and the sign-off reports.
+
+![Release 1.1 ECO wiring](doc/images/pgd_eco1.png)
+
+*The wires of the release 1.1 ECO (layout of eco1-record, commit `7d23f30`),
+drawn by `flow/eco_picture.py` (`make eco_picture`) from the routed DEF of
+each release over x 62.3 to 74.5 um, y 20.4 to 67.7 um. Wires added on the
+19 nets are coloured by layer and removed ones, such as the old tie stubs,
+are dashed. Insets A and B magnify the two spare clusters, whose NAND2, NOR2
+and AO22 (orange) now carry the logic, and C and D the cells that take the
+new nets (blue).*
+
+The hand-off views of release 1.1 were built by `make signoff` in a clean
+checkout of commit `7d23f30`, whose release run of `signoff/pgd_eco1.toml`
+(eco1-release, `--release`) is in `runs/eco1.rst`. The same run rebuilt
+release 1.0 and found it equal to `releases/1.0.sums`. The project's checks
+on the ECO layout passed there too: lane sites, M7 bands, pin sides and
+threshold mix, scan shift, the LEF's open bands, the models against flat
+timing and the hand-off SDC in a plain timer. `releases/1.1.sums` holds this
+table, and `make check_release11` compares a build with it.
+
+| File in `build/eco1` | Use | SHA-256 |
+|---|---|---|
+| `final/pgd_top.gds` | layout (SRAMs as empty cells of their LEF names) | `b784ec630a0c25a0ee02292bf7ea5c1a500423bfda6deee20b4a09ce1b7b3a3d` |
+| `views/pgd_top.lef` | abstract, M7 bands open | `625726efb5bb1a080212bd351c108ed9bb6deb3f46c792ef5ed2c9c92116c7cf` |
+| `views/pgd_top.v` | routed netlist | `5b2ca4d71de6cc4716c02e4c4e8638058f2ec97945201ae501ca5fe360a04ffb` |
+| `views/pgd_top_rc_nominal.spef` | parasitics, one RC set for every corner | `0444ad1371abe7377964ca11f173ea5705cfb9f9f30eee24d9eec427e8b590ad` |
+| `views/pgd_top_func_ss.lib` | model, mode func, SS | `5b326aa6811d46e0ce3c5a3778b99ee89f4b3fad9b5abf252c901f8f139621eb` |
+| `views/pgd_top_func_ff.lib` | model, mode func, FF | `cea9681576c09ccb63944a304338590904311b9a1b132cbeb790226300a74af9` |
+| `views/pgd_top_shift_ss.lib` | model, mode shift, SS | `374fbe55af75030cb7b8b979565af0a2d5f94f44df80a4214cdbd8f2079191ab` |
+| `views/pgd_top_shift_ff.lib` | model, mode shift, FF | `0b7a75faf21234521bd7c04dce31b7da1e2fa6160ae81058015b81cce7aa2845` |
+| `views/pgd_func.sdc` | constraints, mode func, standing alone | `fcdec3ab4f02b29d007ff36a41dabbd591a03b08a06c02ce7f6a75d91a28803c` |
+| `views/pgd_shift.sdc` | constraints, mode shift, standing alone | `e1e9372b13b87be635bb45a0d0a9cc8c52b0cc7872f3343bda94987f2e90791a` |
+| `views/pgd_top_timing.txt` | clock insertion and port timing tables | `a0b9afb755f9cbfe902a96f246a576e8f0417b0d9967f231c292aecb767146ce` |
+
+The GDS and SPEF checksums are those of that clean build; a rebuild gives
+others, because both carry the time they were written. Without their dates
+the digests are
+`205b14379f2a0f54` and `54b935786000d84a`, as `releases/1.1.sums` gives them in
+full. The release 1.1 SDC replaces the three constraint files of release
+1.0. Release 1.1 keeps the other known limits of release 1.0's views.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-tests and the generated-file check, the unit benches, the four-state
-simulation, `signoff run --only lock,design,bench,coverage,mutants`, the
-flow through placement with the floorplan check, the equivalence proof of
-the placed netlist, and `signoff run --early` on the placed DEF. It takes
-about 20 minutes.
+self-tests and the generated-file check, the unit benches (and the APB unit
+bench on the release 1.1 copy), the four-state simulation, `signoff run
+--only lock,design,bench,coverage,mutants` on release 1.0, `--only
+design,bench` on release 1.1, the flow through placement with the floorplan
+check, the equivalence proof of the placed netlist, and `signoff run
+--early` on the placed DEF. It takes about 20 minutes.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, runs the project's own checks of the routed design and the
-views (floorplan, equivalence of the placed netlist, lane sites, M7 bands,
-pin sides and threshold mix, scan shift, the LEF's open bands, the models
-against flat timing and the power scenarios, each also on a faulty copy that
-it must fail), and then the whole sign-off command. The release run was
-`make signoff SIGNOFF_ARGS="--release -v"`, after a whole run with `--record`
-had written `runs/signoff.csv`. `make worst_paths` and `make
-floorplan_picture` make the path reports and the picture above from the
-routed block.
+`make signoff` rebuilds everything from a clean checkout. For release 1.0 it
+builds GDS and the hand-off views, runs the project's own checks of the
+routed design and the views (floorplan, equivalence of the placed netlist,
+lane sites, M7 bands, pin sides and threshold mix, scan shift, the LEF's
+open bands, the models against flat timing and the power scenarios, each
+also on a faulty copy that it must fail) and compares the result with the
+release table. It then makes release 1.1: the patched copy (`make
+eco_sources`) and its synthesis, the ECO stage on the routed database, the
+GDS and views, the same checks on the ECO layout, the hand-off SDC check
+(which must fail on release 1.0's SDC), the release table and the flow's DRC
+deck on window 6,2. Last come the whole sign-off command on
+`signoff/pgd.toml` and on `signoff/pgd_eco1.toml`. The release runs were
+`make signoff SIGNOFF_ARGS="--release -v"`, after whole runs with `--record`
+had written `runs/signoff.csv`. `make eco_drc_windows` draws the further DRC
+samples of release 1.1 (it lists window 6,2 as unchecked and fails). `make
+worst_paths` and `make floorplan_picture` make the path reports and the
+picture above from the routed block.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator 5, OpenROAD, Yosys,
@@ -182,6 +288,8 @@ steps they run.
 | `constraints/` | SDC: a common part and one file per mode |
 | `flow/` | floorplan, pins, macros, power grid, M7 bands, scan, placement, clock tree, routing and checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits, own checks |
+| `signoff/` | sign-off configurations of both releases, locked limits, pending list, own checks |
+| `eco/` | the release 1.1 change as patches to a copy of the RTL and benches |
+| `releases/` | the release tables, checked against every rebuild |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
