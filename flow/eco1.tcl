@@ -20,6 +20,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+source $::env(PGD_ROUTER_HOOKS)
 
 set out $::env(RESULTS_DIR)
 read_db $::env(PGD_ECO_START)
@@ -169,7 +170,7 @@ foreach name $touched {
     puts "eco1: $name keeps its layers"
   }
 }
-set_net_routing -layers M2-M4 $low_nets
+pgd_route_layers $low_nets M2-M4
 global_route -end_incremental
 
 detailed_route -no_timing -bottom_routing_layer M2 -top_routing_layer M7 \
@@ -181,7 +182,7 @@ set cells_after [llength [$block getInsts]]
 if {$cells_after != $cells_before} {
   error "eco1: cell count changed from $cells_before to $cells_after"
 }
-set faults [check_wiring]
+set faults [pgd_wiring_faults]
 puts "eco1: nets rewired [llength $touched]: [join $touched { }]"
 puts "eco1: wiring faults $faults"
 if {$faults} {

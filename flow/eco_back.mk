@@ -25,7 +25,7 @@ ECO_BACK_MAKE = $(MAKE) --no-print-directory BACK_BUILD=$(ECO_BUILD) CHECKS_BUIL
 ECO_RTL_LIST = $(ECO_SRC)/rtl/files.f
 ECO_SYNTH_INPUTS = $(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_FLOORPLAN)
 $(eval $(call content_stamp,$(ECO_STAMPS)/synth.sha,$(ECO_SYNTH_INPUTS)))
-$(eval $(call content_stamp,$(ECO_STAMPS)/stage.sha,flow/eco1.tcl))
+$(eval $(call content_stamp,$(ECO_STAMPS)/stage.sha,flow/eco1.tcl tools/router_hooks.tcl))
 
 .PHONY: eco_synth eco_stage eco_final eco_views eco_checks eco_diff eco
 
