@@ -225,11 +225,13 @@ bits return 0. An access to an address that is not listed completes with
 ``apb_pslverr`` and reads 0. ``apb_pready`` is high in the access phase unless
 a table entry says otherwise.
 
-A write to a read-only (RO) register changes nothing in either release. Release
-1.0 completes it without ``apb_pslverr``, and release 1.1 completes it with
-``apb_pslverr``. Software tells the two releases apart by ``ID``. Reads, writes
-to the other registers and the error of an unlisted address are the same in
-both releases.
+A write to a read-only (RO) register changes nothing in any release. Release
+1.0 completes it without ``apb_pslverr``, and releases 1.1 and 1.2 complete it
+with ``apb_pslverr``. Release 1.2 also keeps ``CORR_*`` current through a
+``rst_n`` reset, and ``SSB_STATUS`` and ``SSB_METRIC`` then read 0 instead of
+their values from before the reset (see `Resets`_). Software tells the
+releases apart by ``ID``. Reads, writes to the other registers and the error
+of an unlisted address are the same in every release.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +244,7 @@ both releases.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50474401 (1.0), 0x50474402 (1.1)
+     - 0x50474401 (1.0), 0x50474402 (1.1), 0x50474403 (1.2)
      - block identifier, which gives the release
    * - 0x004
      - ``STATUS``
@@ -450,23 +452,39 @@ time relative to the other.
      - Both engines are cleared. ``fe_re_ready``, ``llr_ready``,
        ``fe_corr_valid`` and ``dec_valid`` go low within 3 ``clk`` cycles and
        stay low until the reset has ended. The register file keeps its
-       values, shows ``STATUS.clk_reset``, clears ``JOB_STATUS.running`` and
+       values (in release 1.2 apart from the SSB status and ``CORR_*``,
+       below), shows ``STATUS.clk_reset``, clears ``JOB_STATUS.running`` and
        refuses ``JOB_START``. When the reset ends it sends the SSB
        configuration back to the SSB engine. The engine keeps the last record
        that the front end accepted through the reset, because the front end
        keeps applying it, and takes it as the present correction for the
        next SSB. ``fe_re_ready`` rises once the configuration has arrived. A
        job that was running is lost and reported as neither done nor
-       running.
+       running. In release 1.2, once ``STATUS.clk_reset`` reads 0, ``CORR_*``
+       hold the last record that the front end accepted, also one accepted
+       just before or during the reset, and ``SSB_STATUS`` and
+       ``SSB_METRIC`` read 0 (the cleared engine). The status word that
+       brings them sets no ``EVENTS`` bit.
    * - ``presetn`` alone
      - The registers return to their reset values. The engines finish the
        SSB or job in progress with the old values. The default SSB
        configuration is then sent to the ``clk`` domain and applies from the
-       next SSB.
+       next SSB. ``CORR_*`` read 0 until the next SSB status arrives, which
+       brings the last accepted record back.
    * - both
      - Everything returns to its reset state, and the SSB engine takes the
-       front end's correction as zero. Both resets count as one when they are
-       asserted together for at least one ``clk`` cycle.
+       front end's correction as zero, which ``CORR_*`` then show. Both
+       resets count as one when they are asserted together for at least one
+       ``clk`` cycle. At power-up both resets must be asserted together so.
+
+``EVENTS.corr_accepted`` is set once for each record that the front end
+accepts, when its report reaches ``pclk``. An ``rst_n`` reset that begins
+before the report has reached ``pclk`` (the acceptance may even fall in the
+first cycles of the reset) drops the report, so the bit is not set for that
+record, but ``CORR_*`` hold it in release 1.2, also when a ``presetn`` starts
+as the ``rst_n`` reset ends. Releases 1.0 and 1.1 then show the record before
+it until the next acceptance. That is their erratum, and it is fixed in
+release 1.2.
 
 A reset changes no toggle or handshake in a way that the other domain takes as
 an event: each side ignores its crossing synchronisers while either reset is

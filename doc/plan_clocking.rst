@@ -195,7 +195,8 @@ toggle only in the window of ``rst_n``, because only a clk reset clears those
 toggles. In the window of ``presetn`` alone they hold, and a word that was on
 its way when ``presetn`` came is taken after the window. Senders send
 nothing while either reset is asserted, and the pclk senders also wait for
-the window of ``rst_n``.
+the window of ``rst_n``. From release 1.2 the one status word that the clk
+side sends after a restore is the exception (see below).
 
 ``rst_n`` alone clears both engines and the clk side. The register file keeps
 its values. It shows ``STATUS.clk_reset`` and clears ``JOB_STATUS.running``
@@ -228,6 +229,129 @@ Both resets together return everything to its reset state, and
 ``rst_both`` clears the engine's copy of the accepted correction to zero. A restore that ``presetn`` cuts short is sent again after it. The
 clk side passes only the first restore after each ``rst`` to the engine, so
 a repeated one changes nothing.
+
+Correction words across a clk reset
+-----------------------------------
+
+``CORR_*`` are pclk copies of ``record_*`` on the clk side, which each status
+word carries. The engine keeps its own copy of the last accepted record
+(``accepted_*``), which takes every handshake on ``fe_corr_*``, also one
+inside ``rst``, and which only ``rst_both`` clears. That copy is always right,
+because it is what the front end applies. The question is only how the pclk
+copy catches up when a reset drops the word that was carrying it.
+
+Take an acceptance at ``clk`` edge A (``fe_corr_valid`` and ``fe_corr_ready``
+high). ``accepted_*`` load at A and ``event_accepted`` is high in the next
+cycle, so ``pending_events[3]`` is set at A+1. The first send can be at A+2,
+where ``record_*`` load ``accepted_*`` and ``status_toggle`` flips. pclk sees
+the toggle 2 or 3 ``pclk`` edges later, loads ``CORR_*`` at the edge after
+that (T), and sets ``EVENTS.corr_accepted`` one cycle after T. An ``rst_n``
+reset whose clk side is first asserted at edge R falls into one of three
+cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Case
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - R before the send (R = A+1 or A+2, or later while an older word was
+       still in flight)
+     - ``rst`` clears ``pending_events``, so nothing is sent. ``record_*`` and
+       ``CORR_*`` keep the record before A, and so does the restore, which
+       reloads ``record_*`` from ``CORR_*``. Wrong until the next
+       acceptance.
+     - As before until the restore. The cycle after the restore's take,
+       ``restore_valid`` starts a send with no event bits, which loads
+       ``record_*`` from ``accepted_*``. ``CORR_*`` get the record of A.
+   * - R after the send, before pclk took the word
+     - ``rst`` clears ``status_toggle``. pclk is inside its window of
+       ``rst_n`` and adopts the new level without taking the word. The
+       restore then overwrites ``record_*`` with the older ``CORR_*``. Wrong
+       until the next acceptance.
+     - The same, and the send after the restore brings the record of A.
+   * - R after T
+     - ``CORR_*`` already hold A, and the restore reloads the same words.
+       Right.
+     - Right, and the send after the restore repeats A.
+
+Once the reset has ended, pclk sends the restore, and the clk side takes it
+at edge R1 (``restore_ack`` follows, ``restore_valid`` and ``restored`` are
+set). At R1+1 the status word leaves. Nothing can hold it up: ``rst``
+cleared ``status_toggle``, pclk copied the cleared level into ``status_ack``
+inside its window, before it sent the restore, so the acknowledgement reached
+the clk side several cycles before the restore did. The clk window of
+``rst_n`` ended before the restore's take. A ``presetn`` that begins just
+then can open the clk window at R1+1, and the send goes out regardless: the
+clk side keeps its toggles and words through ``presetn``, pclk does not take
+the word inside its own window of ``presetn`` but keeps the toggle's
+difference, and takes it after the window. Had the window blocked it, the
+``restore_valid`` pulse would be gone, the repeated restore raises none
+(``restored`` is set), and ``CORR_*`` would keep the older record until the
+next acceptance. pclk sees ``restore_ack`` at some edge P, clears
+``restore_needed`` at P+1, and so ``STATUS.clk_reset`` reads 0 in an access
+whose setup phase ends at P+2 at the earliest. The status toggle left one
+``clk`` cycle after the acknowledgement, so pclk sees it at P, P+1 or P+2
+(a one-cycle lead and one metastable sample at most) and loads ``CORR_*`` at
+P+3 at the latest. The next access's setup phase ends at P+4, so every read
+that follows a read of ``STATUS.clk_reset`` = 0 gets the new words.
+
+The word after the restore carries no event, so ``EVENTS.corr_accepted`` is
+not set for a record whose report the reset dropped. That includes a
+handshake in the first cycles of the reset, while ``rst_n`` is still on its
+way through the synchroniser: the front end has the record, ``accepted_*``
+take it, and no report is sent. A word that was sent before the reset and
+reaches pclk before its window opens is taken as usual and sets its bits. It carries the engine's
+status as well, which ``rst`` has cleared, so ``SSB_STATUS`` and
+``SSB_METRIC`` read 0 after the restore instead of the values from before the
+reset. After ``presetn`` alone ``CORR_*`` read 0 until the next status word,
+which carries ``record_*`` (the clk side keeps it through ``presetn``). After
+both resets ``accepted_*`` are zero, and the word after the restore gives
+``CORR_*`` = 0.
+
+The engine's copy is cleared only by ``rst_both``, so the block must see
+both resets together at power-up, for at least one ``clk`` cycle. Two
+separate resets at power-up leave ``accepted_*`` undefined, and release 1.2
+then shows them in ``CORR_*`` (release 1.1 showed 0 there, while its engine
+used the same undefined copy as its present correction).
+
+We weighed four fixes. Each is a change of the register file that a
+metal-only ECO on the release 1.1 layout must be able to make, and the spares
+hold no flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Fix
+     - New registers
+     - Outcome
+   * - Reset ``pending_events[3]`` to 1, so that a word goes out after every
+       reset
+     - none
+     - ``EVENTS.corr_accepted`` is set after every ``rst_n`` and both
+       resets, also when nothing was accepted, and the flop's reset logic
+       changes. Rejected.
+   * - Restore loads ``record_*`` from ``accepted_*`` instead of ``CORR_*``
+     - none
+     - Mends the clk copy, but nothing carries it to pclk before the next SSB,
+       and it rewires the 67 data inputs of the record's load. Rejected.
+   * - A sticky "record owed" flag set by ``rst`` and cleared by a send
+     - one
+     - Works, but needs a flop, so a functional ECO. Rejected because a fix
+       without one exists.
+   * - ``restore_valid``, a pulse that already exists, starts one send with
+       no event, also in a ``presetn`` window, and makes it load
+       ``accepted_*``
+     - none
+     - Three terms in front of the send and record-load decodes, which four
+       spare gates make (an ``AO22``, a ``NAND2`` with an ``INV``, and a
+       ``NOR2``). Taken.
+
+The RTL keeps the restore's reload of ``record_*``, which is overwritten one
+cycle later, because the ECO does not touch its 67 mux cells and the netlist
+must stay equal to the RTL register by register.
 
 Minimum reset length
 --------------------
