@@ -193,12 +193,10 @@ specification.
        clock gate held open through its test enable survived as well.
      - New bench steps in ``ssb_cases``, ``paging`` and every run (see
        ``tb/README.rst``), and the SSB plan states when the engine's clock
-       gates are closed. The read flag's reset value still survives: it
-       causes one extra write into an unreset staging register that, as far
-       as we can see, is never read before it is written again, but no
-       proof of that has been run.
+       gates are closed. The read flag's reset value still survives, and a
+       proof shows that no test can see it (below).
      - Sign-off ``mutants`` (29 of 30 and 20 of 20 in the run of the bench
-       changes)
+       changes); ``tests/formal/cn_stage/run.sh`` for the survivor
    * - 3
      - Once the ECO machinery is in, nothing showed that ``make`` still
        rebuilds release 1.0 as released.
@@ -207,3 +205,33 @@ specification.
        byte and the GDS and SPEF by their digests without dates.
      - ``make check_release10`` in ``make signoff``;
        ``make check_release_fails``
+
+The surviving mutant
+--------------------
+
+The reset value of the check-node memory's read flag (``pgd_dec_cn_mem.sv:92``, reset to 1)
+survives every bench run. The extra read it adds writes one word of unreset read data into the
+unreset staging register right after reset. The proof in ``tests/formal/cn_stage`` runs the
+decoder core (``pgd_dec_core`` at 48 lanes) in SymbiYosys with Yices, in prove mode with
+k-induction at depth 16 (depths 1 and 2 also prove it), from free inputs: back-to-back job starts,
+any iteration limit held for a job, free memory read data and free lane dirty flags, so early stop
+at any iteration is included. It keeps a written flag for each staging slot, set by the staging
+write of an ordinary read and cleared by reset and by the mutant's extra write, and asserts for
+each lane that every edge reaching stage 2 uses a zero record or a record whose slots are all
+flagged. The lanes do load unflagged slots at the last layer of a job that stops at its iteration
+limit before any record was read (the first job after reset with ``max_iter`` 1, for example),
+but no edge reaches stage 2 before the next job start replaces that record.
+
+.. code-block:: text
+
+   SBY [cn_stage] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY [cn_stage] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY [cn_stage] DONE (PASS, rc=0)
+
+The run takes about 30 s. A copy of the RTL whose lanes take the staging register in the first
+iteration fails it at step 13 (``planted_fault.sh``). The clock gate passes the clock straight
+through and the SRAM wrappers are stand-ins with free read data. The lanes' record select is
+restated in the proof rather than taken from the lane, the written flags come from the staging
+decode rather than the register's own write enable, and the Q-slot assertion is left out, since
+plain induction on it fails. With the proof, the mutant counts as one that no test can catch.
+Both CI steps run it.
