@@ -1,5 +1,6 @@
 """Writes design.json with its RTL and bench sources taken from a patched copy of the repository."""
 
+import argparse
 import json
 import sys
 
@@ -9,7 +10,13 @@ def moved(path, source):
 
 
 def main():
-    design_path, source = sys.argv[1], sys.argv[2].rstrip("/")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design")
+    parser.add_argument("source")
+    parser.add_argument("--plusargs", action="append", default=[],
+                        help="a further bench run, as a design.json plusargs entry")
+    args = parser.parse_args()
+    design_path, source = args.design, args.source.rstrip("/")
     with open(design_path) as stream:
         design = json.load(stream)
 
@@ -18,6 +25,7 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path, source) for path in bench["files"]]
     bench["inc"] = [moved(path, source) for path in bench["inc"]]
+    bench["plusargs"] = bench["plusargs"] + args.plusargs
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
