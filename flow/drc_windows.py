@@ -5,8 +5,9 @@ Run with the KLayout Python module. Each sample run leaves one GDS clip per wind
 folder. A clip holds the cells that overlap its window, each with its BOUNDARY shape (100/0), so
 the window is the one that holds the middle of those boundaries. The die is cut into as many
 equal columns and rows as it has 10 um, as flow/eco_diff.py counts them. A clip whose cells span
-less than a window's width and height lies at a macro or the die's edge and can't be placed this
-way; it is listed, and it counts for no window.
+less than a window's width and height lies at a macro or the die's edge. It is placed in the one
+window that holds all its cells, give or take the width of a cell that crosses the window's
+edge, and a clip that fits no window or more than one is listed and counts for no window.
 """
 
 import argparse
@@ -18,6 +19,8 @@ import sys
 import klayout.db as db
 
 BOUNDARY = (100, 0)
+# Cells that cross a window's edge reach this far beyond it.
+OVERHANG_UM = 3.0
 
 
 def clip_windows(folder, width, height):
@@ -39,7 +42,16 @@ def clip_windows(folder, width, height):
             continue
         extent = box.to_dtype(layout.dbu)
         if extent.width() < width or extent.height() < height:
-            unplaced.append(name)
+            holders = [(column, row)
+                       for column in range(int(extent.left // width) - 1, int(extent.right // width) + 2)
+                       for row in range(int(extent.bottom // height) - 1, int(extent.top // height) + 2)
+                       if column >= 0 and row >= 0
+                       and column * width - OVERHANG_UM <= extent.left and extent.right <= (column + 1) * width + OVERHANG_UM
+                       and row * height - OVERHANG_UM <= extent.bottom and extent.top <= (row + 1) * height + OVERHANG_UM]
+            if len(holders) != 1:
+                unplaced.append(name)
+                continue
+            found[holders[0]] = name
             continue
         column = int(extent.center().x // width)
         row = int(extent.center().y // height)
