@@ -21,7 +21,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--box", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
                     help="region in um, by default the changed wires with a margin")
 parser.add_argument("--lef-dir", default="/opt/orfs/flow/platforms/asap7/lef")
-parser.add_argument("--title", default="")
+parser.add_argument("--title", default="pgd_top, release 1.1 metal-only ECO against release 1.0")
 parser.add_argument("--width", type=int, default=1200)
 args = parser.parse_args()
 
@@ -74,6 +74,7 @@ added = []
 removed = []
 nets = []
 moved = set()
+on_logic = set()
 for name in sorted(set(before) | set(after)):
     old_pins, old_wires = before.get(name, ((), []))
     new_pins, new_wires = after.get(name, ((), []))
@@ -85,6 +86,8 @@ for name in sorted(set(before) | set(after)):
         continue
     nets.append(name)
     moved |= {cell.replace("\\", "") for cell, _ in set(old_pins) ^ set(new_pins) if cell != "PIN"}
+    if not name.endswith("_low"):
+        on_logic |= {cell.replace("\\", "") for cell, _ in new_pins}
     added += list((new_wires - old_wires).elements())
     removed += list((old_wires - new_wires).elements())
 del before, after
@@ -95,7 +98,9 @@ if not nets:
 missing = sorted(moved - set(cells))
 if missing:
     sys.exit(f"eco_picture: no placement for {', '.join(missing)}")
-spares = sorted(name for name in moved if name.startswith("spare_"))
+# A changed spare that now sits on its tie net alone has been returned to the spares.
+spares = sorted(name for name in moved if name.startswith("spare_") and name in on_logic)
+returned = sorted(name for name in moved if name.startswith("spare_") and name not in on_logic)
 rewired = sorted(name for name in moved if not name.startswith("spare_"))
 
 # Changed wires as (state, layer, box); a via is a point with its layers
@@ -139,6 +144,8 @@ def cell_box(name):
 def cell_key(name):
     if name in spares:
         return "spare"
+    if name in returned:
+        return "spare_returned"
     if name in rewired:
         return "rewired"
     return "spare_unused" if name.startswith("spare_") else "cell"
@@ -210,7 +217,7 @@ if outside:
 
 # Magnified insets of the spare clusters and of the rewired cells, in a column right of the labels
 insets = collections.defaultdict(list)
-for name in spares:
+for name in spares + returned:
     insets[name.rsplit("_", 1)[0]].append(name)
 for name in rewired:
     near = [group for group in insets if not group.startswith("spare_")
@@ -255,7 +262,7 @@ def inset(group, x, top_y, scale, window):
         # Used spares and the tie cell, named inside the inset on the nearer side
         sides = collections.defaultdict(list)
         for name in cluster_cells:
-            if name in spares or name.endswith("_tie"):
+            if name in spares or name in returned or name.endswith("_tie"):
                 box = trans * cell_box(name)
                 sides[box.center().x >= (trans * centre).x].append((box.center().y, name, box))
         for right, named in sides.items():
@@ -330,7 +337,9 @@ for y, label, x, target in sorted(labels, reverse=True):
 # Legend under the insets, in two columns
 swatch = 1.0 * font
 drawn = {key for state, key, _ in wires if state == "new"}
-entries = [("spare", "spare cell used"),
+entries = [("spare", "spare cell used")]
+entries += [("spare_returned", "spare tied back")] if returned else []
+entries += [
            ("rewired", "cell with a pin rewired"),
            ("spare_unused", "spare cell left unused"),
            ("cell", "other cell"),
@@ -351,9 +360,7 @@ for position, note in enumerate(notes):
     text(note, column_x, note_y - position * row, 0.8 * font)
 
 # Title
-title = "pgd_top, release 1.1 metal-only ECO against release 1.0"
-if args.title:
-    title += f", {args.title}"
+title = args.title
 text(title, region.left, region.top + 2.7 * font, 1.2 * font)
 text(f"x {region.left:.1f} to {region.right:.1f} um, y {region.bottom:.1f} to {region.top:.1f} um; "
      f"before {args.before}, after {args.after}", region.left, region.top + 1.1 * font, 0.8 * font)
@@ -387,6 +394,7 @@ def style(key, fill, frame=None, pattern=0, width=1, dashes=None):
 style("cell", 0xF4F4F4, 0xCFCFCF)
 style("spare_unused", 0xFCE9C8, 0xD9A441)
 style("spare", 0xF5B041, 0x8A4F00, width=2)
+style("spare_returned", 0xFCE9C8, 0x8A4F00, width=2)
 style("rewired", 0x9ECAE1, 0x1F4E79, width=2)
 for metal, colour in METALS:
     style(metal, colour)
