@@ -206,6 +206,63 @@ specification.
      - ``make check_release10`` in ``make signoff``;
        ``make check_release_fails``
 
+Release 1.2 review
+------------------
+
+The change of release 1.2, which keeps ``CORR_*`` current through an ``rst_n`` reset, was
+reviewed before the ECO by a reviewer with no part in it, who had the requirements, the changed
+specification and the RTL patch. The reviewer worked the reset cases through the RTL with a
+bench of their own around ``pgd_apb`` and found the faults below. The first changed the design,
+the others the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 28
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+   * - 1
+     - A ``presetn`` whose clk window opens in the cycle after the restore's take blocked the
+       one send that ``restore_valid`` starts. The repeated restore raises no
+       ``restore_valid``, so ``CORR_*`` stayed on the record before the acceptance, the
+       erratum of release 1.1. 10 of 36 ``presetn`` offsets at 100 ps steps failed.
+     - The send after the restore goes out inside a ``presetn`` window, which pclk only
+       delays. Two more spare gates (``NAND2`` and ``INV``) in the ECO.
+     - Unit bench of ``pgd_apb``: ``presetn`` swept around the restore, and a planted fault
+       that keeps the window on the restore term
+   * - 2
+     - ``SSB_STATUS`` and ``SSB_METRIC`` read 0 after ``rst_n`` in release 1.2 and keep
+       their old values in 1.1, while the interface said that only ``CORR_*`` change.
+     - The interface names the change in the registers section and in the ``rst_n`` row.
+     - ``reset_corr`` and the unit bench check both registers after each reset
+   * - 3
+     - With the two resets apart at power-up, ``CORR_*`` show the engine's undefined copy,
+       which only both resets together clear.
+     - The interface requires both resets together at power-up, and the clocking plan says
+       why.
+     - Every bench run starts with both resets together; the unit bench reads ``CORR_*`` =
+       0 after both resets. A power-up with separate resets is outside the specification and
+       is not run
+   * - 4
+     - A handshake in the first cycles of the reset still happens, and a word sent before
+       the reset can still set ``EVENTS`` bits, which the text did not say.
+     - The interface and the clocking plan state both.
+     - ``reset_corr`` offsets -2 to 0 (handshake while ``rst_n`` is low) and its ``EVENTS``
+       check
+   * - 5
+     - The claim that one spare gate makes the change could not be checked without the
+       netlist.
+     - The ECO reads the cone in the routed netlist and uses four spares
+       (``runs/eco2.rst``).
+     - Sign-off ``equiv`` and ``rtl`` of ``pgd_eco2``
+
+The reviewer found no fault in 152 ``rst_n`` cases around one or two acceptances, in both resets
+at offsets of -60 to +60 ns, in ``presetn`` alone at 63 offsets, or in the latency argument of
+the clocking plan. Metastability beyond that argument, the real SSB engine, the top-level bench
+and gate-level runs were outside the review.
+
 The surviving mutant
 --------------------
 
