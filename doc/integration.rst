@@ -8,7 +8,9 @@ and their behaviour are in ``doc/interface.rst``. Figures come from release
 another run is named. Release 1.1 changes only metal on M1 to M4 in the
 register file, so its outline, pins, M7 bands, clock tree, power grid and
 port timing are those of release 1.0 (``runs/eco1.rst``). Its hand-off SDC
-is new, as the last section describes.
+is new, as the last section describes. Release 1.2 again changes only metal on
+M1 to M4, on the layout of release 1.1 (``runs/eco2.rst``), and mends the
+erratum below.
 
 Outline and pins
 ----------------
@@ -239,7 +241,21 @@ Resets
 ``rst_n`` and ``presetn`` are asynchronous at the pins and synchronised
 inside, and each must stay low for at least 40 ns with both clocks running.
 Both are timed as inputs of their own clock (``rst_n`` to ``clk``,
-``presetn`` to ``pclk``).
+``presetn`` to ``pclk``). At power-up both must be low together for at least
+one ``clk`` cycle, because only that clears the engine's copy of the accepted
+correction, which ``CORR_*`` show in release 1.2.
+
+Erratum of releases 1.0 and 1.1: after an ``rst_n`` reset whose pin falls
+close to an acceptance of a record on ``fe_corr_*``, so that the reset drops
+the record's status word before ``pclk`` takes it, ``CORR_TIMING``,
+``CORR_FREQ`` and ``CORR_SSB`` keep the record before it until the next
+acceptance, while the front end applies the newer one. In the bench run
+``reset_corr`` on release 1.1 the words were wrong when the pin fell from two
+``clk`` cycles before the acceptance to four after it.
+Software that must know the applied correction after an ``rst_n`` reset
+should not trust ``CORR_*`` on these releases until the next
+``EVENTS.corr_accepted``. Release 1.2 holds the last accepted record there
+once ``STATUS.clk_reset`` reads 0, and reads 0x50474403 in ``ID``.
 
 Port timing
 -----------
@@ -517,7 +533,9 @@ The specification's back-end section gives their clusters and the steps of
 an ECO. Placement writes their positions into ``spares.tsv`` beside its
 results. Release 1.1 uses six of them, the ``NAND2x2``, ``NOR2x2`` and
 ``AO22x1`` of the core clusters ``spare_core_1_0`` and ``spare_core_1_1``,
-so 495 are left.
+so 495 are left. Release 1.2 uses the ``AO22x1``, ``NAND2x1``, ``INVx2`` and
+``NOR2x1`` of ``spare_ssb_estimator_1`` and ties ``spare_core_1_0_4`` back,
+so 492 are left.
 
 .. list-table::
    :header-rows: 1
@@ -542,8 +560,10 @@ Hand-off files
 
 ``make views`` writes the files of release 1.0 into ``build/back/views``,
 and the GDS into ``build/back/final``. ``make eco_views`` writes those of
-release 1.1 into ``build/eco1/views`` and ``build/eco1/final``. The release
-sections of the README give their checksums.
+release 1.1 into ``build/eco1/views`` and ``build/eco1/final``, and ``make
+eco2_views`` those of release 1.2 into ``build/eco2``. The release sections
+of the README give their checksums. Release 1.2's files are of the same kinds
+as release 1.1's.
 
 .. list-table::
    :header-rows: 1

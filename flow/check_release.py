@@ -21,7 +21,22 @@ def digest(kind, path):
     return hasher.hexdigest()
 
 
+def write(template, folder, header):
+    """Prints a new table with the files and kinds of a template table, digested in folder."""
+    print(header)
+    print("# kind: sha256 of the file; gds: flow/gds_digest.py; spef: sha256 without the *DATE line")
+    with open(template) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            kind, _, name = line.split()
+            print(f"{kind:<6} {digest(kind, os.path.join(folder, name))}  {name}")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--write":
+        write(sys.argv[2], sys.argv[3], sys.argv[4])
+        return
     table, folder = sys.argv[1], sys.argv[2]
     rows = []
     with open(table) as handle:
