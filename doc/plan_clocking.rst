@@ -430,6 +430,17 @@ the RTL, each of which must fail.
      - 43 cycles, swept over the job start, the job end and a status word;
        no false start, a lost job is neither done nor running, one restore
        with ``CORR_*`` and the configuration, refused ``JOB_START``
+   * - ``rst_n`` across an acceptance (release 1.2)
+     - ``rst_n`` at 43 cycles from 4 before to 44 after the stand-in engine's
+       handshake, with each case hit (before the send, in flight, taken);
+       ``CORR_*`` hold the accepted record and ``SSB_STATUS`` and
+       ``SSB_METRIC`` read 0 once ``STATUS.clk_reset`` reads 0
+   * - ``presetn`` at the restore (release 1.2)
+     - ``rst_n`` that drops the report of an acceptance, then ``presetn`` in
+       100 ps steps from the ``pclk`` edge of the restore, with the clk window
+       open at ``restore_valid`` in at least one step; every
+       ``restore_valid`` starts a status send, and ``CORR_*`` hold the
+       accepted record after the next update
    * - ``presetn`` alone
      - four periods, swept over a job, an event and an SSB write, with the
        toggles at both levels; no start, the old end unreported, job writes

@@ -1,4 +1,4 @@
-Release 1.2 unit test of pgd_apb: the new ID value, a stand-in engine whose accepted record takes every handshake and is cleared only by both resets, CORR_* after rst_n swept across an acceptance with an access in the first pclk cycle after each reset, CORR_* at zero after both resets, and a planted fault that takes the restore out of the status send.
+Release 1.2 unit test of pgd_apb: the new ID value, a stand-in engine whose accepted record takes every handshake and is cleared only by both resets, CORR_* after rst_n swept across an acceptance with an access in the first pclk cycle after each reset, CORR_* at zero after both resets, and a planted fault that takes the restore out of the status send. A further case sweeps presetn in 100 ps steps after the restore that follows rst_n, so that some steps open the clk window in the cycle of restore_valid, and a second planted fault holds that send back in the window.
 
 --- a/tests/unit/apb/tb_pgd_apb.sv
 +++ b/tests/unit/apb/tb_pgd_apb.sv
@@ -145,7 +145,7 @@ Release 1.2 unit test of pgd_apb: the new ID value, a stand-in engine whose acce
          apb_write(A_JOB_START, 32'd1, 1'b1);
        end
      join
-@@ -799,6 +833,119 @@
+@@ -799,6 +833,222 @@
      check_cfg(defaults);
    endtask
  
@@ -262,10 +262,113 @@ Release 1.2 unit test of pgd_apb: the new ID value, a stand-in engine whose acce
 +    end
 +  endtask
 +
++  // Restore pulses and the status send that each one must start
++  logic restore_watch = 1'b0;
++  int restore_unsent = 0;
++  int restore_in_window = 0;
++
++  always @(posedge clk) begin
++    if (restore_watch && u_dut.u_clk_side.restore_valid) begin
++      if (!u_dut.u_clk_side.status_send) begin
++        restore_unsent <= restore_unsent + 1;
++      end
++      if (u_dut.u_clk_side.ignore) begin
++        restore_in_window <= restore_in_window + 1;
++      end
++    end
++  end
++
++  // rst_n with an acceptance that loses its report, then presetn falling in 100 ps steps after
++  // the pclk edge of the restore. The steps where the clk window opens in the cycle of
++  // restore_valid are the ones where only that send can bring the record to CORR_*.
++  task check_corr_restore_presetn();
++    logic [31:0] timing;
++    logic [31:0] freq;
++    logic [2:0]  index;
++    int unsent_before;
++    int in_window_before;
++    int steps;
++    int hits;
++    int tries;
++    measuring = 1'b0;
++    steps = 31;
++    hits = 0;
++    for (int step = 0; step < steps; step++) begin
++      timing = 32'h0D00_0000 + 32'(step);
++      freq = 32'hF200_0000 - 32'(step);
++      index = accepted_ssb + 3'd1;
++      restores_before = restore_count;
++      unsent_before = restore_unsent;
++      in_window_before = restore_in_window;
++      restore_watch = 1'b1;
++
++      // Acceptance at the second clk edge after the pin falls, while rst is on its way
++      fork
++        pulse_rst_n();
++        begin
++          @(negedge rst_n);
++          accept_record(timing, freq, index);
++        end
++        begin
++          @(posedge rst_n);
++          @(u_dut.u_registers.restore_toggle);
++          #(step * 100);
++          presetn = 1'b0;
++          #(RESET_PCLK_CYCLES * 10000);
++          presetn = 1'b1;
++        end
++      join
++
++      tries = 0;
++      do begin
++        apb_read(A_STATUS, data);
++        tries++;
++      end while (data[0] && tries < 40);
++      if (data[0]) begin
++        fail($sformatf("step %0d: STATUS.clk_reset stays set", step));
++      end
++      restore_watch = 1'b0;
++
++      // An update carries record_* to CORR_*
++      apb_write(A_EVENTS, 32'h1F, 1'b0);
++      pulse_event(0);
++      tries = 0;
++      do begin
++        apb_read(A_EVENTS, data);
++        tries++;
++      end while (!data[1] && tries < 20);
++      if (!data[1]) begin
++        fail($sformatf("step %0d: update not in EVENTS", step));
++      end
++      apb_read(A_CORR_TIMING, data);
++      expect_equal($sformatf("step %0d CORR_TIMING", step), data, timing);
++      apb_read(A_CORR_FREQ, data);
++      expect_equal($sformatf("step %0d CORR_FREQ", step), data, freq);
++      apb_read(A_CORR_SSB, data);
++      expect_equal($sformatf("step %0d CORR_SSB", step), data, {29'd0, index});
++      apb_write(A_EVENTS, 32'h1F, 1'b0);
++
++      if (restore_count != restores_before + 1) begin
++        fail($sformatf("step %0d: %0d restores", step, restore_count - restores_before));
++      end
++      if (restore_unsent != unsent_before) begin
++        fail($sformatf("step %0d: restore_valid without a status send", step));
++      end
++      if (restore_in_window != in_window_before) begin
++        hits++;
++      end
++    end
++    $display("presetn after the restore of rst_n: %0d of %0d steps open the clk window at restore_valid", hits,
++             steps);
++    if (hits == 0) begin
++      fail("presetn sweep never opened the clk window at restore_valid");
++    end
++  endtask
++
    // presetn alone in mid-job and mid-transfer, toggles at either level
    task check_presetn();
      measuring = 1'b0;
-@@ -892,6 +1039,9 @@
+@@ -892,6 +1142,9 @@
        end
        check_cfg(defaults);
        apb_check(A_EVENTS, 32'd0);
@@ -275,21 +378,23 @@ Release 1.2 unit test of pgd_apb: the new ID value, a stand-in engine whose acce
        run_job(32'h0000_0008, 32'h0201_0a01, 32'h0000_0008);
      end
    endtask
-@@ -1000,6 +1150,7 @@
+@@ -1000,6 +1253,8 @@
      check_events();
      check_read_only();
      check_rst_n();
 +    check_corr_reset();
++    check_corr_restore_presetn();
      check_presetn();
      check_presetn_idle();
      check_presetn_write_hold();
 --- a/tests/unit/apb/planted_faults.sh
 +++ b/tests/unit/apb/planted_faults.sh
-@@ -20,6 +20,7 @@
+@@ -20,6 +20,8 @@
  apb/pgd_apb_registers.sv@end else if (clk_reset) begin@end else if (1'b0) begin
  apb/pgd_apb_registers.sv@assign clk_busy = clk_reset | restore_needed;@assign clk_busy = clk_reset;
  apb/pgd_apb_registers.sv@(word == SSB_STATUS) | (word == SSB_METRIC)@(word == SSB_STATUS)
 +apb/pgd_apb_clk_side.sv@assign status_send = (((pending_events != 4'd0) & !ignore) | restore_valid) & !status_in_flight & restored;@assign status_send = (pending_events != 4'd0) & !status_in_flight & restored & !ignore;
++apb/pgd_apb_clk_side.sv@assign status_send = (((pending_events != 4'd0) & !ignore) | restore_valid) & !status_in_flight & restored;@assign status_send = ((pending_events != 4'd0) | restore_valid) & !status_in_flight & restored & !ignore;
  LIST
  )
  
