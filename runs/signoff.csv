@@ -35,3 +35,21 @@ pgd_eco1,setup_slack_ns,0.044506
 pgd_eco1,synth_cells,88646
 pgd_eco1,timed_endpoints,103189
 pgd_eco1,wire_length_um,690358
+pgd_eco2,bench_apb_max_wait_cycles,2
+pgd_eco2,bench_iteration_cycles,551
+pgd_eco2,bench_loop_freq_error_hz,3.39
+pgd_eco2,bench_loop_timing_error_samples,0.2298
+pgd_eco2,bench_ssb_latency_cycles,569
+pgd_eco2,cell_area_um2,15129.8
+pgd_eco2,core_area_um2,46985.8
+pgd_eco2,die_area_um2,47953.1
+pgd_eco2,excepted_endpoints,3108
+pgd_eco2,exceptions,7
+pgd_eco2,hold_slack_ns,0.006097
+pgd_eco2,max_delays_ns,10.941
+pgd_eco2,period_ns,0.941
+pgd_eco2,power_mw,44.3863
+pgd_eco2,setup_slack_ns,0.044506
+pgd_eco2,synth_cells,88659
+pgd_eco2,timed_endpoints,103189
+pgd_eco2,wire_length_um,690505
