@@ -341,3 +341,53 @@ named in the last column.
      - 0 (deck)
      - -
      - ``eco1.rst``
+   * - eco2-record
+     - 9af89ff
+     - checkout with the release 1.2 build copied in: whole sign-off of ``pgd_eco2`` with ``--record``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``eco2.rst``
+   * - eco2-drc-13, -15, -16, -19
+     - 9af89ff
+     - working tree: release 1.2 DRC on further samples: PASS each
+     - -
+     - -
+     - -
+     - -
+     - 0 (deck)
+     - -
+     - ``eco2.rst``
+   * - release-5
+     - 022c9ae
+     - clean checkout: release 1.0 rebuilt, equal to its table, whole sign-off with ``--release``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``eco2.rst``
+   * - eco1-release-2
+     - 022c9ae
+     - clean checkout: release 1.1 made by its ECO, equal to its table, whole sign-off with ``--release``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``eco2.rst``
+   * - eco2-release
+     - 022c9ae
+     - clean checkout: release 1.2 made by the ECO, equal to its table, whole sign-off with ``--release``: SIGNOFF PASS
+     - +44.5
+     - 0
+     - +6.1
+     - -
+     - 0 (deck)
+     - -
+     - ``eco2.rst``

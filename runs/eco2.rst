@@ -153,7 +153,7 @@ Release 1.2 views
 
 ``make eco2_views`` writes the views of release 1.2 into ``build/eco2`` with the back end's own
 rules and the hand-off SDC that stands alone, and ``make eco2_checks`` runs the project's checks
-on them. All passed on the working build of commit 9af89ff's layout:
+on them. All passed on the working build of the layout that commit 5df2457 builds:
 
 .. code-block:: text
 
@@ -166,3 +166,181 @@ on them. All passed on the working build of commit 9af89ff's layout:
 The two SDC files are those of release 1.1 byte for byte. The LEF differs from release 1.1's only
 in obstruction rectangles on the low layers near the two spare clusters, and the models in the
 last digit of a few table indices. ``releases/1.2.sums`` holds the files' digests.
+
+Tests before the ECO
+--------------------
+
+The bench run ``reset_corr`` (``eco/05_bench.patch``, ``tb/README.rst``) drops ``rst_n`` for 43
+cycles at each ``clk`` cycle from 4 before to 44 after a record is taken at the port. On the
+release 1.1 RTL it failed at offsets -2 to 4, where ``CORR_*`` kept the record before the one
+taken (0x0006049b, 0xfffa0875, 5); offsets -4 and -3 took no record and 5 to 44 were reported
+before the reset, and those passed. It also failed at every offset on ``SSB_STATUS`` and
+``SSB_METRIC``, which release 1.1 leaves as they were. On release 1.2 it passes:
+
+.. code-block:: text
+
+   reset_corr: 49 offsets: 2 without an acceptance, 3 before the send, 4 in flight, 40 after pclk took the word
+   BENCH PASS
+
+The unit bench of ``pgd_apb`` (``eco/06_unit_apb.patch``) covers the same sweep with its stand-in
+engine, and a sweep of ``presetn`` in 100 ps steps after the restore, which the design review
+asked for (``doc/design_review.rst``). It passes on 8 random starts, and the new cases fail on
+release 1.1's register file. Two new planted faults, the send without the restore term and the
+restore term held back by the ``presetn`` window, are among the 14 that ``make
+eco2_unit_apb_faults`` must see fail.
+
+Sign-off
+--------
+
+``signoff/pgd_eco2.toml`` includes the same locked limits, takes the release 1.2 copy's netlist
+as ``files.synth`` and its RTL and bench through ``build/eco2/design.json`` (the ten runs and
+``reset_corr``), and freezes the placement, base layers, clock tree, pins, pin order, outline and
+the layers M5 to M9 and V4 to V8 against release 1.1's DEF. Its goals bound the change by its
+size: no cell added, removed or moved (the ECO adds no logic and touches no fill), and at most 16
+nets rerouted, the 15 that the stage rewires and the one it removes.
+
+eco2-record ran ``signoff run signoff/pgd_eco2.toml -j 8 --record`` in a checkout of commit
+9af89ff with the release 1.2 build copied in (31 minutes), and wrote the ``pgd_eco2`` rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 341 s
+   PASS  bench        15 of 15 items passed, 377 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  frozen       16 of 16 items passed, 417 s
+   PASS  coverage     3 of 3 items passed, 445 s
+   PASS  rtl          7 of 7 items passed, 1537 s
+   PASS  drc          3 of 3 items passed, 1721 s
+   PASS  mutants      2 of 2 items passed, 1860 s
+           note: survivor 24 (all): .../rtl/dec/pgd_dec_cn_mem.sv:92: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_pager.u_dec.u_cn_mem.port_read_q
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS pgd_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check's figures are cells added, removed, resized and moved 0 and nets rerouted 16.
+Before and after, in sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1 (eco1-record)
+     - release 1.2 (eco2-record)
+   * - setup slack, ``func`` at SS
+     - +44.5 ps
+     - +44.5 ps
+   * - hold slack, worst at FF
+     - +6.1 ps
+     - +6.1 ps
+   * - wire length
+     - 690,358 um
+     - 690,505 um
+   * - power, workload
+     - 44.4 mW
+     - 44.4 mW
+   * - static IR drop, VDD
+     - 1.06%
+     - 1.06%
+   * - synthesized cells (``files.synth``)
+     - 88,646
+     - 88,659
+   * - mutants, all and control
+     - 96.7% and 100%
+     - 96.7% and 100%
+   * - line and branch coverage
+     - 99.5%, 98.5%
+     - 99.5%, 98.5%
+
+The worst setup and hold slacks are those of release 1.1, so no path through the new gates,
+which sit on the status and record enables of the clk side, or through the 90 um wire of
+``restore_valid`` is worse than they are. The paths through them were not reported one by one. The survivor is the read flag's
+reset value, which a proof now shows no test can catch (``doc/design_review.rst``).
+
+DRC windows
+-----------
+
+The changed wires lie in 17 of the die's 504 windows. The sample of a seed does not depend on
+the layout: seed 15 drew the same 101 windows for releases 1.1 and 1.2. We drew the default and
+seeds 1 to 23 and read their clips before the deck ran. The clips beside the RE buffers' macros
+were placed only after ``flow/drc_windows.py`` learnt to place a clip by the window that holds
+all its cells; before that it left them unplaced, and column 3 looked undrawn. Four seeds and the default cover 16
+windows, and each ran in full (``make eco2_drc_windows``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1321 s    (seed 13)
+   PASS  drc          3 of 3 items passed, 1288 s    (seed 15)
+   PASS  drc          3 of 3 items passed, 1958 s    (seed 16)
+   PASS  drc          3 of 3 items passed, 1911 s    (seed 19)
+   default: changed windows checked: 3,9 3,10 3,11 4,6 5,5 7,3
+   seed13: changed windows checked: 3,6 3,7 3,11 3,13 6,6 7,3
+   seed15: changed windows checked: 4,6 5,5 6,5 6,6 7,2 7,3
+   seed16: changed windows checked: 3,7 3,11 3,12 3,13
+   seed19: changed windows checked: 3,8 3,10 3,11 4,6 5,6 6,3 6,6
+   drc_windows FAILED: 1 of 17 windows with changed wires unchecked: 6,2
+
+Window 6,2 again came up in none of the samples. In release 1.2 it holds only an M2 stub that
+the ECO removed from ``_023984_``, where release 1.1's AO22 took its input. ``make
+eco2_drc_clip`` runs the flow's deck on clips of releases 1.1 and 1.2, and finds no new marker:
+
+.. code-block:: text
+
+   window 6,2 (59.28,19.26 69.16,28.89 um), margin 2.0 um: markers by rule, before and after
+     ACTIVE.LUP.1                  2      2
+     V2.M3.AUX.2                  72     72
+     V4.M5.AUX.2                 144    144
+     V5.M6.AUX.2                  18     18
+   drc_window_clip PASSED: no new marker in the window (236 markers, all also in the first layout)
+
+With a planted M2 square the same check fails (``make eco2_drc_clip_fails``). The window stands
+in ``signoff/pending`` for both releases with a reason starting with 'tool:'.
+
+Release runs
+------------
+
+release-5, eco1-release-2 and eco2-release come from one ``make signoff SIGNOFF_ARGS="--release
+-v"`` in a clean checkout of commit 022c9ae beside the lock (136 minutes). Before the three
+sign-off runs it rebuilt release 1.0 from RTL to GDS and views and found every file equal to
+``releases/1.0.sums``, made release 1.1 by its ECO and found it equal to ``releases/1.1.sums``,
+made release 1.2 by the second ECO, and passed every own check of the three layouts, each fault
+copy failing as it must (the 14 planted faults of the release 1.2 APB unit bench among them):
+
+.. code-block:: text
+
+   check_release PASSED: build/back equals releases/1.0.sums, 12 files
+   check_release PASSED: build/eco1 equals releases/1.1.sums, 11 files
+   check_views_sdc PASSED: build/eco2/views
+   drc_window_clip PASSED: no new marker in the window (236 markers, all also in the first layout)
+
+After the run, ``flow/check_release.py`` found the clean build of release 1.2 equal to
+``releases/1.2.sums``, which had been written from the working build:
+
+.. code-block:: text
+
+   check_release PASSED: build/eco2 equals releases/1.2.sums, 11 files
+
+The three sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS pgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pgd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 280 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+   PASS  equiv        6 of 6 items passed, 282 s
+   PASS  frozen       16 of 16 items passed, 328 s
+   PASS  slack        36 of 36 items passed, 371 s
+   PASS  rtl          7 of 7 items passed, 1467 s
+   PASS  drc          3 of 3 items passed, 1887 s
+   PASS  mutants      2 of 2 items passed, 1988 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pgd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All three gave setup +44.5 ps at SS, 44.4 mW and 1.06% VDD drop, mutants 96.7% and 100%; hold
+was +6.1 ps at FF in each (6.08 ps for releases 1.0 and 1.1 in this run, 6.10 ps for 1.2).
+
+Left open: window 6,2 stands pending for both ECOs as described above, and the bench runs take
+41 to 48 s, over the 40 s that sign-off asks for.
