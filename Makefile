@@ -45,24 +45,14 @@ include flow/reports.mk
 include flow/pictures.mk
 include flow/power.mk
 include flow/views_sdc.mk
-include flow/eco.mk
-include flow/eco_back.mk
-include flow/eco2_back.mk
 include flow/release.mk
-include flow/eco_picture.mk
 
 # Every result from a clean checkout to GDS and the hand-off views, the project's own checks
 # of what the sign-off command does not measure, then the command itself (SIGNOFF_ARGS adds
-# --release and --record for the release run). Release 1.0 is rebuilt and held to its table,
-# release 1.1 is made from it by its ECO and held to its own, release 1.2 is made from 1.1 by
-# the second ECO, and all three are signed off.
+# --release and --record for the release run).
 signoff: place check_floorplan check_floorplan_fails equiv final gds views check_routed check_routed_fails scan_shift scan_shift_fails \
-  check_lef_bands check_lef_bands_fails check_models check_models_fails power_scenarios power_scenarios_fails \
-  check_release10 check_release_fails check_views_sdc_fails eco eco_unit_apb eco_unit_apb_faults check_release11 \
-  eco_drc_clip eco_drc_clip_fails eco2 eco2_unit_apb eco2_unit_apb_faults eco2_drc_clip
+  check_lef_bands check_lef_bands_fails check_models check_models_fails power_scenarios power_scenarios_fails
 	signoff run signoff/pgd.toml -j 8 $(SIGNOFF_ARGS)
-	signoff run signoff/pgd_eco1.toml -j 8 $(SIGNOFF_ARGS)
-	signoff run signoff/pgd_eco2.toml -j 8 $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/tb $(BUILD)/signoff

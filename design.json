@@ -86,7 +86,8 @@
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=reset_sweep",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=reset_corr"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,22 +1,14 @@
-# Rebuilt releases against their tables in releases/
+# Past releases rebuilt from their own commits, and builds against the release tables in releases/
 
 RELEASE_CHECK = python3 flow/check_release.py
+RELEASE ?= 1.2
+RELEASE_BUILD ?= build/release-$(RELEASE)
 
-.PHONY: check_release10 check_release11 check_release12 check_release_fails release12_table
+.PHONY: release_rebuild check_release_fails
 
-check_release10: views
-	$(RELEASE_CHECK) releases/1.0.sums $(BACK_BUILD)
-
-check_release11: eco_views
-	$(RELEASE_CHECK) releases/1.1.sums $(ECO_BUILD)
-
-check_release12: eco2_views
-	$(RELEASE_CHECK) releases/1.2.sums $(ECO2_BUILD)
-
-# The release 1.2 table, written from a build with the files of release 1.1's table
-release12_table: eco2_views
-	$(RELEASE_CHECK) --write releases/1.1.sums $(ECO2_BUILD) \
-	  "# Release 1.2 hand-off files under build/eco2, written by make release12_table" > releases/1.2.sums
+# make release_rebuild RELEASE=1.2 exports commit 022c9ae and rebuilds releases 1.0, 1.1 and 1.2 there.
+release_rebuild:
+	flow/release_rebuild.sh $(RELEASE) $(RELEASE_BUILD)
 
 # A table with one digest changed must fail.
 check_release_fails:

@@ -28,7 +28,7 @@ module pgd_tb;
   localparam logic [11:0] ADDR_CORR_FREQ     = 12'h074;
   localparam logic [11:0] ADDR_CORR_SSB      = 12'h078;
 
-  localparam logic [31:0] ID_VALUE = 32'h5047_4401;
+  localparam logic [31:0] ID_VALUE = 32'h5047_4403;
 
   localparam logic [31:0] STATUS_CLK_RESET   = 32'h1;
   localparam logic [31:0] STATUS_JOB_BUSY    = 32'h2;
@@ -372,6 +372,8 @@ module pgd_tb;
   endtask
 
   `include "pgd_tb_ssb.svh"
+  `include "pgd_tb_release11.svh"
+  `include "pgd_tb_release12.svh"
 
   // Decoded data sink
   // Runs on falling edges: dec_ready is chosen first, and a beat counts when
@@ -1063,15 +1065,7 @@ module pgd_tb;
       apb_read_expect(rw_addr[i], 32'h0, '1);
     end
 
-    // Read-only registers ignore writes
-    step("Read-only registers ignore writes");
-    apb_access(1'b1, ADDR_ID, 32'h0, value, slverr);
-    apb_read_expect(ADDR_ID, ID_VALUE, '1);
-    apb_access(1'b1, ADDR_JOB_STATUS, 32'hFFFF_FFFF, value, slverr);
-    apb_read_expect(ADDR_JOB_STATUS, 32'h0, '1);
-    apb_access(1'b1, ADDR_CORR_TIMING, 32'hFFFF_FFFF, value, slverr);
-    apb_read_expect(ADDR_CORR_TIMING, 32'h0, '1);
-    apb_read_expect(ADDR_STATUS, 32'h0, '1);
+    registers_read_only();
 
     // SSB writes while a configuration is on its way
     step("SSB writes while a configuration is on its way");
@@ -1731,7 +1725,7 @@ module pgd_tb;
 
   initial begin
     wait (run_started);
-    if (!(test_name inside {"workload", "loop", "ssb_cases", "paging", "registers", "llr_framing", "reset_clk", "reset_apb", "reset_sweep", "backpressure", "idle", "ssb_track"})) begin
+    if (!(test_name inside {"workload", "loop", "ssb_cases", "paging", "registers", "llr_framing", "reset_clk", "reset_apb", "reset_sweep", "backpressure", "idle", "ssb_track", "reset_corr"})) begin
       tb_fail($sformatf("unknown test '%s'", test_name));
       run_finished = 1'b1;
     end
@@ -1813,6 +1807,14 @@ module pgd_tb;
     wait (run_started);
     if (test_name == "backpressure") begin
       test_backpressure();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_corr") begin
+      test_reset_corr();
       run_finished = 1'b1;
     end
   end

@@ -350,7 +350,9 @@ always @(posedge clk) begin
     ssb_rise_cycle = ssb_cycle - 1;
   end
 
-  if (rst_n && fe_corr_valid && fe_corr_ready) begin
+  // The block still takes a record in the cycles before its reset acts, and the front end
+  // applies it, so a handshake counts also while rst_n is low
+  if (fe_corr_valid === 1'b1 && fe_corr_ready === 1'b1) begin
     ssb_corr_waiting = 1'b0;
     if (ssb_watch && ssb_jump_samples > 0.0
         && ssb_abs(ssb_word_samples(fe_corr_timing - ssb_fe_timing_word)) > ssb_jump_samples) begin

@@ -38,10 +38,6 @@ step xcheck make -s xcheck
 step formal_cn_stage tests/formal/cn_stage/run.sh
 step formal_cn_stage_fault tests/formal/cn_stage/planted_fault.sh
 step signoff_function bash -c 'signoff run signoff/pgd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function | tee build/ci/signoff_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_function.out'
-step eco_unit_apb make -s eco_unit_apb
-step eco_function bash -c 'signoff run signoff/pgd_eco1.toml --only design,bench -j 8 --out build/signoff/ci-eco-function | tee build/ci/eco_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/eco_function.out'
-step eco2_unit_apb make -s eco2_unit_apb
-step eco2_function bash -c 'signoff run signoff/pgd_eco2.toml --only design,bench -j 8 --out build/signoff/ci-eco2-function | tee build/ci/eco2_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/eco2_function.out'
 step layout make -s place check_floorplan check_floorplan_fails
 step equivalence make -s equiv
 step signoff_early bash -c 'signoff run signoff/pgd.toml --early build/flow/orfs/results/asap7/pgd/base/3_5_place_dp.def --out build/signoff/ci-early | tee build/ci/signoff_early.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_early.out'

@@ -19,6 +19,9 @@ apb/pgd_apb_registers.sv@events <= (events & ~event_clear) | event_set;@events <
 apb/pgd_apb_registers.sv@assign stall = pwrite & listed & ssb_field & ssb_pending;@assign stall = 1'b0;
 apb/pgd_apb_registers.sv@end else if (clk_reset) begin@end else if (1'b0) begin
 apb/pgd_apb_registers.sv@assign clk_busy = clk_reset | restore_needed;@assign clk_busy = clk_reset;
+apb/pgd_apb_registers.sv@(word == SSB_STATUS) | (word == SSB_METRIC)@(word == SSB_STATUS)
+apb/pgd_apb_clk_side.sv@assign status_send = (((pending_events != 4'd0) & !ignore) | restore_valid) & !status_in_flight & restored;@assign status_send = (pending_events != 4'd0) & !status_in_flight & restored & !ignore;
+apb/pgd_apb_clk_side.sv@assign status_send = (((pending_events != 4'd0) & !ignore) | restore_valid) & !status_in_flight & restored;@assign status_send = ((pending_events != 4'd0) | restore_valid) & !status_in_flight & restored & !ignore;
 LIST
 )
 
