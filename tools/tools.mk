@@ -15,8 +15,6 @@ SYNTH_LOG_CHECK = ! grep -H '\[SDC-0'
 # Place and route, as the flow's OpenROAD
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(TOOL_THREADS)
-# Router commands beyond OpenROAD's, which the ECO stages source from here
-export PGD_ROUTER_HOOKS := $(CURDIR)/tools/router_hooks.tcl
 
 # Equivalence of the placed netlist and the RTL
 # eqcheck refuses links in its path and inputs in its own folder, so it runs in the real
