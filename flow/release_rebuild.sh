@@ -28,7 +28,7 @@ echo "release_rebuild: release $release from commit $(git rev-parse "$commit") i
 # Everything that the commit's make signoff runs before the sign-off command: the layout from RTL
 # to GDS, the views, the project's own checks with their faulty copies, and the ECOs. The sign-off
 # command itself is left out, because its lock check compares the bench with the lock of today.
-targets=$(sed -n '/^signoff:/,/^\t/p' "$folder/src/Makefile" | grep -v '^\t' | sed 's/^signoff://; s/\\$//' | tr '\n' ' ')
+targets=$(sed -n '/^signoff:/,/^\t/p' "$folder/src/Makefile" | grep -v $'^\t' | sed 's/^signoff://; s/\\$//' | tr '\n' ' ')
 test -n "$targets" || { echo "release_rebuild FAILED: no signoff rule in the commit's Makefile"; exit 1; }
 echo "release_rebuild: make $targets"
 
