@@ -53,6 +53,12 @@ Targets
      - 2% a rail, with 1.5 mW a large SRAM and 0.3 mW for the 64x28
    * - Bit slices
      - each lane register within 1.5 um of its scripted site after routing
+   * - Idle power
+     - at most 1.60 mW at TT, 0.7 V, 25 C (release 2.0), measured as in
+       "Idle power" below
+   * - Power of SSB tracking and of the workload
+     - one SSB at most 6.47 nJ above idle; sign-off's workload power at most
+       44.4 mW (release 1.2's figures)
 
 Main sizes and margins
 ----------------------
@@ -233,6 +239,23 @@ optimization across modules, so the run has 93,720 cells without the macros,
 4,806 (5.4%) more than the flat synthesis of release-2 with the same 20,174
 flops. The unit figures are therefore a little high, and the flat count is
 the planned total.
+
+Idle power
+----------
+
+Between paging occasions the block is idle or tracking SSBs, so its idle
+power is what the modem pays in the field. We measure it on the routed
+netlist with sign-off's SPEF at TT, 0.7 V, 25 C. The testbench run ``idle``
+configures both engines, holds ``fe_corr_ready`` high and then sends nothing
+for 20,000 ``clk`` cycles with both clocks running. The simulator dumps the
+cell pins over that window, and the layout tool's power analysis reads the
+dump (``make power_scenarios``). The SRAMs have typical-only views, so their
+0.902 mW of leakage, and every total, is an estimate. The run
+``ssb_track`` gives the energy of one SSB above idle the same way.
+
+Release 1.2 drew 2.845 mW idle, and 1.150 mW of it was the clock pins of
+1,281 registers that no gate stopped. Release 2.0 gates those groups
+("Clock gating" in the clocking plan) and must stay at or below 1.60 mW.
 
 Memories
 --------

@@ -385,21 +385,172 @@ In ``test_mode`` each synchronised reset is replaced by its pin (``rst`` is
 then ``!rst_n``), so that scan capture can reset the logic directly. In
 ``func`` the constraints hold ``test_mode`` at 0 and the bypass paths are not
 timed. ``scan_en`` enables shift in every scan flop and goes to the test
-enable of every clock gate, so a gated unit shifts with its gate closed. The
-register file has no clock gate and no SRAM. Chain 15 holds the pclk flops
+enable of every clock gate, so a gated unit shifts while its enable is low. The
+register file has no SRAM. Chain 15 holds the pclk flops
 and chains 0 to 14 the clk flops. The layout flow stitches them, and no chain
 may end on a synchroniser's first stage. ``scan_out`` is tied to 0 in the RTL.
 
 Clock gating
 ------------
 
-Each engine gates its idle sub-units with ``pgd_clock_gate``, an integrated
-clock gate behind a wrapper. The gated units are the SSB engine, the
-de-rate-matcher, the decoder core and the output unit. Each gate is enabled
-while its unit is busy or has work, and also while ``rst`` is asserted,
-because the synchronous reset needs clock edges to reach the gated flops.
-Every SRAM wrapper gates the macro clock with its own ``ce``, so a macro is
-clocked only on an access, and blocks ``ce`` during scan shift.
+Each group of registers that can sit still gets its clock through
+``pgd_clock_gate``, an integrated clock gate behind a wrapper. A gate is
+enabled in every cycle in which one of its registers may load a new value,
+and also while its reset is asserted, because the synchronous reset needs
+clock edges to reach the gated flops. Its test enable is ``scan_en``, so
+every gate is open in shift. Each enable is built from state the design
+already has: a valid, a handshake, a job or SSB in progress, a send or take
+of a crossing word, or an APB write. No register or software control was
+added for gating. Every SRAM wrapper gates the macro clock with its own
+``ce``, so a macro is clocked only on an access, and blocks ``ce`` during
+scan shift.
+
+Release 1.2 gated the decoder core, the de-rate-matcher, the output unit,
+the estimator and the seven SRAMs, which left 1,281 registers clocked in the
+testbench's ``idle`` run. Release 2.0 gates the rest, except where the table
+gives a reason. Shares are of release 1.2's idle power of 2.845 mW (run
+power-2), taking 1.28 uW for the clock pin of a ``clk`` register and a tenth
+of that on ``pclk``.
+
+.. list-table:: Registers clocked in ``idle`` in release 1.2, and their gates
+   :header-rows: 1
+
+   * - Unit and group
+     - Registers
+     - Clock
+     - Share
+     - Gate in release 2.0, and its enable
+   * - SSB input: pin register (``pin_first``, ``pin_data``)
+     - 49
+     - clk
+     - 2.2%
+     - ``u_ssb.u_input.u_pin_gate``: a beat taken at the pins
+       (``fe_re_valid & ready_q & !pin_hold``) or ``rst``
+   * - SSB input: skid register (``skid_first``, ``skid_data``)
+     - 49
+     - clk
+     - 2.2%
+     - ``u_skid_gate``: ``pin_valid & (!skid_valid | beat_taken)`` or ``rst``
+   * - SSB input: even beat
+     - 48
+     - clk
+     - 2.2%
+     - ``u_beat_gate``: ``even_take`` or ``rst``
+   * - SSB input: buffer write word (``write_half``, ``write_addr``,
+       ``write_data``)
+     - 138
+     - clk
+     - 6.2%
+     - ``u_write_gate``: a write in the next cycle (``start_new | odd_take``)
+       or ``rst``
+   * - SSB input: handshake and writer control
+     - 21
+     - clk
+     - 0.9%
+     - none: ``ready_q`` and the skid state follow the pins every cycle, and
+       21 flops do not pay for a gate
+   * - SSB engine: held configuration (``pending_*``)
+     - 119
+     - clk
+     - 5.4%
+     - ``u_ssb.u_config_gate``: ``cfg_valid`` or ``rst``
+   * - SSB engine: accepted record (``accepted_*``)
+     - 67
+     - clk
+     - 3.0%
+     - ``u_ssb.u_accepted_gate``: the handshake on ``fe_corr_*`` or
+       ``rst_both``
+   * - SSB engine: correction port words (``fe_corr_timing``, ``_freq``,
+       ``_ssb``)
+     - 67
+     - clk
+     - 3.0%
+     - ``u_ssb.u_record_gate``: ``record_load`` or ``rst``
+   * - SSB engine: ``cfg_pending``, ``pending_enable``, ``restored``,
+       ``event_accepted``, ``fe_corr_valid``
+     - 5
+     - clk
+     - 0.2%
+     - none: single control flops
+   * - APB clk side: job result words (``done_*``)
+     - 28
+     - clk
+     - 1.3%
+     - ``u_apb.u_clk_side.u_done_gate``: ``job_done`` or ``rst``
+   * - APB clk side: status words (``status_events``, ``_valid_flags``,
+       ``_index``, ``_missed``, ``_metric_word``)
+     - 48
+     - clk
+     - 2.2%
+     - ``u_status_gate``: ``status_send`` or ``rst``
+   * - APB clk side: last accepted record (``record_*``)
+     - 67
+     - clk
+     - 3.0%
+     - ``u_record_gate``: the restore's first take, a send that carries the
+       record, or ``rst``
+   * - APB clk side: synchronisers, reset synchronisers and windows
+     - 20
+     - clk
+     - 0.9%
+     - none: a synchroniser must sample every edge
+   * - APB clk side: toggles, seen levels, request pulses, ``busy``,
+       pending events
+     - 12
+     - clk
+     - 0.5%
+     - none: they follow the synchronisers every cycle
+   * - Pager: job fields, size check pipeline, job status and the job
+       sequence
+     - 123
+     - clk
+     - 5.5%
+     - ``u_pager.u_job_gate``: ``job_start``, ``job_busy``, ``job_done``
+       or ``rst``
+   * - Register file: job and SSB configuration fields
+     - 208
+     - pclk
+     - 0.9%
+     - ``u_apb.u_registers.u_config_gate``: an APB write or ``rst``
+   * - Register file: SSB status, accepted record, staged events
+     - 115
+     - pclk
+     - 0.5%
+     - ``u_status_gate``: ``status_take`` or ``rst``
+   * - Register file: job result and cycles
+     - 28
+     - pclk
+     - 0.1%
+     - ``u_result_gate``: ``start``, ``job_finished`` or ``rst``
+   * - Register file: read data
+     - 32
+     - pclk
+     - 0.1%
+     - ``u_read_gate``: ``commit`` or ``rst``
+   * - Register file: synchronisers, toggles, acknowledgements, windows,
+       ``EVENTS``, ``pready``, ``pslverr`` and flags
+     - 37
+     - pclk
+     - 0.2%
+     - none: they follow the crossings every cycle or are single flops
+
+The eleven new ``clk`` gates hold 803 registers and the four ``pclk`` gates
+383, which leaves 58 ``clk`` and 37 ``pclk`` registers clocked in ``idle``
+and takes about 1.08 mW of clock pin power away. The
+clock tree's own share (0.631 mW in release 1.2) falls too, because the
+leaves of the gated groups sit below their gates. What still toggles in
+``idle`` is the tree from the root to the 22 gates of ``clk`` and the four
+of ``pclk``, the leaves of the free registers above, and the gates' own
+clock pins. Each gate is placed with the group it feeds, and the tree
+builder balances the gated branches against the free ones, so the port
+registers behind the pin, record and correction gates keep their skew
+against the mean arrival.
+
+A gate's enable is timed against the gate's clock pin, which sits earlier in
+the tree than the registers it feeds, so a gate's enable has less of the
+period than a register path. The enables above are one or two gates of logic
+from a flop, or from ``fe_re_valid`` and ``fe_corr_ready`` with their 380 ps
+budget. The two port enables leave about 400 ps at SS.
 
 Verification
 ------------
