@@ -14,6 +14,10 @@ POWER_BURSTS ?= 16
 POWER_BURST_CYCLES ?= 4000
 POWER_BURST_INTERVAL_MS ?= 20
 
+# The specification's bounds: idle power, and one SSB above idle (release 1.2's 6.47 nJ)
+POWER_IDLE_LIMIT_MW := 1.60
+POWER_BURST_LIMIT_NJ := 6.47
+
 POWER_SIM = FLOW_HOME=$(FLOW_HOME) TOOL_THREADS=$(TOOL_THREADS) sh tools/power_sim.sh
 
 .PHONY: power_scenarios
@@ -35,7 +39,7 @@ $(POWER_BUILD)/ssb_track.vcd: $(POWER_BUILD)/cells.v $(POWER_NETLIST) tb/pgd_tb.
 	grep -q "^BENCH PASS" $(POWER_BUILD)/ssb_track.log || (rm -f $@; exit 1)
 
 POWER_CHECK = PGD_POWER_DIR=$(1) PGD_NETLIST=$(POWER_NETLIST) PGD_SPEF=$(POWER_SPEF) FLOW_HOME=$(FLOW_HOME) \
-  PGD_SCENARIOS="$(2)" PGD_BURST_INTERVAL_MS=$(POWER_BURST_INTERVAL_MS) \
+  PGD_SCENARIOS="$(2)" PGD_IDLE_LIMIT_MW=$(POWER_IDLE_LIMIT_MW) PGD_BURST_LIMIT_NJ=$(POWER_BURST_LIMIT_NJ) PGD_BURST_INTERVAL_MS=$(POWER_BURST_INTERVAL_MS) \
   PGD_BURST_CYCLES=$$(awk '/^FIGURE power_burst_cycles/ { print $$3 }' $(POWER_BUILD)/ssb_track.log) \
   $(LAYOUT_RUN) flow/power_scenarios.tcl
 
@@ -58,3 +62,17 @@ power_scenarios_fails: $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/ssb_track.vcd
 	awk '/^\$$scope/ && ++depth > 2 { $$3 = "lost_" $$3 } /^\$$upscope/ { depth-- } { print }' $(POWER_BUILD)/idle.vcd > $(POWER_BAD)/ports.vcd
 	! $(call POWER_CHECK,$(POWER_BAD),idle=$(POWER_BAD)/ports.vcd) > $(POWER_BAD)/ports.log 2>&1
 	grep "FAIL idle: only .* annotated" $(POWER_BAD)/ports.log
+
+# The idle bound must fail on release 1.2's routed netlist and SPEF, which make release_rebuild
+# RELEASE=1.2 leaves in its build folder.
+POWER_OLD_BUILD ?= build/release-1.2/src/build/eco2
+POWER_OLD := $(POWER_BUILD)/release12
+
+.PHONY: power_bound_fails
+power_bound_fails:
+	test -s $(POWER_OLD_BUILD)/views/pgd_top.v && test -s $(POWER_OLD_BUILD)/views/pgd_top_rc_nominal.spef
+	$(MAKE) --no-print-directory POWER_BUILD=$(POWER_OLD) POWER_NETLIST=$(POWER_OLD_BUILD)/views/pgd_top.v \
+	  POWER_SPEF=$(POWER_OLD_BUILD)/views/pgd_top_rc_nominal.spef $(POWER_OLD)/idle.vcd $(POWER_OLD)/ssb_track.vcd
+	! $(MAKE) --no-print-directory POWER_BUILD=$(POWER_OLD) POWER_NETLIST=$(POWER_OLD_BUILD)/views/pgd_top.v \
+	  POWER_SPEF=$(POWER_OLD_BUILD)/views/pgd_top_rc_nominal.spef power_scenarios > $(POWER_OLD)/bound.log 2>&1
+	grep -E "^power_scenarios: FAIL idle: .* mW is over the bound of 1.60 mW" $(POWER_OLD)/bound.log

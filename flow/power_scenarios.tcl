@@ -31,6 +31,14 @@ set clk_period_s [expr {[get_property [get_clocks clk] period] * 1e-12}]
 set clock_gates [get_cells -filter "ref_name =~ ICG*"]
 set macros [get_cells -filter "ref_name =~ fakeram*"]
 set groups {Clock Sequential Combinational Macro Total}
+
+# Gates that every SSB opens: the RE input, the buffers, the estimator and the loop state.
+# The configuration and accepted-record gates open only on a write or a handshake.
+set tracking_gates {^u_ssb\.(u_input\.|u_re[01]\.|u_estimator_gate|u_loop\.)}
+
+# Bounds of the specification: idle power, and the energy of one SSB above it
+set idle_limit_mw $::env(PGD_IDLE_LIMIT_MW)
+set burst_limit_nj $::env(PGD_BURST_LIMIT_NJ)
 set parts {internal switching leakage total}
 
 set table [open $out_dir/power_scenarios.tsv w]
@@ -127,7 +135,7 @@ foreach entry [split $::env(PGD_SCENARIOS)] {
       lappend failures "$scenario: clock gate $name has no activity from the dump"
     } elseif {$edges > 0.0 && ([string match u_pager* $name] || $scenario eq "idle")} {
       lappend failures "$scenario: clock gate $name is open"
-    } elseif {$edges == 0.0 && [string match u_ssb* $name] && $scenario eq "ssb_track"} {
+    } elseif {$edges == 0.0 && [regexp $tracking_gates $name] && $scenario eq "ssb_track"} {
       lappend failures "$scenario: clock gate $name never opens"
     }
   }
@@ -150,6 +158,17 @@ if {[info exists power(idle)] && [info exists power(ssb_track)]} {
     puts $table [join $row \t]
     puts $table [join [concat ssb_burst [string tolower $group] nJ $energy] \t]
     puts [format "%-14s burst energy %s nJ, average %s mW" $group [lindex $energy end] [lindex $row end]]
+  }
+  if {[lindex $energy end] > $burst_limit_nj} {
+    lappend failures "ssb_track: one SSB takes [lindex $energy end] nJ above idle, over $burst_limit_nj nJ"
+  }
+}
+
+if {[info exists power(idle)]} {
+  set idle_mw [expr {[dict get $power(idle) Total total] * 1e3}]
+  puts [format "\nidle power %.4f mW, bound %.2f mW" $idle_mw $idle_limit_mw]
+  if {$idle_mw > $idle_limit_mw} {
+    lappend failures [format "idle: %.4f mW is over the bound of %.2f mW" $idle_mw $idle_limit_mw]
   }
 }
 close $table
