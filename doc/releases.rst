@@ -1,0 +1,478 @@
+Release notes
+=============
+
+``pgd_top`` has three signed-off releases. Release 1.0 is the first layout,
+and releases 1.1 and 1.2 are metal-only ECOs on it, each on the routed
+database of the release before. Release 2.0 is the next.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new RTL revision of release 1.2 with exactly its function
+and register map, and ``ID`` reads 0x50474403 as in release 1.2. It adds
+clock gating where the block idles, and it is implemented again from
+synthesis to GDS in the frozen outline. Its figures, hand-off files and
+checksums will be added here when it is signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 mends the erratum of releases 1.0 and 1.1 (see `Erratum of
+releases 1.0 and 1.1`_). In release 1.2 the first restore after an ``rst_n``
+reset also starts one status send, with no event bits, and that send carries
+the SSB engine's own copy of the last accepted record, which the reset does
+not clear. Once ``STATUS.clk_reset`` reads 0, ``CORR_TIMING``, ``CORR_FREQ``
+and ``CORR_SSB`` hold the record that the front end last accepted, wherever
+the reset fell. The same send brings the cleared engine's status, so
+``SSB_STATUS`` and ``SSB_METRIC`` read 0 after the reset. ``ID`` reads
+0x50474403.
+
+The interface document ("Quarry-PGD interface", section "Registers") gives
+the behaviour of every release, and the specification's clocking plan
+("Clocks, resets and crossings", section "Correction words across a clk
+reset") works the reset cases through cycle by cycle, with the fixes that
+were weighed. The change was reviewed before the ECO, and the review's first
+finding, a ``presetn`` that starts just as the restore is taken, changed the
+design ("Design review", section "Release 1.2 review").
+
+ECO
+~~~
+
+The change is a metal-only ECO on the routed database of release 1.1, made
+by ``flow/eco2.tcl`` from the patches ``eco/04_rtl.patch`` to
+``eco/06_unit_apb.patch``, which apply after those of release 1.1 (all of
+them at commit 022c9ae). It needs no register. An AO22, a NAND2, an INV and
+a NOR2 of the estimator's spare cluster beside the register file
+(``spare_ssb_estimator_1``) take three new product terms of the send and
+record-load decodes. The release 1.1 AO22 of the ``ID`` bit
+(``spare_core_1_0_4``) goes back to its ties, and 15 nets are rewired and one
+removed. No cell is added, removed or moved, and no fill is touched. Nine
+spares are now in use and 492 are free. The metal and via layers that change
+are M1, M2, M3, M4, V1, V2 and V3, seven mask layers as in release 1.1. M5 to
+M9, the M7 bands, the base layers, the clock tree and the pins are unchanged,
+as sign-off's frozen check shows. The run record "Release 1.2 ECO" has the
+cone, the spares in reach by type, the route, the tests before the ECO, the
+DRC windows and the sign-off reports.
+
+Before the ECO, the bench run ``reset_corr`` failed on release 1.1 at reset
+offsets -2 to 4. On release 1.2 it passes at offsets -4 to 44, and the unit
+bench of ``pgd_apb`` also passes with a ``presetn`` at the restore.
+
+The picture of the ECO's wiring against release 1.1,
+``doc/images/pgd_eco2.png``, is in the repository at commit 022c9ae, drawn by
+``flow/eco_picture.py`` of that commit (``make eco2_picture``) from the
+layout of eco2-record over x 29.1 to 73.7 um, y 20.4 to 133.4 um. Wires added
+on the 16 nets are coloured by layer and removed ones are dashed. Its insets
+show the four spares used, the AO22 tied back and the cells that take the new
+nets, and the long wire in the west is ``restore_valid`` from its register
+beside the SSB engine (about 90 um).
+
+Commit 619ee21 later folded the six patches of both ECOs into ``rtl/``,
+``tb/`` and ``tests/unit/apb``, so the RTL and bench of the head are those of
+release 1.2.
+
+Sign-off
+~~~~~~~~
+
+eco2-record, the whole run of ``signoff/pgd_eco2.toml`` with ``--record``,
+measured setup +44.5 ps at SS and hold +6.1 ps at FF as in release 1.1, 1.06%
+IR drop on VDD at 44.4 mW, and 0 cells added, removed or moved with 16 nets
+rerouted.
+
+One ``make signoff SIGNOFF_ARGS="--release -v"`` in a clean checkout of
+commit 022c9ae rebuilt all three releases. It found releases 1.0 and 1.1
+equal to their release tables, ran the project's own checks on each layout,
+and gave ``SIGNOFF PASS`` with the release bars on all three configurations
+in runs release-5 (``signoff/pgd.toml``), eco1-release-2
+(``signoff/pgd_eco1.toml``) and eco2-release (``signoff/pgd_eco2.toml``). The
+checks on the release 1.2 layout were lane sites, M7 bands, pin sides and
+threshold mix, scan shift, the LEF's open bands, the models against flat
+timing and the hand-off SDC in a plain timer. ``releases/1.2.sums`` was
+written from the working build before the clean run (``make
+release12_table``), and after it ``flow/check_release.py`` found the clean
+build equal to the table (11 files).
+
+DRC window 6,2 (59.28 to 69.16 um, 19.26 to 28.89 um) holds an M2 stub that
+the ECO removed from ``_023984_``. Sign-off's DRC sample drew it in none of
+the default and seeds 1 to 23, so it stands as a row in ``signoff/pending``
+of commit 022c9ae with a 'tool:' reason. In its place ``make
+eco2_drc_clip`` ran the flow's KLayout deck on clips of releases 1.1 and 1.2
+and found no new marker in the window. The other 16 windows with changed
+wires were checked by sign-off's DRC.
+
+The bench runs took 41 s in eco2-release and up to 48 s in a run of the
+function checks alone under load, over the 40 s that sign-off asks for
+(release 1.0 took 42 s in release-5, release 1.1 47 s in eco1-record).
+``reset_corr`` adds about 3 s. The checks pass, and sign-off notes that
+gate-level runs and mutants get slower.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The hand-off files of release 1.2 are those of the clean build of commit
+022c9ae, in its ``build/eco2``. The two SDC files are release 1.1's byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Use
+     - SHA-256
+   * - ``final/pgd_top.gds``
+     - layout (SRAMs as empty cells of their LEF names)
+     - ``6e58f2a5faeff7e0dd76f856855fe76533b20006f4a0f4e874b8f497271e062e``
+   * - ``views/pgd_top.lef``
+     - abstract, M7 bands open
+     - ``11a476022524310b03883742586a767dd2a0cda8c9a4b2cc9ed28aa4639501db``
+   * - ``views/pgd_top.v``
+     - routed netlist
+     - ``325e4d044a66733cc9db51fd25ad5d97be1ab9cc2cfefce73a4b25a13c03165f``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - parasitics, one RC set for every corner
+     - ``1b27adf930a8a3ead5f9662e6a842e0bd0d6560643f9b04ab23e1b892bcae891``
+   * - ``views/pgd_top_func_ss.lib``
+     - model, mode func, SS
+     - ``b08a853b3c8d7920962b0088e2e009d0b7369de580f8f6cb7a43ffaefb5c494d``
+   * - ``views/pgd_top_func_ff.lib``
+     - model, mode func, FF
+     - ``7cdfba7f73362d5c24e9003bd294594b47ac26379da9aef7038e54c9237f39ba``
+   * - ``views/pgd_top_shift_ss.lib``
+     - model, mode shift, SS
+     - ``93b9d24d5cc00a18daab59552b6739b717f3ae4378dfee1118e306064dda649e``
+   * - ``views/pgd_top_shift_ff.lib``
+     - model, mode shift, FF
+     - ``cde7a85439695055d2d95d4c7e78d6df37c164166437ad85ca632390b77a73b3``
+   * - ``views/pgd_func.sdc``
+     - constraints, mode func, standing alone (as release 1.1)
+     - ``fcdec3ab4f02b29d007ff36a41dabbd591a03b08a06c02ce7f6a75d91a28803c``
+   * - ``views/pgd_shift.sdc``
+     - constraints, mode shift, standing alone (as release 1.1)
+     - ``e1e9372b13b87be635bb45a0d0a9cc8c52b0cc7872f3343bda94987f2e90791a``
+   * - ``views/pgd_top_timing.txt``
+     - clock insertion and port timing tables
+     - ``cd1e030f31d8fdff6b24fadc34ec65c3871ce698e0f6af307a77b68a17b00d06``
+
+The GDS and SPEF checksums above are those of that clean build. Both files
+carry the time at which they were written, so a rebuild gives other
+checksums for them, and ``releases/1.2.sums`` holds their digests without
+the dates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Digest
+     - Value
+   * - ``final/pgd_top.gds``
+     - SHA-256 with the dates of its records set to zero (``flow/gds_digest.py``)
+     - ``a8e5b341f659b8802e2a5e596f958013bf7ae67076ab354a2ff3a3c4d0f2860a``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - SHA-256 without the ``*DATE`` line
+     - ``489632793d8465552ea4e4a2a3f5597a96e28c17b6b1b58f832a79b7516c47e2``
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.2 keeps the known limits of release 1.1's views. A power-up with
+``rst_n`` and ``presetn`` apart is outside the specification, and release
+1.2 then shows the engine's undefined copy in ``CORR_*``. No run covers it.
+At power-up both resets must be low together for at least one ``clk`` cycle
+("Integration notes", section "Resets").
+
+Release 1.1
+-----------
+
+Release 1.1 answers two requests of the modem's integration. A write to a
+read-only register (``ID``, ``STATUS``, ``JOB_STATUS``, ``JOB_CYCLES``,
+``SSB_STATUS``, ``SSB_METRIC``, ``CORR_TIMING``, ``CORR_FREQ``,
+``CORR_SSB``) completes with ``apb_pslverr`` and changes nothing, so that a
+software fault is reported rather than dropped. ``ID`` reads 0x50474402, so
+that software can tell the releases apart. The interface document
+("Quarry-PGD interface", section "Registers") gives both behaviours.
+
+Release 1.1 also hands off constraints that stand alone. Release 1.0's
+constraints source the sign-off helper (finding 1 of the release 1.0 review
+in "Design review"). Those of release 1.1 are clean in a plain timer and
+replace the three constraint files of release 1.0.
+
+ECO
+~~~
+
+The change is made in metal only, on the routed database of release 1.0.
+The RTL and bench changes were the patches ``eco/01_rtl.patch`` to
+``eco/03_unit_apb.patch``, which ``make`` applied to a copy, and the copy's
+RTL was synthesised alone as the reference for equivalence.
+``flow/eco1.tcl`` rewires the NAND2, NOR2 and AO22 spares of the two core
+clusters beside the register file (``spare_core_1_0`` and
+``spare_core_1_1``) to existing decode nets and routes the 19 touched nets
+incrementally. No cell is added, removed or moved, and six spares are in use.
+The metal and via layers that change are M1, M2, M3, M4, V1, V2 and V3, seven
+mask layers. That is seven masks where each is printed in one exposure, and
+more where a process splits one of them, because the kit defines no mask
+colours. M5 to M9, the M7 bands, the base layers, the clock tree and the pins
+are unchanged, as sign-off's frozen check shows. The run record "Release 1.1
+ECO" has the logic, the route, the DRC windows and the sign-off reports.
+
+The picture of the ECO's wiring, ``doc/images/pgd_eco1.png``, is in the
+repository at commit 022c9ae. It was drawn at commit 6190d08 by that
+commit's ``flow/eco_picture.py`` (``make eco_picture``) from the routed DEF of each release (layout of
+eco1-record, commit 7d23f30) over x 62.3 to 74.5 um, y 20.4 to 67.7 um. Wires
+added on the 19 nets are coloured by layer and removed ones, such as the old
+tie stubs, are dashed. Its insets show the two spare clusters, whose NAND2,
+NOR2 and AO22 now carry the logic, and the cells that take the new nets.
+
+Sign-off
+~~~~~~~~
+
+eco1-record, the whole run of ``signoff/pgd_eco1.toml`` with ``--record``,
+measured setup +44.5 ps at SS and hold +6.1 ps at FF as in release 1.0, and
+0 cells added, removed or moved with 19 nets rerouted.
+
+The hand-off views were built by ``make signoff`` in a clean checkout of
+commit 7d23f30, whose release run of ``signoff/pgd_eco1.toml`` is
+eco1-release (``--release``). The same ``make signoff`` rebuilt release 1.0
+and found it equal to ``releases/1.0.sums``. The project's checks on the ECO
+layout passed there too: lane sites, M7 bands, pin sides and threshold mix,
+scan shift, the LEF's open bands, the models against flat timing and the
+hand-off SDC in a plain timer. ``releases/1.1.sums`` holds the table below,
+and ``make check_release11`` compared a build with it until commit 619ee21.
+The ``make signoff`` of commit 022c9ae found release 1.1 equal to the table
+again and signed it off with the release bars once more (eco1-release-2).
+
+DRC window 6,2 (59.28 to 69.16 um, 19.26 to 28.89 um) holds changed wires of
+this ECO. Sign-off's DRC sample drew it in none of the samples drawn: the
+default and seeds 1 to 50 and 53 with an earlier version of the command, and
+the default and seeds 1 to 23 with version 1.6d, whose sample is the same
+for every layout of this die. It stands as a row in ``signoff/pending`` of
+commits 7d23f30 to 022c9ae with a 'tool:' reason. In its place ``make
+eco_drc_clip`` ran the flow's KLayout deck on clips of releases 1.0 and 1.1
+and found no new marker in the window. The other nine windows with changed
+wires were checked by sign-off's DRC.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Use
+     - SHA-256
+   * - ``final/pgd_top.gds``
+     - layout (SRAMs as empty cells of their LEF names)
+     - ``b784ec630a0c25a0ee02292bf7ea5c1a500423bfda6deee20b4a09ce1b7b3a3d``
+   * - ``views/pgd_top.lef``
+     - abstract, M7 bands open
+     - ``625726efb5bb1a080212bd351c108ed9bb6deb3f46c792ef5ed2c9c92116c7cf``
+   * - ``views/pgd_top.v``
+     - routed netlist
+     - ``5b2ca4d71de6cc4716c02e4c4e8638058f2ec97945201ae501ca5fe360a04ffb``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - parasitics, one RC set for every corner
+     - ``0444ad1371abe7377964ca11f173ea5705cfb9f9f30eee24d9eec427e8b590ad``
+   * - ``views/pgd_top_func_ss.lib``
+     - model, mode func, SS
+     - ``5b326aa6811d46e0ce3c5a3778b99ee89f4b3fad9b5abf252c901f8f139621eb``
+   * - ``views/pgd_top_func_ff.lib``
+     - model, mode func, FF
+     - ``cea9681576c09ccb63944a304338590904311b9a1b132cbeb790226300a74af9``
+   * - ``views/pgd_top_shift_ss.lib``
+     - model, mode shift, SS
+     - ``374fbe55af75030cb7b8b979565af0a2d5f94f44df80a4214cdbd8f2079191ab``
+   * - ``views/pgd_top_shift_ff.lib``
+     - model, mode shift, FF
+     - ``0b7a75faf21234521bd7c04dce31b7da1e2fa6160ae81058015b81cce7aa2845``
+   * - ``views/pgd_func.sdc``
+     - constraints, mode func, standing alone
+     - ``fcdec3ab4f02b29d007ff36a41dabbd591a03b08a06c02ce7f6a75d91a28803c``
+   * - ``views/pgd_shift.sdc``
+     - constraints, mode shift, standing alone
+     - ``e1e9372b13b87be635bb45a0d0a9cc8c52b0cc7872f3343bda94987f2e90791a``
+   * - ``views/pgd_top_timing.txt``
+     - clock insertion and port timing tables
+     - ``a0b9afb755f9cbfe902a96f246a576e8f0417b0d9967f231c292aecb767146ce``
+
+The GDS and SPEF checksums are those of the clean build of commit 7d23f30,
+in its ``build/eco1``. A rebuild gives others, because both files carry the
+time they were written, and ``releases/1.1.sums`` holds their digests
+without the dates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Digest
+     - Value
+   * - ``final/pgd_top.gds``
+     - SHA-256 with the dates of its records set to zero (``flow/gds_digest.py``)
+     - ``205b14379f2a0f541d408a7e72b3071f2c58308872c8284670f5e9299c569772``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - SHA-256 without the ``*DATE`` line
+     - ``54b935786000d84a93ebdfc7dfb2cf6b62d098c8e9c4c90bda0ffe36746dd9b3``
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.1 keeps the known limits of release 1.0's views, apart from the
+constraints, which now stand alone. It also keeps the erratum of release 1.0
+(`Erratum of releases 1.0 and 1.1`_).
+
+Release 1.0
+-----------
+
+Release 1.0 is the first layout of ``pgd_top``, the layout that commit
+f7feb22 builds. The RTL freeze is at commit 90e96c6, which also froze the
+outline (274.482 x 171.180 um core, 276.642 x 173.340 um die). Up to commit
+022c9ae the RTL of release 1.0 stayed unchanged, and the RTL of releases 1.1
+and 1.2 was the patch set in ``eco/`` applied to a copy, release 1.1's
+patches first.
+
+Sign-off
+~~~~~~~~
+
+The hand-off views were built by ``make signoff`` in a clean checkout of the
+release commit 58b7b35 (run release-3), which differs from f7feb22 only in
+documents and the sign-off record, so every stage's inputs are the same. The
+release run passed the whole sign-off command with its release bars, and the
+run record "Closure and release 1.0" (section "release-3") has the report.
+release-3 measured setup +44.5 ps at SS, hold +6.1 ps at FF, 0 DRC and router
+violations with LVS clean, and 88,914 synthesized and 99,361 placed cells,
+501 of them spares. The release configuration passed again in release-4
+(commit 7d23f30) and release-5 (commit 022c9ae).
+
+A second clean checkout of f7feb22 built the same files, with the GDS and
+SPEF compared without their dates (rebuild-2 in the run record "Repeatable
+rebuild"). ``releases/1.0.sums`` holds the table below. The ``make signoff``
+of commits 7d23f30 and 022c9ae checked every rebuild of release 1.0 against
+it (``make check_release10``), and ``make release_rebuild`` does so now
+(`Rebuilding a past release`_).
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Use
+     - SHA-256
+   * - ``final/pgd_top.gds``
+     - layout (SRAMs as empty cells of their LEF names)
+     - ``d56b5f48e0aeaff832ba5780c7398d69873529a41cad0ab469eba36e57c4b72a``
+   * - ``views/pgd_top.lef``
+     - abstract, M7 bands open
+     - ``0bfdc3cfe8fa546bab16a144813a087c5d8307b3273b4672775aceb9b00eff9a``
+   * - ``views/pgd_top.v``
+     - routed netlist
+     - ``188813032eb200ffbae83fb8333710fbc3f23e70f1565471bb4ea3fabd92d3c5``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - parasitics, one RC set for every corner
+     - ``324cc7123cc9087164889b7bc72c74b71f6cec7b194a56d1c2a747a0a7ee1e0b``
+   * - ``views/pgd_top_func_ss.lib``
+     - model, mode func, SS
+     - ``bd9ed9e23f4cacdc19680880191948a758f9ff2c2962e8180c575910e4941a49``
+   * - ``views/pgd_top_func_ff.lib``
+     - model, mode func, FF
+     - ``4e3198ddd7317df2f9a1017df95a10ee8f2f8b0a04e7f0841f2a4a77af4ce85b``
+   * - ``views/pgd_top_shift_ss.lib``
+     - model, mode shift, SS
+     - ``5c26ea01c34c5e524499bec6664c5210a593cbde241d7d9f29849514a0b991da``
+   * - ``views/pgd_top_shift_ff.lib``
+     - model, mode shift, FF
+     - ``e95fd667b4c4da44b2264430448dd0a7804bdd0ce7b38a6ed85655efc030e91a``
+   * - ``views/pgd_func.sdc``
+     - constraints, mode func
+     - ``57e7411e34b94b42d35d27bea5e2783e026e3c51c8c71442225cd0db1c946104``
+   * - ``views/pgd_shift.sdc``
+     - constraints, mode shift
+     - ``8b38eb056aab754336f8663ac6ba7a8f76bb1b0d9978bf69f2fca197690cfc18``
+   * - ``views/pgd_common.sdc``
+     - constraints of both modes
+     - ``4d9dd9bf6463eec0220055107f8fb6040acf1128198107cf541280642e3e9d7a``
+   * - ``views/pgd_top_timing.txt``
+     - clock insertion and port timing tables
+     - ``a9e2a797acf6fc444b7eb3fc1110228e977968981b04eff334da3363624cc046``
+
+The GDS and the SPEF carry the time at which they were written, so a rebuild
+gives other checksums for them. ``flow/compare_builds.sh`` and the release
+table compare their digests without the dates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Digest
+     - Value
+   * - ``final/pgd_top.gds``
+     - SHA-256 with the dates of its records set to zero (``flow/gds_digest.py``)
+     - ``05f8f09b72caab84df04c2ed33c5c571a321d7e9b899dc237cf46432e1b2232e``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - SHA-256 without the ``*DATE`` line
+     - ``11102538332eb9403e4e439e7c20a1b0f687ff14eaa091e79537b51b7e46c2c1``
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of the views are described in "Integration notes" (section
+"Hand-off files"):
+
+- The SRAMs have typical-only timing and power views, so every path through
+  them, the power and the IR drop are estimates.
+- The models are written by the router's timer, which bounds cells with
+  state-dependent arcs, and are pessimistic by up to 25 ps on a few inputs
+  when read by OpenSTA.
+- There is one SPEF, because the kit has one set of extraction rules, and
+  both the SS and FF models rest on it.
+- The GDS holds the SRAMs as empty cells, to be replaced by the macros'
+  layouts at the top.
+- The constraints source the sign-off command's ``at_mean_arrival`` helper to
+  count the port budgets from the registers' mean clock arrival, so the top
+  cannot read them as they are. Release 1.1 hands off constraints that stand
+  alone.
+
+Erratum of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After an ``rst_n`` reset whose pin falls close to an acceptance of a record
+on ``fe_corr_*``, the reset drops the status word that carries the record
+before ``pclk`` takes it, and the restore after the reset reloads
+the older words. ``CORR_TIMING``, ``CORR_FREQ`` and ``CORR_SSB`` then show
+the record before the last accepted one until the next acceptance, while the
+front end applies the newer one. In the bench run ``reset_corr`` on release
+1.1 the words were wrong when the pin fell from two ``clk`` cycles before the
+acceptance to four after it. Software that must know the applied correction
+after an ``rst_n`` reset should not trust ``CORR_*`` on these releases until
+the next ``EVENTS.corr_accepted`` ("Integration notes", section "Resets").
+Release 1.2 mends it.
+
+Rebuilding a past release
+-------------------------
+
+The ECO stages and their configurations left the head with commit 619ee21,
+so a past release is rebuilt from its own commit. ``make release_rebuild
+RELEASE=1.2`` exports the release's commit (1.0: 58b7b35, 1.1: 7d23f30, 1.2:
+022c9ae) with ``git archive`` into ``build/release-N/src``, where N is the
+release, installs the model's packages into a fresh ``build/venv`` there, and
+runs everything that the commit's ``make signoff`` runs before the sign-off
+command. That is the layout from RTL to GDS, the views, the project's own
+checks with their faulty copies and, for 1.1 and 1.2, the ECOs. The targets
+are read from the commit's own ``signoff`` rule, and make's output goes to
+``build/release-N/make.log``. The script then compares each release it built
+with its table at the head, using ``flow/check_release.py``. RELEASE=1.2
+checks the exported build's ``build/back``, ``build/eco1`` and
+``build/eco2`` against ``releases/1.0.sums``, ``1.1.sums`` and ``1.2.sums``,
+RELEASE=1.1 the first two, and RELEASE=1.0 the first alone. It fails when the
+commit or a table is missing, when the commit's make stops, or when any file
+differs from its table. ``RELEASE_BUILD`` moves the build folder.
+
+The sign-off command itself is left out. Its lock check compares the bench
+with today's lock, which holds release 1.2's bench, while the main bench of
+those commits is release 1.0's, with releases 1.1 and 1.2 only as patched
+copies.
