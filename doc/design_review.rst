@@ -263,6 +263,63 @@ at offsets of -60 to +60 ns, in ``presetn`` alone at 63 offsets, or in the laten
 the clocking plan. Metastability beyond that argument, the real SSB engine, the top-level bench
 and gate-level runs were outside the review.
 
+Release 2.0 review
+------------------
+
+The gating plan of release 2.0 (the table in "Clock gating" of the clocking
+plan, before the RTL changed) was reviewed by a reviewer with no part in it,
+who had the requirements, the specification and the clocking plan, and read
+release 1.2's RTL and netlist to work the cases. Nothing was simulated. The
+reviewer worked each gate in its load cycle, ``rst``, ``rst_both``,
+``presetn`` alone and both resets with their windows, both crossing
+directions, scan shift and capture with ``test_mode``, the first APB access
+after each reset, an SSB record with the release 1.2 restore send, and a job
+that stops early on parity, a rejected job and a start while busy, and found
+no change of function in any gate as the table named its registers. The
+faults below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 28
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+   * - 1
+     - The write word group was counted by name prefix (138) and so held
+       ``write_ce``. Behind a gate enabled by ``start_new | odd_take``,
+       ``write_ce`` stays high after an SSB's last write, and every read of
+       that RE buffer half becomes a write of word 239: status, metric and
+       record change, and the buffer's gate stays open in ``idle``. High if
+       built by the count.
+     - The SSB input has one gate whose enable includes ``write_ce``, so
+       the flop clears as before. Groups are named by register in the
+       plan.
+     - The lockstep benches against release 1.2 in ``tests/gating/``, and
+       their planted fault with ``write_ce`` behind a gate that lacks it
+   * - 2
+     - The idle target was not shown to be met. On release 1.2's own
+       figures the plan came to about 1.597 mW against 1.60 mW.
+     - Fewer gates (six new ``clk`` gates in place of eleven) with 824
+       registers behind them; the estimate and its margin are in the
+       plan; the layout can move cells with slack from SLVT to LVT.
+     - ``make power_scenarios`` on the routed netlist, with its bound of
+       1.60 mW (``runs/power_scenarios.rst``)
+   * - 3
+     - No check showed that the gated RTL keeps release 1.2's function.
+       The APB unit bench replaces the engines with stand-ins, so it would
+       not see fault 1.
+     - Each changed module runs beside its release 1.2 version under the
+       same random inputs, and the visible outputs must agree in every
+       cycle.
+     - ``tests/gating/run.sh`` in CI, and its planted fault
+   * - 4
+     - The free registers of the APB clk side were split 20 and 12; the
+       RTL has 16 synchroniser flops and 16 toggles and flags.
+     - Table corrected.
+     - The table
+
 The surviving mutant
 --------------------
 

@@ -420,52 +420,27 @@ of that on ``pclk``.
      - Clock
      - Share
      - Gate in release 2.0, and its enable
-   * - SSB input: pin register (``pin_first``, ``pin_data``)
-     - 49
+   * - SSB input: pin and skid registers, even beat, buffer write word
+       (``write_half``, ``write_addr``, ``write_data``), handshake and
+       writer control
+     - 305
      - clk
-     - 2.2%
-     - ``u_ssb.u_input.u_pin_gate``: a beat taken at the pins
-       (``fe_re_valid & ready_q & !pin_hold``) or ``rst``
-   * - SSB input: skid register (``skid_first``, ``skid_data``)
-     - 49
-     - clk
-     - 2.2%
-     - ``u_skid_gate``: ``pin_valid & (!skid_valid | beat_taken)`` or ``rst``
-   * - SSB input: even beat
-     - 48
-     - clk
-     - 2.2%
-     - ``u_beat_gate``: ``even_take`` or ``rst``
-   * - SSB input: buffer write word (``write_half``, ``write_addr``,
-       ``write_data``)
-     - 138
-     - clk
-     - 6.2%
-     - ``u_write_gate``: a write in the next cycle (``start_new | odd_take``)
-       or ``rst``
-   * - SSB input: handshake and writer control
-     - 21
-     - clk
-     - 0.9%
-     - none: ``ready_q`` and the skid state follow the pins every cycle, and
-       21 flops do not pay for a gate
+     - 13.7%
+     - ``u_ssb.u_input.u_gate``: ``fe_re_valid``, ``pin_valid``,
+       ``skid_valid``, ``write_ce``, ``event_partial``, ``release_half``,
+       ``cfg_taken``, ``ready_q != restored`` or ``rst``
    * - SSB engine: held configuration (``pending_*``)
      - 119
      - clk
-     - 5.4%
+     - 5.3%
      - ``u_ssb.u_config_gate``: ``cfg_valid`` or ``rst``
-   * - SSB engine: accepted record (``accepted_*``)
-     - 67
+   * - SSB engine: accepted record (``accepted_*``) and correction port
+       words (``fe_corr_timing``, ``_freq``, ``_ssb``)
+     - 134
      - clk
-     - 3.0%
-     - ``u_ssb.u_accepted_gate``: the handshake on ``fe_corr_*`` or
-       ``rst_both``
-   * - SSB engine: correction port words (``fe_corr_timing``, ``_freq``,
-       ``_ssb``)
-     - 67
-     - clk
-     - 3.0%
-     - ``u_ssb.u_record_gate``: ``record_load`` or ``rst``
+     - 6.0%
+     - ``u_ssb.u_corr_gate``: the handshake on ``fe_corr_*``,
+       ``record_load``, ``rst`` or ``rst_both``
    * - SSB engine: ``cfg_pending``, ``pending_enable``, ``restored``,
        ``event_accepted``, ``fe_corr_valid``
      - 5
@@ -478,27 +453,23 @@ of that on ``pclk``.
      - 1.3%
      - ``u_apb.u_clk_side.u_done_gate``: ``job_done`` or ``rst``
    * - APB clk side: status words (``status_events``, ``_valid_flags``,
-       ``_index``, ``_missed``, ``_metric_word``)
-     - 48
+       ``_index``, ``_missed``, ``_metric_word``) and the last accepted
+       record (``record_*``)
+     - 115
      - clk
-     - 2.2%
-     - ``u_status_gate``: ``status_send`` or ``rst``
-   * - APB clk side: last accepted record (``record_*``)
-     - 67
+     - 5.1%
+     - ``u_apb.u_clk_side.u_status_gate``: ``status_send``, the restore's
+       first take (``restore_take & !restored``) or ``rst``
+   * - APB clk side: synchronisers, reset synchronisers and the window count
+     - 16
      - clk
-     - 3.0%
-     - ``u_record_gate``: the restore's first take, a send that carries the
-       record, or ``rst``
-   * - APB clk side: synchronisers, reset synchronisers and windows
-     - 20
-     - clk
-     - 0.9%
+     - 0.7%
      - none: a synchroniser must sample every edge
    * - APB clk side: toggles, seen levels, request pulses, ``busy``,
        pending events
-     - 12
+     - 16
      - clk
-     - 0.5%
+     - 0.7%
      - none: they follow the synchronisers every cycle
    * - Pager: job fields, size check pipeline, job status and the job
        sequence
@@ -534,17 +505,33 @@ of that on ``pclk``.
      - 0.2%
      - none: they follow the crossings every cycle or are single flops
 
-The eleven new ``clk`` gates hold 803 registers and the four ``pclk`` gates
-383, which leaves 58 ``clk`` and 37 ``pclk`` registers clocked in ``idle``
-and takes about 1.08 mW of clock pin power away. The
-clock tree's own share (0.631 mW in release 1.2) falls too, because the
-leaves of the gated groups sit below their gates. What still toggles in
-``idle`` is the tree from the root to the 22 gates of ``clk`` and the four
-of ``pclk``, the leaves of the free registers above, and the gates' own
-clock pins. Each gate is placed with the group it feeds, and the tree
-builder balances the gated branches against the free ones, so the port
-registers behind the pin, record and correction gates keep their skew
-against the mean arrival.
+Every gate's enable covers each cycle in which one of its registers may load
+a value that is later read, so the block's ports see exactly what release
+1.2 showed. Where a register loaded in every cycle before (the pin, skid and
+write registers of the SSB input), it now holds its value while its valid
+flag or ``write_ce`` says that nothing reads it. ``write_ce`` itself must
+clear one cycle after the last write, so the input gate's enable includes
+it. A gate whose enable missed that term would leave ``write_ce`` high, and
+every later read of the RE buffer would turn into a write.
+
+The six new ``clk`` gates hold 824 registers and the four ``pclk`` gates
+383, which leaves 37 ``clk`` and 37 ``pclk`` registers clocked in ``idle``.
+Release 1.2's routed netlist draws 2.857 mW in ``idle`` under release 1.2's
+testbench (run release12-power). The gates take about 1.10 mW of clock pin
+power away. In release 1.2's ``ssb_track`` run, opening the estimator's gate
+added about 0.23 uW of clock tree power for each register clocked at the
+full rate, which puts the tree's fall at about 0.20 mW. Each new gate's own
+clock pin costs about 2 uW. The estimate is therefore about 1.57 mW, only
+0.03 mW under the target, so the layout keeps a second measure ready that
+does not touch the function: cells with setup slack move from SLVT to LVT,
+since the logic's leakage is 0.185 mW of the idle figure.
+
+What still toggles in ``idle`` is the tree from the root to the 17 gates of
+``clk`` and the four of ``pclk``, the leaves of the free registers, and the
+gates' own clock pins. Each gate is placed with the group it feeds, and the
+tree builder balances the gated branches against the free ones, so the port
+registers behind the input and correction gates keep their skew against the
+mean arrival.
 
 A gate's enable is timed against the gate's clock pin, which sits earlier in
 the tree than the registers it feeds, so a gate's enable has less of the
