@@ -16,3 +16,15 @@ $(FLOORPLAN_PICTURE): $(PICTURE_DEF) $(PICTURE_BANDS) flow/floorplan_picture.py
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --title '$(PICTURE_TITLE)' --out $@
 
 floorplan_picture: $(FLOORPLAN_PICTURE)
+
+CLOCK_TREE_PICTURE ?= $(PICTURE_BUILD)/pgd_clock_tree.png
+
+.PHONY: clock_tree_picture
+
+# Clock gates with the registers and macros each one feeds, the trunk and the free-running registers
+$(CLOCK_TREE_PICTURE): $(PICTURE_DEF) flow/clock_tree_picture.py
+	mkdir -p $(dir $@)
+	$(PICTURE_PYTHON) flow/clock_tree_picture.py --def $(PICTURE_DEF) \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --title '$(PICTURE_TITLE)' --out $@
+
+clock_tree_picture: $(CLOCK_TREE_PICTURE)
