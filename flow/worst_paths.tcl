@@ -96,8 +96,10 @@ if {$::env(PGD_MODE) eq "func" && $::env(PGD_CORNER) eq "SS"} {
   report_class "into the SRAMs" max "" $macro_ends
   report_class "out of the SRAMs" max $macro_starts ""
   report_class "clock gate enables" max "" $gate_ends
+  report_class "clock gate enables from ports" max [all_inputs] $gate_ends
 } elseif {$::env(PGD_MODE) eq "func"} {
   report_class "all endpoints" min "" ""
+  report_class "clock gate enables" min "" $gate_ends
 } else {
   report_class "all endpoints" max "" ""
   report_class "all endpoints" min "" ""
