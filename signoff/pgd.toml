@@ -63,3 +63,8 @@ reason = "one-bit toggles and the busy level, each through a two-flop synchronis
 scheme = "qualified"
 from = ["u_apb.u_registers.job_*", "u_apb.u_registers.cfg_*", "u_apb.u_registers.corr_*", "u_apb.u_clk_side.done_*", "u_apb.u_clk_side.status_*", "u_apb.u_clk_side.record_*"]
 reason = "configuration, result and status words held while their toggle crosses, and captured only after it"
+
+# Release 2.0 gates the idle groups and must cost no more on the workload than release 1.2
+[[goal]]
+figure = "power_mw"
+max = 44.4
