@@ -139,6 +139,8 @@ set_wire_rc -clock -layer M5
 set_false_path -from [get_ports test_mode]
 # The same holds for the reset bypass, the only way from rst_n to pclk registers.
 set_false_path -setup -from [get_ports rst_n] -to [get_clocks pclk]
+# Likewise presetn reaches clk registers only through its synchroniser and the bypass.
+set_false_path -setup -from [get_ports presetn] -to [get_clocks clk]
 # scan_en switches only in the shift mode, whose budget is half of its 10 ns period. Hold is
 # still repaired here.
 set_false_path -setup -from [get_ports scan_en]
