@@ -100,6 +100,7 @@ module pgd_top (
     .pclk                (pclk),
     .presetn             (presetn),
     .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .rst                 (rst),
     .rst_both            (rst_both),
     .psel                (apb_psel),

@@ -15,6 +15,7 @@ module pgd_apb #(
   input  logic        pclk,
   input  logic        presetn,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        rst,
   output logic        rst_both,
 
@@ -147,6 +148,7 @@ module pgd_apb #(
     .pclk              (pclk),
     .rst               (pclk_rst),
     .clk_reset         (pclk_clk_reset),
+    .scan_en           (scan_en),
     .psel              (psel),
     .penable           (penable),
     .pwrite            (pwrite),
@@ -206,6 +208,7 @@ module pgd_apb #(
     .clk                 (clk),
     .rst                 (rst),
     .preset              (clk_preset),
+    .scan_en             (scan_en),
     .job_toggle          (job_toggle),
     .cfg_toggle          (cfg_toggle),
     .restore_toggle      (restore_toggle),

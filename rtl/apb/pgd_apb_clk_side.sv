@@ -10,6 +10,7 @@ module pgd_apb_clk_side (
   input  logic        clk,
   input  logic        rst,
   input  logic        preset,
+  input  logic        scan_en,
 
   // Toggles from pclk
   input  logic        job_toggle,
@@ -191,7 +192,17 @@ module pgd_apb_clk_side (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Job result words
+  logic done_clk;
+
+  pgd_clock_gate u_done_gate (
+    .clk      (clk),
+    .enable   (job_done | rst),
+    .scan_en  (scan_en),
+    .gated_clk(done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
     if (job_done) begin
       done_iterations <= job_iterations;
       done_crc_ok <= job_crc_ok;
@@ -207,6 +218,7 @@ module pgd_apb_clk_side (
   logic [3:0] pending_events;
   logic       status_in_flight;
   logic       status_send;
+  logic       status_clk;
 
   // The first restore after rst also sends the status, with no event, so that pclk gets the
   // engine's last accepted record back when the reset dropped its report. That send goes out
@@ -230,9 +242,17 @@ module pgd_apb_clk_side (
     end
   end
 
+  // Status and record words
+  pgd_clock_gate u_status_gate (
+    .clk      (clk),
+    .enable   (status_send | (restore_take & !restored) | rst),
+    .scan_en  (scan_en),
+    .gated_clk(status_clk)
+  );
+
   // Events are sent a cycle after their pulse at the earliest, so the
   // accepted record is already held by the engine when it is copied
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (status_send) begin
       status_events <= pending_events;
       status_valid_flags <= status_valid;
@@ -244,7 +264,7 @@ module pgd_apb_clk_side (
 
   // Last accepted record. The reload from pclk at the restore is overwritten a cycle later by the
   // engine's copy, which the send after the restore carries.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (restore_take & !restored) begin
       record_timing <= corr_timing;
       record_freq <= corr_freq;

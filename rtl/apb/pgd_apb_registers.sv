@@ -14,6 +14,7 @@ module pgd_apb_registers #(
   input  logic        pclk,
   input  logic        rst,
   input  logic        clk_reset,
+  input  logic        scan_en,
 
   // APB
   input  logic        psel,
@@ -292,19 +293,45 @@ module pgd_apb_registers #(
     if (rst) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
-      prdata <= 32'd0;
     end else if (commit) begin
       pready <= 1'b1;
       pslverr <= error;
-      prdata <= (pwrite | !listed) ? 32'd0 : read_data;
     end else begin
       pready <= 1'b0;
       pslverr <= 1'b0;
     end
   end
 
+  // Read data word
+  logic read_clk;
+
+  pgd_clock_gate u_read_gate (
+    .clk      (pclk),
+    .enable   (commit | rst),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      prdata <= 32'd0;
+    end else if (commit) begin
+      prdata <= (pwrite | !listed) ? 32'd0 : read_data;
+    end
+  end
+
+  // Job and SSB configuration fields
+  logic config_clk;
+
+  pgd_clock_gate u_config_gate (
+    .clk      (pclk),
+    .enable   (write | rst),
+    .scan_en  (scan_en),
+    .gated_clk(config_clk)
+  );
+
   // Job registers
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       job_tbs <= 10'd0;
       job_crc16 <= 1'b0;
@@ -314,7 +341,6 @@ module pgd_apb_registers #(
       job_qm <= 3'd0;
       job_max_iter <= 4'd0;
       job_e <= 16'd0;
-      job_toggle <= 1'b0;
     end else begin
       if (write & (word == JOB_SIZE)) begin
         job_tbs <= pwdata[9:0];
@@ -330,9 +356,15 @@ module pgd_apb_registers #(
       if (write & (word == JOB_E)) begin
         job_e <= pwdata[15:0];
       end
-      if (start) begin
-        job_toggle <= !job_toggle;
-      end
+    end
+  end
+
+  // Start toggle
+  always_ff @(posedge pclk) begin
+    if (rst) begin
+      job_toggle <= 1'b0;
+    end else if (start) begin
+      job_toggle <= !job_toggle;
     end
   end
 
@@ -343,17 +375,35 @@ module pgd_apb_registers #(
     if (rst) begin
       running <= 1'b0;
       job_complete <= 1'b0;
-      job_result <= 12'd0;
-      job_cycles <= 16'd0;
     end else if (start) begin
       running <= 1'b1;
       job_complete <= 1'b0;
-      job_result <= 12'd0;
     end else if (clk_reset) begin
       running <= 1'b0;
     end else if (job_finished) begin
       running <= 1'b0;
       job_complete <= 1'b1;
+    end
+  end
+
+  // Job result words. A clk reset keeps the priority over a finished job
+  // that it has in the running block.
+  logic result_clk;
+
+  pgd_clock_gate u_result_gate (
+    .clk      (pclk),
+    .enable   (start | job_finished | rst),
+    .scan_en  (scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (rst) begin
+      job_result <= 12'd0;
+      job_cycles <= 16'd0;
+    end else if (start) begin
+      job_result <= 12'd0;
+    end else if (!clk_reset & job_finished) begin
       job_result <= {done_llr_code, done_reject, done_parity_ok, done_crc_ok, done_iterations};
       job_cycles <= done_cycles;
     end
@@ -370,7 +420,7 @@ module pgd_apb_registers #(
   end
 
   // SSB registers
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       cfg_enable <= 1'b0;
       cfg_n_id <= 10'd0;
@@ -459,8 +509,16 @@ module pgd_apb_registers #(
   // SSB status and events, staged for a cycle before they set EVENTS
   logic [3:0] staged_events;
   logic       staged;
+  logic       status_clk;
 
-  always_ff @(posedge pclk) begin
+  pgd_clock_gate u_status_gate (
+    .clk      (pclk),
+    .enable   (status_take | rst),
+    .scan_en  (scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (rst) begin
       ssb_valid <= 8'd0;
       ssb_index <= 3'd0;
@@ -480,7 +538,7 @@ module pgd_apb_registers #(
     end
   end
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge status_clk) begin
     if (status_take) begin
       staged_events <= status_events;
     end

@@ -55,6 +55,18 @@ module pgd_pager #(parameter int LANES = pgd_pkg::LANES) (
 
   phase_t phase;
 
+  // Job fields, size check, status and sequence, clock gated while idle. The check's
+  // pipeline runs on the gated clock too, and it takes the new fields at the edge that
+  // leaves CHECK, one cycle before job_reject samples it.
+  logic job_clk;
+
+  pgd_clock_gate u_job_gate (
+    .clk      (clk),
+    .enable   (job_start | job_busy | job_done | rst),
+    .scan_en  (scan_en),
+    .gated_clk(job_clk)
+  );
+
   // Job fields, held for the whole job
   logic [9:0]  tbs;
   logic        crc16;
@@ -66,7 +78,7 @@ module pgd_pager #(parameter int LANES = pgd_pkg::LANES) (
   logic [15:0] e;
   logic [3:0]  reject;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (job_start && phase == IDLE) begin
       tbs <= job_tbs;
       crc16 <= job_crc16;
@@ -80,7 +92,7 @@ module pgd_pager #(parameter int LANES = pgd_pkg::LANES) (
   end
 
   pgd_page_check #(.LANES(LANES)) u_check (
-    .clk     (clk),
+    .clk     (job_clk),
     .tbs     (tbs),
     .crc16   (crc16),
     .zc      (zc),
@@ -215,7 +227,7 @@ module pgd_pager #(parameter int LANES = pgd_pkg::LANES) (
   logic derate_seen;
   logic output_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (rst) begin
       phase <= IDLE;
       job_busy <= 1'b0;
@@ -284,7 +296,7 @@ module pgd_pager #(parameter int LANES = pgd_pkg::LANES) (
   end
 
   // Status, valid from the end of a job until the next start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (rst || (phase == IDLE && job_start)) begin
       job_reject <= '0;
       job_llr_code <= '0;

@@ -1,8 +1,9 @@
 // SSB engine: RE buffer, estimator and correction port.
-// The input side writes SSBs into the two RE buffer halves on clk, and the estimator,
-// on its own gated clock, measures each full half and updates the loops of the index it
-// finds. Records for the serving index leave on fe_corr. After a clk reset the engine waits
-// for restore_valid before it accepts REs.
+// The input side writes SSBs into the two RE buffer halves, and the estimator measures each
+// full half and updates the loops of the index it finds, each on its own gated clock. The held
+// configuration and the correction words have gates of their own, so an idle engine clocks only
+// a few control flops. Records for the serving index leave on fe_corr, and after a clk reset the
+// engine waits for restore_valid before it accepts REs.
 module pgd_ssb_engine (
   input  logic        clk,
   input  logic        rst,
@@ -58,6 +59,7 @@ module pgd_ssb_engine (
   logic [31:0] pending_loop_freq;
   logic [31:0] pending_loop_coupling;
   logic [7:0]  pending_stale;
+  logic        config_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,7 +75,14 @@ module pgd_ssb_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pgd_clock_gate u_config_gate (
+    .clk      (clk),
+    .enable   (cfg_valid | rst),
+    .scan_en  (scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (cfg_valid) begin
       pending_n_id <= cfg_n_id;
       pending_serving <= cfg_serving;
@@ -88,6 +97,8 @@ module pgd_ssb_engine (
 
   // Restored and accepted correction
   logic restored;
+  logic record_load;
+  logic corr_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,10 +112,18 @@ module pgd_ssb_engine (
     end
   end
 
+  // The accepted record and the port words share one gate
+  pgd_clock_gate u_corr_gate (
+    .clk      (clk),
+    .enable   ((fe_corr_valid & fe_corr_ready) | record_load | rst | rst_both),
+    .scan_en  (scan_en),
+    .gated_clk(corr_clk)
+  );
+
   // The front end keeps applying its correction through a clk reset alone, so only a reset of
   // both domains clears this copy. A copy taken back from pclk would miss a record accepted
   // just before the reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge corr_clk) begin
     if (rst_both) begin
       accepted_timing <= '0;
       accepted_freq <= '0;
@@ -135,6 +154,7 @@ module pgd_ssb_engine (
   pgd_ssb_input u_input (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .enable         (pending_enable),
     .cfg_pending    (cfg_pending),
     .cfg_taken      (cfg_taken),
@@ -199,7 +219,6 @@ module pgd_ssb_engine (
   logic [5:0]  loop_addr;
   logic [27:0] loop_wdata;
   logic [27:0] loop_rdata;
-  logic        record_load;
   logic        record_withdraw;
   logic [31:0] record_timing;
   logic [31:0] record_freq;
@@ -275,7 +294,7 @@ module pgd_ssb_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge corr_clk) begin
     if (record_load) begin
       fe_corr_timing <= record_timing;
       fe_corr_freq <= record_freq;

@@ -6,6 +6,7 @@
 module pgd_ssb_input (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         cfg_pending,
   input  logic         cfg_taken,
@@ -53,7 +54,24 @@ module pgd_ssb_input (
   assign skid_next = skid_valid ? (!beat_taken | pin_valid) : (pin_valid & !beat_taken);
   assign fe_re_ready = ready_q;
 
-  always_ff @(posedge clk) begin
+  // Clock gate
+  // The pin, skid and write words keep stale data while the gate is closed, which nothing reads
+  // before their valid flag or write_ce rises. write_ce must stay in the enable so that it clears
+  // after the last write, because held high it turns every later buffer read into a write.
+  logic input_clk;
+  logic gate_enable;
+
+  assign gate_enable = rst | fe_re_valid | pin_valid | skid_valid | write_ce | event_partial
+                     | release_half | cfg_taken | (ready_q != restored);
+
+  pgd_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (gate_enable),
+    .scan_en  (scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -67,7 +85,7 @@ module pgd_ssb_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (!pin_hold) begin
       pin_first <= fe_re_first;
       pin_data <= fe_re_data;
@@ -97,7 +115,7 @@ module pgd_ssb_input (
   assign even_take = start_new | (beat_valid & !beat_first & allocated & !count[0]);
   assign odd_take = beat_valid & !beat_first & allocated & count[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (rst) begin
       allocated <= 1'b0;
       half <= 1'b0;
@@ -135,7 +153,7 @@ module pgd_ssb_input (
   // Each half remembers whether a configuration waited at its first beat, until that configuration is applied.
   assign receiving_old = allocated & !half_new_cfg[half];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (cfg_taken) begin
       half_new_cfg <= '0;
     end
@@ -144,14 +162,14 @@ module pgd_ssb_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (even_take) begin
       even_beat <= beat_data;
     end
   end
 
   // Buffer write, registered next to the macros
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (rst) begin
       write_ce <= 1'b0;
     end else begin
@@ -159,7 +177,7 @@ module pgd_ssb_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (start_new) begin
       write_half <= allocated ? half : next_half;
       write_addr <= 8'd240;
