@@ -35,6 +35,8 @@ step unit_page tests/unit/page/run.sh
 step unit_ssb tests/unit/ssb/run.sh
 step unit_apb tests/unit/apb/run.sh
 step xcheck make -s xcheck
+step gating tests/gating/run.sh
+step gating_fault tests/gating/planted_fault.sh
 step formal_cn_stage tests/formal/cn_stage/run.sh
 step formal_cn_stage_fault tests/formal/cn_stage/planted_fault.sh
 step signoff_function bash -c 'signoff run signoff/pgd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function | tee build/ci/signoff_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_function.out'
