@@ -1,0 +1,42 @@
+Release 1.2 rebuilt from history
+================================
+
+Main became release 2.0 at commit 619ee21, which folded the patches of
+releases 1.1 and 1.2 into the RTL and benches and took the ECO stages out of
+the head. Past releases are rebuilt from their own commits with
+``make release_rebuild RELEASE=N`` (``flow/release_rebuild.sh``). The
+script exports the release's commit into ``build/release-N/src``, runs there
+every target that the commit's ``make signoff`` runs before the sign-off
+command, and compares each release that the commit builds with the head's
+``releases/N.sums`` by ``flow/check_release.py``.
+
+release-rebuild-1
+-----------------
+
+``make release_rebuild RELEASE=1.2`` ran in a clean clone of commit 2213b68,
+in ``/var/cache`` beside the working tree, with the default thread count. It
+exported commit 022c9ae and ran its targets from ``place`` to
+``eco2_drc_clip`` (the layout of release 1.0 from RTL to GDS and views, the
+project's checks with their faulty copies, the two ECOs with their views,
+unit benches, planted faults and DRC clips). The commit's make took 37
+minutes, and every file of the three tables came out equal:
+
+.. code-block:: text
+
+   check_release PASSED: build/release-1.2/src/build/back equals releases/1.0.sums, 12 files
+   check_release PASSED: build/release-1.2/src/build/eco1 equals releases/1.1.sums, 11 files
+   check_release PASSED: build/release-1.2/src/build/eco2 equals releases/1.2.sums, 11 files
+   release_rebuild PASSED: release 1.2 rebuilt from 022c9ae equals its table
+
+The GDS and SPEF were compared by their digests without dates, as the tables
+give them.
+
+Not run
+-------
+
+The sign-off command was not run on the rebuilt releases. Its lock check
+compares the bench with the lock of today, which holds release 1.2's bench,
+while the main bench of commit 022c9ae is release 1.0's, so the lock check
+would fail there whatever the layout. The sign-off runs of the three releases
+are those of the clean checkout of 022c9ae (release-5, eco1-release-2 and
+eco2-release in the release notes).
