@@ -13,13 +13,16 @@ mkdir -p "$out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --output-split-cfuncs 0 --timescale 1ps/1ps --x-assign unique --x-initial unique -Wno-ZERODLY \
   --top-module tb_pgd_apb -Mdir "$out" -o tb_pgd_apb \
+  "$root/tb/macros/pgd_cell_models.sv" \
+  "$rtl/common/pgd_clock_gate.sv" \
   "$rtl/common/pgd_sync.sv" \
   "$rtl/common/pgd_reset_sync.sv" \
   "$rtl/apb/pgd_apb_window.sv" \
   "$rtl/apb/pgd_apb_clk_side.sv" \
   "$rtl/apb/pgd_apb_registers.sv" \
   "$rtl/apb/pgd_apb.sv" \
-  "$root/tests/unit/apb/tb_pgd_apb.sv" > "$out/build.log"
+  "$root/tests/unit/apb/tb_pgd_apb.sv" > "$out/build.log" 2>&1 \
+  || { tail -20 "$out/build.log"; echo "BUILD FAILED: see $out/build.log"; exit 2; }
 
 # Each seed gives another random start state
 for seed in $seeds; do

@@ -87,6 +87,7 @@ module tb_pgd_apb;
     .pclk                (pclk),
     .presetn             (presetn),
     .test_mode           (test_mode),
+    .scan_en             (1'b0),
     .rst                 (rst),
     .rst_both            (rst_both),
     .psel                (psel),
@@ -385,6 +386,7 @@ module tb_pgd_apb;
     end
   end
 
+  // Engine-side inputs never change at a rising clk edge: pulses 1 ps after it, status words at a falling edge
   task automatic pulse_event(input int which);
     @(posedge clk);
     #1;
@@ -679,6 +681,7 @@ module tb_pgd_apb;
 
   // Events and status
   task check_events();
+    @(negedge clk);
     status_valid = 8'hA5;
     status_last_index = 3'd6;
     status_last_missed = 1'b1;
@@ -888,6 +891,7 @@ module tb_pgd_apb;
       freq = 32'hF300_0000 - 32'(offset + 100);
       index = 3'(offset + 4);
       previous = accepted_timing;
+      @(negedge clk);
       status_valid = 8'h3C;
       status_last_index = 3'd6;
       status_metric = 32'h0051_0000 + 32'(offset + 100);

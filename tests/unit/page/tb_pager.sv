@@ -172,9 +172,9 @@ module tb_pager;
     out_index = 0;
     out_end = 0;
 
-    repeat (8) @(posedge clk);
+    repeat (8) @(negedge clk);
     rst = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
 
     index = 0;
     while (vectors[index] != 64'hFFFF_FFFF_FFFF_FFFF) begin

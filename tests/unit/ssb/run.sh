@@ -2,7 +2,7 @@
 # Builds and runs the SSB engine unit testbench from a random start state
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/ssb/unit
+build=${BUILD_DIR:-$root/build/ssb}/unit
 cases=${1:-$root/tests/cases/ssb.memh}
 seed=${SEED:-1}
 mkdir -p "$build"

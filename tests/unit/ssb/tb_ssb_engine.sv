@@ -89,20 +89,25 @@ module tb_ssb_engine;
     pointer++;
   endfunction
 
-  // Records and estimates seen at the port
-  int          records;
+  // Records and estimates seen at the port. The counters start at their declaration: with a
+  // zero set in the main process, Verilator 5.046 carried that zero through the case loop to
+  // the final check, which then never saw the monitor's count.
+  int          records = 0;
   logic [31:0] seen_timing;
   logic [31:0] seen_freq;
   logic [2:0]  seen_ssb;
-  int          estimates;
-  int          partials;
-  longint      cycle;
-  longint      last_beat_cycle;
-  longint      record_cycle;
+  int          estimates = 0;
+  int          partials = 0;
+  longint      cycle = 0;
+  longint      last_beat_cycle = 0;
+  longint      record_cycle = 0;
   bit          verbose = $test$plusargs("verbose");
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!rst & fe_re_valid & fe_re_ready) begin
+      last_beat_cycle <= cycle;
+    end
     if (!rst & fe_corr_valid & fe_corr_ready) begin
       records <= records + 1;
       seen_timing <= fe_corr_timing;
@@ -128,19 +133,28 @@ module tb_ssb_engine;
     end
   end
 
-  // One beat, with a gap now and then
+  // Inputs change on the falling clk edge, as in the top-level testbench. Changed at the rising
+  // edge, they reach the plain clk flops in Verilator but miss the clock gates, whose latches have
+  // already closed.
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // One beat, with a gap now and then. Called at a falling edge, it returns at the falling edge
+  // after the beat was taken.
   task automatic send_beat(input logic first, input logic [47:0] data);
+    logic taken;
     while (($urandom % 10) == 0) begin
-      @(posedge clk);
+      wait_cycles(1);
     end
-    fe_re_valid <= 1'b1;
-    fe_re_first <= first;
-    fe_re_data <= data;
+    fe_re_valid = 1'b1;
+    fe_re_first = first;
+    fe_re_data = data;
     do begin
-      @(posedge clk);
-    end while (!fe_re_ready);
-    last_beat_cycle = cycle;
-    fe_re_valid <= 1'b0;
+      taken = fe_re_ready;
+      wait_cycles(1);
+    end while (!taken);
+    fe_re_valid = 1'b0;
   endtask
 
   task automatic apply_write(input logic [31:0] address, input logic [31:0] data);
@@ -185,10 +199,6 @@ module tb_ssb_engine;
     failures = 0;
     checked = 0;
     latency_max = 0;
-    cycle = 0;
-    records = 0;
-    estimates = 0;
-    partials = 0;
 
     word = next_word();
     while (word != 64'hffff_ffff_ffff_ffff) begin
@@ -200,17 +210,17 @@ module tb_ssb_engine;
       write_count = int'(word[15:0]);
 
       // Reset, restore and configuration
-      rst <= 1'b1;
-      repeat (50) @(posedge clk);
-      rst <= 1'b0;
-      repeat (5) @(posedge clk);
+      rst = 1'b1;
+      wait_cycles(50);
+      rst = 1'b0;
+      wait_cycles(5);
       if (fe_re_ready) begin
         $error("case %0d: fe_re_ready high before the restore", case_number);
         failures++;
       end
-      restore_valid <= 1'b1;
-      @(posedge clk);
-      restore_valid <= 1'b0;
+      restore_valid = 1'b1;
+      wait_cycles(1);
+      restore_valid = 1'b0;
       cfg_enable = 1'b0;
       cfg_n_id = '0;
       cfg_serving = '0;
@@ -224,10 +234,10 @@ module tb_ssb_engine;
         word = next_word();
         apply_write(word[63:32], word[31:0]);
       end
-      cfg_valid <= 1'b1;
-      @(posedge clk);
-      cfg_valid <= 1'b0;
-      repeat (4) @(posedge clk);
+      cfg_valid = 1'b1;
+      wait_cycles(1);
+      cfg_valid = 1'b0;
+      wait_cycles(4);
 
       for (int s = 0; s < ssb_count; s++) begin
         word = next_word();
@@ -251,10 +261,10 @@ module tb_ssb_engine;
         waited = 0;
         while ((expect_record ? records == before_records : estimates == before_estimates)
                && waited < LATENCY_LIMIT + 500) begin
-          @(posedge clk);
+          wait_cycles(1);
           waited++;
         end
-        repeat (20) @(posedge clk);
+        wait_cycles(20);
         if (verbose) begin
           $display("case %0d SSB %0d: expect %0d, records %0d to %0d", case_number, s, expect_record,
                    before_records, records);
