@@ -54,10 +54,13 @@ module pgd_ssb_input (
   assign skid_next = skid_valid ? (!beat_taken | pin_valid) : (pin_valid & !beat_taken);
   assign fe_re_ready = ready_q;
 
-  // Clock gate
-  // The pin, skid and write words keep stale data while the gate is closed, which nothing reads
-  // before their valid flag or write_ce rises. write_ce must stay in the enable so that it clears
-  // after the last write, because held high it turns every later buffer read into a write.
+  // Clock gates
+  // The control flops share one gate, which is open from the first beat until the writer and
+  // the handshake are still again. write_ce must stay in its enable so that it clears after the
+  // last write, because held high it turns every later buffer read into a write. The pin, skid,
+  // beat and write words have gates of their own that open only when they take a value that is
+  // read later, and they keep stale data otherwise. The skid word is read only after a stall, so
+  // its gate opens when a stalled beat enters it or moves up behind a taken one.
   logic input_clk;
   logic gate_enable;
 
@@ -69,6 +72,24 @@ module pgd_ssb_input (
     .enable   (gate_enable),
     .scan_en  (scan_en),
     .gated_clk(input_clk)
+  );
+
+  logic pin_clk;
+
+  pgd_clock_gate u_pin_gate (
+    .clk      (clk),
+    .enable   (rst | (fe_re_valid & ready_q & !pin_hold)),
+    .scan_en  (scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  logic skid_clk;
+
+  pgd_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (rst | (pin_valid & (skid_valid == beat_taken))),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
   );
 
   always_ff @(posedge input_clk) begin
@@ -85,11 +106,14 @@ module pgd_ssb_input (
     end
   end
 
-  always_ff @(posedge input_clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!pin_hold) begin
       pin_first <= fe_re_first;
       pin_data <= fe_re_data;
     end
+  end
+
+  always_ff @(posedge skid_clk) begin
     if (skid_valid ? beat_taken : 1'b1) begin
       skid_first <= pin_first;
       skid_data <= pin_data;
@@ -162,7 +186,16 @@ module pgd_ssb_input (
     end
   end
 
-  always_ff @(posedge input_clk) begin
+  logic beat_clk;
+
+  pgd_clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (rst | even_take),
+    .scan_en  (scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (even_take) begin
       even_beat <= beat_data;
     end
@@ -177,7 +210,16 @@ module pgd_ssb_input (
     end
   end
 
-  always_ff @(posedge input_clk) begin
+  logic write_clk;
+
+  pgd_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (rst | start_new | odd_take),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (start_new) begin
       write_half <= allocated ? half : next_half;
       write_addr <= 8'd240;
