@@ -301,9 +301,9 @@ faults below changed the plan.
    * - 2
      - The idle target was not shown to be met. On release 1.2's own
        figures the plan came to about 1.597 mW against 1.60 mW.
-     - Fewer gates (six new ``clk`` gates in place of eleven) with 824
-       registers behind them; the estimate and its margin are in the
-       plan; the layout can move cells with slack from SLVT to LVT.
+     - The engine's accepted and port records share a gate, as do the clk
+       side's status and record words; the estimate and its margin are in
+       the plan; the layout can move cells with slack from SLVT to LVT.
      - ``make power_scenarios`` on the routed netlist, with its bound of
        1.60 mW (``runs/power_scenarios.rst``)
    * - 3
@@ -319,6 +319,16 @@ faults below changed the plan.
        RTL has 16 synchroniser flops and 16 toggles and flags.
      - Table corrected.
      - The table
+
+After the review the plan gave the SSB input a single gate for all its
+registers, with ``write_ce`` in the enable. The first routed pass met the
+idle bound but added 0.27 nJ to each SSB, because that gate kept the whole
+input clocked from the first beat to the end of the writer's work (run
+power-3). The input then went back to the reviewed finer gates for its pin,
+skid, beat and write words, with the control flops on the union gate. Each
+data gate's enable is the one the reviewer worked through, except the skid
+word's, which now opens only around a stall. The lockstep benches cover both
+versions.
 
 The surviving mutant
 --------------------

@@ -420,15 +420,40 @@ of that on ``pclk``.
      - Clock
      - Share
      - Gate in release 2.0, and its enable
-   * - SSB input: pin and skid registers, even beat, buffer write word
-       (``write_half``, ``write_addr``, ``write_data``), handshake and
-       writer control
-     - 305
+   * - SSB input: pin register (``pin_first``, ``pin_data``)
+     - 49
      - clk
-     - 13.7%
-     - ``u_ssb.u_input.u_gate``: ``fe_re_valid``, ``pin_valid``,
-       ``skid_valid``, ``write_ce``, ``event_partial``, ``release_half``,
-       ``cfg_taken``, ``ready_q != restored`` or ``rst``
+     - 2.2%
+     - ``u_ssb.u_input.u_pin_gate``: a beat taken at the pins
+       (``fe_re_valid & ready_q & !pin_hold``) or ``rst``
+   * - SSB input: skid register (``skid_first``, ``skid_data``)
+     - 49
+     - clk
+     - 2.2%
+     - ``u_skid_gate``: a beat that stalls into it or moves up behind a
+       taken one (``pin_valid & (skid_valid == beat_taken)``) or ``rst``
+   * - SSB input: even beat
+     - 48
+     - clk
+     - 2.2%
+     - ``u_beat_gate``: ``even_take`` or ``rst``
+   * - SSB input: buffer write word (``write_half``, ``write_addr``,
+       ``write_data``)
+     - 137
+     - clk
+     - 6.1%
+     - ``u_write_gate``: a write in the next cycle (``start_new |
+       odd_take``) or ``rst``
+   * - SSB input: handshake and writer control (``pin_valid``,
+       ``skid_valid``, ``ready_q``, ``allocated``, ``half``,
+       ``next_half``, ``count``, ``half_full``, ``read_half``,
+       ``event_partial``, ``half_new_cfg``, ``write_ce``)
+     - 22
+     - clk
+     - 1.0%
+     - ``u_gate``: ``fe_re_valid``, ``pin_valid``, ``skid_valid``,
+       ``write_ce``, ``event_partial``, ``release_half``, ``cfg_taken``,
+       ``ready_q != restored`` or ``rst``
    * - SSB engine: held configuration (``pending_*``)
      - 119
      - clk
@@ -514,24 +539,31 @@ clear one cycle after the last write, so the input gate's enable includes
 it. A gate whose enable missed that term would leave ``write_ce`` high, and
 every later read of the RE buffer would turn into a write.
 
-The six new ``clk`` gates hold 824 registers and the four ``pclk`` gates
+The ten new ``clk`` gates hold 824 registers and the four ``pclk`` gates
 383, which leaves 37 ``clk`` and 37 ``pclk`` registers clocked in ``idle``.
 Release 1.2's routed netlist draws 2.857 mW in ``idle`` under release 1.2's
 testbench (run release12-power). The gates take about 1.10 mW of clock pin
 power away. In release 1.2's ``ssb_track`` run, opening the estimator's gate
 added about 0.23 uW of clock tree power for each register clocked at the
 full rate, which puts the tree's fall at about 0.20 mW. Each new gate's own
-clock pin costs about 2 uW. The estimate is therefore about 1.57 mW, only
+clock pin costs about 2 uW. The estimate is therefore about 1.58 mW, only
 0.03 mW under the target, so the layout keeps a second measure ready that
 does not touch the function: cells with setup slack move from SLVT to LVT,
 since the logic's leakage is 0.185 mW of the idle figure.
 
-What still toggles in ``idle`` is the tree from the root to the 17 gates of
+What still toggles in ``idle`` is the tree from the root to the 21 gates of
 ``clk`` and the four of ``pclk``, the leaves of the free registers, and the
 gates' own clock pins. Each gate is placed with the group it feeds, and the
 tree builder balances the gated branches against the free ones, so the port
 registers behind the input and correction gates keep their skew against the
 mean arrival.
+
+The SSB input has five gates rather than one. With one gate, its 305
+registers were clocked in every cycle of an SSB, from the first beat until
+the writer was still, which added 0.27 nJ to each SSB (run power-3). The
+data words now take a clock only when they load a value that is read, so
+during an SSB the pin word is clocked on each beat taken, the even beat and
+the write word on every second beat, and the skid word only around a stall.
 
 A gate's enable is timed against the gate's clock pin, which sits earlier in
 the tree than the registers it feeds, so a gate's enable has less of the

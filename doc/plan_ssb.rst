@@ -258,8 +258,9 @@ Latency
 -------
 
 The record leaves a fixed time after the last RE beat, well inside the 2,000 cycles
-that the interface allows. The unit testbench measures 525 cycles from the last RE
-handshake to ``fe_corr_valid``. The split below is counted from the estimator's state
+that the interface allows. The unit testbench measures 526 cycles from the edge that takes
+the last RE beat to the edge that takes the record (the bench before release 2.0 read
+its counter one edge late and gave 525). The split below is counted from the estimator's state
 sequence. The CORDIC and the loop adder take two cycles a step, because a shift and a
 32-bit add in one cycle do not meet 941 ps after placement, and the record latency has
 room for the extra cycles. The DMRS products take three stages after the operand
@@ -380,7 +381,7 @@ the latency.
      - 0 failures
    * - Unit testbench, seeds 1 to 3
      - 98 of 98 SSBs bit-exact, 89 records
-   * - ``bench_ssb_latency_cycles``
-     - 525
+   * - Unit testbench latency, last RE beat to record
+     - 526
    * - Unit testbench with one record bit flipped in the vectors
      - fails, as it must

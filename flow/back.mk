@@ -121,8 +121,11 @@ $(BACK_VIEWS)/pgd_top_timing.txt: $(VIEWS_MODELS) flow/views_report.tcl
 $(BACK_VIEWS)/pgd_top.v: $(BACK_FINAL)/pgd_top.def
 	mkdir -p $(BACK_VIEWS)
 	rm -f $(addprefix $(BACK_VIEWS)/pgd_top_,slow.lib fast.lib slow.spef fast.spef)
+	rm -f $(BACK_VIEWS)/pgd_common.sdc
 	cp $(BACK_FINAL)/pgd_top.v $@
-	cp constraints/pgd_func.sdc constraints/pgd_shift.sdc constraints/pgd_common.sdc $(BACK_VIEWS)/
+
+# Constraints that stand alone (flow/views_sdc.mk), made again with each layout
+$(BACK_VIEWS)/pgd_func.sdc $(BACK_VIEWS)/pgd_shift.sdc: $(BACK_FINAL)/pgd_top.def $(VIEWS_SPEF)
 
 views: $(VIEWS_MODELS) $(BACK_VIEWS)/pgd_top.lef $(BACK_VIEWS)/pgd_top_timing.txt \
-  $(BACK_VIEWS)/pgd_top.v $(BACK_FINAL)/pgd_top.gds
+  $(BACK_VIEWS)/pgd_top.v $(BACK_VIEWS)/pgd_func.sdc $(BACK_VIEWS)/pgd_shift.sdc $(BACK_FINAL)/pgd_top.gds

@@ -33,8 +33,9 @@ set macros [get_cells -filter "ref_name =~ fakeram*"]
 set groups {Clock Sequential Combinational Macro Total}
 
 # Gates that every SSB opens: the RE input, the buffers, the estimator and the loop state.
-# The configuration and accepted-record gates open only on a write or a handshake.
-set tracking_gates {^u_ssb\.(u_input\.|u_re[01]\.|u_estimator_gate|u_loop\.)}
+# The configuration and accepted-record gates open only on a write or a handshake, and the
+# input's skid gate only when a beat stalls.
+set tracking_gates {^u_ssb\.(u_input\.u_(gate|pin_gate|beat_gate|write_gate)\.|u_re[01]\.|u_estimator_gate|u_loop\.)}
 
 # Bounds of the specification: idle power, and the energy of one SSB above it
 set idle_limit_mw $::env(PGD_IDLE_LIMIT_MW)

@@ -6,7 +6,7 @@ include tools/tools.mk
 VIEWS_SDC_DB ?= $(BACK_RESULTS)/6_final.odb
 VIEWS_SDC_SPEF ?= $(BACK_VIEWS)/pgd_top_rc_nominal.spef
 VIEWS_SDC_NETLIST ?= $(BACK_VIEWS)/pgd_top.v
-VIEWS_SDC_DIR ?= $(BACK_VIEWS)/standalone
+VIEWS_SDC_DIR ?= $(BACK_VIEWS)
 VIEWS_SDC_WORK ?= $(BACK_BUILD)/views_sdc
 
 VIEWS_SDC_MODES := func shift
@@ -55,8 +55,9 @@ check_views_sdc: $(VIEWS_CHECKED)
 	$(call views_sdc_check,$(VIEWS),$(VIEWS_CHECK_BUILD)/good)
 	@echo "check_views_sdc PASSED: $(VIEWS)"
 
-# The release 1.0 constraints source the sign-off helper and each other, so the check must fail on them.
-VIEWS_SDC_OLD ?= $(BACK_VIEWS)
+# The project's own constraints source the sign-off helper and each other, as release 1.0 handed
+# them off, so the check must fail on them.
+VIEWS_SDC_OLD ?= constraints
 
 check_views_sdc_fails:
 	! ( $(call views_sdc_check,$(VIEWS_SDC_OLD),$(VIEWS_CHECK_BUILD)/old) )
