@@ -39,7 +39,7 @@ $(POWER_BUILD)/ssb_track.vcd: $(POWER_BUILD)/cells.v $(POWER_NETLIST) tb/pgd_tb.
 	grep -q "^BENCH PASS" $(POWER_BUILD)/ssb_track.log || (rm -f $@; exit 1)
 
 POWER_CHECK = PGD_POWER_DIR=$(1) PGD_NETLIST=$(POWER_NETLIST) PGD_SPEF=$(POWER_SPEF) FLOW_HOME=$(FLOW_HOME) \
-  PGD_SCENARIOS="$(2)" PGD_IDLE_LIMIT_MW=$(POWER_IDLE_LIMIT_MW) PGD_BURST_LIMIT_NJ=$(POWER_BURST_LIMIT_NJ) PGD_BURST_INTERVAL_MS=$(POWER_BURST_INTERVAL_MS) \
+  PGD_SCENARIOS="$(2)" PGD_PENDING=$(or $(3),signoff/pending) PGD_IDLE_LIMIT_MW=$(POWER_IDLE_LIMIT_MW) PGD_BURST_LIMIT_NJ=$(POWER_BURST_LIMIT_NJ) PGD_BURST_INTERVAL_MS=$(POWER_BURST_INTERVAL_MS) \
   PGD_BURST_CYCLES=$$(awk '/^FIGURE power_burst_cycles/ { print $$3 }' $(POWER_BUILD)/ssb_track.log) \
   $(LAYOUT_RUN) flow/power_scenarios.tcl
 
@@ -50,8 +50,9 @@ power_scenarios: $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/ssb_track.vcd
 	grep -E "^(==|annotated:|clocked:|gate |power_scenarios:)|burst energy" $(POWER_BUILD)/power_scenarios.log
 	column -t -s "$$(printf '\t')" $(POWER_BUILD)/power_scenarios.tsv
 
-# The check must fail on the tracking dump given as the idle one, whose SSB gates open, and on
-# a copy of the idle dump whose cell scopes name no instance, so that only the ports match.
+# The check must fail on the tracking dump given as the idle one, whose SSB gates open, on a
+# copy of the idle dump whose cell scopes name no instance, so that only the ports match, and
+# on a pending list with a row for the idle bound, which is met.
 POWER_BAD := $(POWER_BUILD)/bad
 
 .PHONY: power_scenarios_fails
@@ -62,6 +63,10 @@ power_scenarios_fails: $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/ssb_track.vcd
 	awk '/^\$$scope/ && ++depth > 2 { $$3 = "lost_" $$3 } /^\$$upscope/ { depth-- } { print }' $(POWER_BUILD)/idle.vcd > $(POWER_BAD)/ports.vcd
 	! $(call POWER_CHECK,$(POWER_BAD),idle=$(POWER_BAD)/ports.vcd) > $(POWER_BAD)/ports.log 2>&1
 	grep "FAIL idle: only .* annotated" $(POWER_BAD)/ports.log
+	printf 'power_idle  a row for a bound that is met\n' > $(POWER_BAD)/pending
+	! $(call POWER_CHECK,$(POWER_BAD),idle=$(POWER_BUILD)/idle.vcd ssb_track=$(POWER_BUILD)/ssb_track.vcd,$(POWER_BAD)/pending) \
+	  > $(POWER_BAD)/pending.log 2>&1
+	grep "FAIL signoff/pending lists power_idle, but its bound is met" $(POWER_BAD)/pending.log
 
 # The idle bound must fail on release 1.2's routed netlist and SPEF, which make release_rebuild
 # RELEASE=1.2 leaves in its build folder.

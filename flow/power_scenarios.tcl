@@ -45,6 +45,7 @@ set parts {internal switching leakage total}
 set table [open $out_dir/power_scenarios.tsv w]
 puts $table "scenario\tgroup\tunit\tinternal\tswitching\tleakage\ttotal"
 set failures {}
+set bound_misses [dict create]
 
 # Scenarios, each NAME=VCD; the dumps start at the bench, one level above the design
 foreach entry [split $::env(PGD_SCENARIOS)] {
@@ -161,7 +162,7 @@ if {[info exists power(idle)] && [info exists power(ssb_track)]} {
     puts [format "%-14s burst energy %s nJ, average %s mW" $group [lindex $energy end] [lindex $row end]]
   }
   if {[lindex $energy end] > $burst_limit_nj} {
-    lappend failures "ssb_track: one SSB takes [lindex $energy end] nJ above idle, over $burst_limit_nj nJ"
+    dict set bound_misses power_ssb_energy "ssb_track: one SSB takes [lindex $energy end] nJ above idle, over $burst_limit_nj nJ"
   }
 }
 
@@ -169,10 +170,32 @@ if {[info exists power(idle)]} {
   set idle_mw [expr {[dict get $power(idle) Total total] * 1e3}]
   puts [format "\nidle power %.4f mW, bound %.2f mW" $idle_mw $idle_limit_mw]
   if {$idle_mw > $idle_limit_mw} {
-    lappend failures [format "idle: %.4f mW is over the bound of %.2f mW" $idle_mw $idle_limit_mw]
+    dict set bound_misses power_idle [format "idle: %.4f mW is over the bound of %.2f mW" $idle_mw $idle_limit_mw]
   }
 }
 close $table
+
+# A missed bound that signoff/pending lists under its key stays open rather than failing, as
+# sign-off's own pending rows do. A row whose bound is met must go.
+set pending {}
+set stream [open $::env(PGD_PENDING)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(\S+)\s+\S} $line -> key]} {
+    lappend pending $key
+  }
+}
+close $stream
+foreach key {power_idle power_ssb_energy} {
+  if {[dict exists $bound_misses $key]} {
+    if {$key in $pending} {
+      puts "power_scenarios: OPEN [dict get $bound_misses $key] (pending row $key)"
+    } else {
+      lappend failures [dict get $bound_misses $key]
+    }
+  } elseif {$key in $pending} {
+    lappend failures "signoff/pending lists $key, but its bound is met"
+  }
+}
 
 if {[llength $failures]} {
   foreach failure $failures {

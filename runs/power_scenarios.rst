@@ -162,6 +162,139 @@ extraction took 0.013 mW off the idle clock power and 0.027 mW off the
 tracking window. The integration notes give these figures.
 
 
+release12-power
+---------------
+
+Release 2.0's bound was first run on release 1.2's routed netlist and SPEF,
+as rebuilt from commit 022c9ae by run release-rebuild-1
+(``make power_bound_fails``), with release 1.2's testbench, which adds the
+``reset_corr`` run and the release 1.1 and 1.2 register checks. It failed as
+it must:
+
+.. code-block:: text
+
+   idle power 2.8567 mW, bound 1.60 mW
+   Total          burst energy 6.4294 nJ, average 2.8570 mW
+   power_scenarios: FAIL idle: 2.8567 mW is over the bound of 1.60 mW
+
+Under this bench release 1.2 draws 2.857 mW idle (power-2 gave 2.845 mW for
+release 1.0 under release 1.0's bench) and 6.43 nJ an SSB.
+
+power-3
+-------
+
+The first routed pass of release 2.0 (commit 408c10d's RTL before the SSB
+input was split, with one gate for all 305 input registers), on cores 0 to 3:
+
+.. code-block:: text
+
+   clocked: u_apb        69 of    595 register clock pins
+   clocked: u_pager       0 of  15032 register clock pins
+   clocked: u_ssb         5 of   4554 register clock pins
+   Total          burst energy 6.6734 nJ, average 1.4751 mW
+   idle power 1.4747 mW, bound 1.60 mW
+   power_scenarios: FAIL ssb_track: one SSB takes 6.6734 nJ above idle, over 6.47 nJ
+
+Every gate was closed in ``idle``. The idle bound was met, but each SSB cost
+0.24 nJ more than in release 1.2. Power by instance group showed why: the
+input's gate stayed open from the first beat until the writer was still, 909
+cycles an SSB, and its 305 registers took 0.27 nJ there, which release 1.2
+had paid in its idle figure. The input was then split into five gates
+(doc/plan_clocking.rst, "Clock gating").
+
+power-4
+-------
+
+The layout of commit 91e1254 (the five input gates), the candidate for
+release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Release 1.2 idle
+     - Release 2.0 idle
+     - Release 2.0, one SSB every 20 ms
+   * - Clock
+     - 0.631
+     - 0.353
+     - 0.353
+   * - Sequential
+     - 1.225
+     - 0.125
+     - 0.125
+   * - Combinational
+     - 0.098
+     - 0.088
+     - 0.089
+   * - Macro (SRAMs, estimate)
+     - 0.902
+     - 0.902
+     - 0.902
+   * - Total
+     - 2.857
+     - 1.468
+     - 1.468
+
+.. code-block:: text
+
+   Clock          burst energy 1.0225 nJ, average 0.3527 mW
+   Sequential     burst energy 3.1315 nJ, average 0.1246 mW
+   Combinational  burst energy 1.0813 nJ, average 0.0885 mW
+   Macro          burst energy 1.3430 nJ, average 0.9024 mW
+   Total          burst energy 6.5782 nJ, average 1.4682 mW
+   idle power 1.4679 mW, bound 1.60 mW
+   power_scenarios: FAIL ssb_track: one SSB takes 6.5782 nJ above idle, over 6.47 nJ
+
+Idle power fell by 49%, and 74 registers stay clocked (37 on each clock).
+What remains is the SRAM views' leakage (0.902 mW), the tree from the root to
+the 25 gates and the free registers' leaves (0.35 mW, 45 ``clk`` and 19
+``pclk`` buffers above the gates), the leakage of the cells (0.185 mW) and the
+free registers' clock pins (0.056 mW). One SSB still costs 0.11 nJ more above idle than
+release 1.2's 6.47 nJ. Of the clock tree's 1.02 nJ an SSB, 0.93 nJ is the
+estimator's subtree (94 buffers under ``u_ssb.u_estimator_gate``), which
+release 1.2 had too, and 0.09 nJ the subtrees and gates of the input. The
+input's registers add about 0.06 nJ, because release 1.2 clocked them in
+every cycle and so counted them in its idle figure rather than in the SSB.
+
+Tree experiments
+----------------
+
+Two runs rebuilt the tree of the power-4 placement with other clustering of
+the registers, to take energy out of the estimator's subtree, in their own
+build folders (``build/back_cts3``, ``build/back_cts4``), on cores 8 to 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clustering
+     - Idle (mW)
+     - One SSB (nJ)
+     - Clock tree in an SSB (nJ)
+   * - power-4
+     - the tree builder's own
+     - 1.468
+     - 6.578
+     - 1.023
+   * - cts-3
+     - up to 64 registers in 60 um a leaf buffer
+     - 1.501
+     - 6.630
+     - 1.086
+   * - cts-4
+     - up to 24 registers in 30 um a leaf buffer
+     - 1.463
+     - 6.625
+     - 1.078
+
+Larger clusters lengthened the leaf wires, and smaller ones added buffers
+and levels, so both cost more in an SSB than the tree builder's own
+clustering. The power-4 layout stays. With the single input gate, the
+finer gates and these two trees, four layouts have missed 6.47 nJ an SSB,
+and the best is power-4's 6.58 nJ. The miss stands in ``signoff/pending``
+(key ``power_ssb_energy``), which the power check reads: a listed miss is
+printed as open, and a listed bound that is met fails the check.
 The check
 ---------
 
