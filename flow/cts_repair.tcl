@@ -139,8 +139,15 @@ set_wire_rc -clock -layer M5
 set_false_path -from [get_ports test_mode]
 # The same holds for the reset bypass, the only way from rst_n to pclk registers.
 set_false_path -setup -from [get_ports rst_n] -to [get_clocks pclk]
-# Likewise presetn reaches clk registers only through its synchroniser and the bypass.
-set_false_path -setup -from [get_ports presetn] -to [get_clocks clk]
+# Likewise presetn reaches clk registers only through the bypass and its synchroniser, whose
+# first stage keeps its bound because sign-off times it in the functional mode.
+set bypass_ends {}
+foreach pin [all_registers -clock clk -data_pins] {
+  if {![string match u_apb.u_preset_clk.u_sync.* [get_full_name $pin]]} {
+    lappend bypass_ends $pin
+  }
+}
+set_false_path -setup -from [get_ports presetn] -to $bypass_ends
 # scan_en switches only in the shift mode, whose budget is half of its 10 ns period. Hold is
 # still repaired here.
 set_false_path -setup -from [get_ports scan_en]
