@@ -147,6 +147,11 @@ foreach pin [all_registers -clock clk -data_pins] {
     lappend bypass_ends $pin
   }
 }
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  if {![string match u_apb.u_registers.* [get_full_name $gate]]} {
+    lappend bypass_ends [get_pins -of_objects $gate -filter "direction == input && is_clock == 0"]
+  }
+}
 set_false_path -setup -from [get_ports presetn] -to $bypass_ends
 # scan_en switches only in the shift mode, whose budget is half of its 10 ns period. Hold is
 # still repaired here.
