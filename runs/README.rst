@@ -391,3 +391,63 @@ named in the last column.
      - 0 (deck)
      - -
      - ``eco2.rst``
+   * - release-rebuild-1
+     - 2213b68
+     - clean clone: releases 1.0, 1.1 and 1.2 rebuilt from commit 022c9ae, each equal to its table
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_rebuild.rst``
+   * - route-20-1
+     - 408c10d
+     - global route, stopped at the flow's gate (presetn through the test bypass)
+     - -83.3
+     - -12,646
+     - +8.0
+     - 0
+     - -
+     - -
+     - ``release20.rst``
+   * - power-3
+     - 408c10d
+     - routed, one gate for the SSB input: 1.475 mW idle, 6.67 nJ an SSB
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_scenarios.rst``
+   * - signoff-20-1
+     - 91e1254
+     - routed, five input gates; whole sign-off: SIGNOFF FAIL on slack (presetn to its clk synchroniser); power-4: 1.468 mW idle, 6.58 nJ an SSB
+     - -88.8
+     - -88.8
+     - +6.8
+     - 0
+     - 0
+     - 24,129 (global route)
+     - ``release20.rst``
+   * - cts-3, cts-4
+     - 91e1254
+     - routed with other clusterings of the tree; power only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_scenarios.rst``
+   * - signoff-20-2
+     - 82e15ed
+     - routed; whole sign-off with ``--record``: SIGNOFF PASS; power-5: 1.466 mW idle, 6.58 nJ an SSB
+     - +44.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 24,153
+     - ``release20.rst``

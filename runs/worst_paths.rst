@@ -1,6 +1,69 @@
 Worst paths
 ===========
 
+Release 2.0
+-----------
+
+The worst paths of release 2.0 (run paths-20-1) come from ``make
+worst_paths`` on the layout of commit 82e15ed, which sign-off run
+signoff-20-2 judged, with the views' SPEF. Its clock gates add two classes:
+the gates' enables at SS for setup and at FF for hold, and the enables that
+start at ports. Slack and stage delays are in ps.
+
+.. code-block:: text
+
+   func at SS: worst slack max 44.4065
+   func at SS: worst slack min 22.2660
+   == register to register (max)
+         44.4 ps  u_ssb.u_estimator.u_correlator.square_in[3]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_correlator.metric[25]$_DFFE_PP_/D
+         44.7 ps  u_ssb.u_estimator.n_id[3]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_gold.sss_start_x1[0]$_DFFE_PP_/D
+         45.3 ps  u_pager.u_derate.free_index[1]$_DFFE_PP_/QN -> u_pager.u_derate.u_divider.shifter[11]$_DFFE_PP_/D
+         48.2 ps  u_ssb.u_estimator.n_id[3]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_gold.sss_start_x1[2]$_DFFE_PP_/D
+         48.6 ps  u_ssb.u_estimator.n_id[3]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_gold.sss_start_x1[3]$_DFFE_PP_/D
+     largest stages of the worst path:
+         115.6 ps  _093110_/SN (FAx1_ASAP7_75t_L)
+          79.2 ps  _092776_/SN (FAx1_ASAP7_75t_L)
+          56.5 ps  _092773_/Y (AO332x1_ASAP7_75t_L)
+          50.0 ps  _092758_/Y (AO221x2_ASAP7_75t_SL)
+   == clock gate enables (max)
+        214.3 ps  fe_corr_ready -> u_ssb.u_corr_gate.u_icg/ENA
+        278.8 ps  fe_re_valid -> u_ssb.u_input.u_pin_gate.u_icg/ENA
+        280.0 ps  fe_re_valid -> u_ssb.u_input.u_gate.u_icg/ENA
+        312.7 ps  u_ssb.u_input.skid_valid$_DFF_P_/QN -> u_ssb.u_input.u_beat_gate.u_icg/ENA
+        312.8 ps  u_ssb.u_input.skid_valid$_DFF_P_/QN -> u_ssb.u_input.u_write_gate.u_icg/ENA
+   == clock gate enables from ports (max)
+        214.3 ps  fe_corr_ready -> u_ssb.u_corr_gate.u_icg/ENA
+        278.8 ps  fe_re_valid -> u_ssb.u_input.u_pin_gate.u_icg/ENA
+        280.0 ps  fe_re_valid -> u_ssb.u_input.u_gate.u_icg/ENA
+
+The worst register path, +44.4 ps, is again in the SSB correlator's metric
+adder and the Gold sequence start, where release 1.0 had +45.7 ps and
++46.3 ps. A gate's enable is timed against the gate's clock pin, which sits
+about 60 ps earlier in the tree than the leaves of its group, and every
+enable still keeps over 200 ps. The two port enables
+(``fe_corr_ready`` and ``fe_re_valid``) have 214 and 279 ps of their 561 ps.
+
+.. code-block:: text
+
+   func at FF: worst slack min 6.5912
+   == clock gate enables (min)
+         29.4 ps  u_ssb.u_estimator.u_loop_update.ram_ce$_DFF_P_/QN -> u_ssb.u_loop.u_gate.u_icg/ENA
+         61.9 ps  fe_re_valid -> u_ssb.u_input.u_gate.u_icg/ENA
+         65.1 ps  fe_re_valid -> u_ssb.u_input.u_pin_gate.u_icg/ENA
+         80.1 ps  u_pager.u_dec.u_cn_mem.cn_ce_q$_DFF_P_/QN -> u_pager.u_dec.u_cn_mem.u_cn0.u_gate.u_icg/ENA
+         93.9 ps  u_apb.u_clk_side.job_start$_DFF_P_/QN -> u_pager.u_job_gate.u_icg/ENA
+   shift at SS: worst slack max 2363.1985
+   shift at SS: worst slack min 22.2660
+   shift at FF: worst slack min 6.5912
+   == scan enable (min), shift at FF
+         24.2 ps  scan_en -> u_apb.u_clk_side.status_metric_word[6]$_DFFE_PP_/SE
+
+Hold is met at FF in both modes (+6.6 ps, on scan hops as in release 1.0),
+and the gate enables keep at least 29 ps of hold.
+
+Release 1.0
+-----------
+
 These are the worst setup and hold paths of release 1.0 (run release-3,
 commit f7feb22), from ``make worst_paths`` (``flow/worst_paths.tcl``) on the
 twin clean build of the same commit, whose routed DEF and SPEF equal the
@@ -13,7 +76,7 @@ delay from the pin before it, so a cell's output pin carries the cell's
 delay and its input pin the wire's.
 
 Setup in ``func`` at SS
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -113,7 +176,7 @@ useful skew from the tree. Each costs leakage or hold cells, and none is
 needed for the 941 ps target.
 
 Hold in ``func`` at FF
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -134,7 +197,7 @@ difference between the flow's extraction and sign-off's. Each picosecond of
 hold margin costs about 350 hold cells, most of them on scan hops.
 
 Shift, at SS and FF
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``scan_en`` is free in ``shift`` and timed at the 10 ns shift period
 with a 5 ns port budget. Its worst setup path and the worst setup endpoint
