@@ -10,7 +10,12 @@ register file, so its outline, pins, M7 bands, clock tree, power grid and
 port timing are those of release 1.0 (``runs/eco1.rst``). Its hand-off SDC
 is new, as the last section describes. Release 1.2 again changes only metal on
 M1 to M4, on the layout of release 1.1 (``runs/eco2.rst``), and mends the
-erratum below.
+erratum below. Release 2.0 is a new RTL revision of release 1.2 with the same
+function, register map and ``ID``, clock-gated where the block idles. It was
+laid out again from synthesis in the frozen outline, with the same pins and
+M7 bands. Its figures in the sections on power, clocks and spare cells name
+their runs, and the ``pgd_top_timing.txt`` of its build gives its port
+timing.
 
 Outline and pins
 ----------------
@@ -44,7 +49,9 @@ block's power straps and pins, and everything else on M1 to M9 is OBS.
 free of OBS and pins, with the spacing of the technology LEF around each
 shape. In the release LEF every one of the 145 tracks of each band is free,
 1,450 of the 4,323 M7 tracks in all, and 87 more between the bands
-(1,537 or 35.6%). The check fails when a band has a blocked track or when
+(1,537 or 35.6%). Release 2.0's LEF (route-20-3) also leaves every band track
+free, with 84 more between the bands (1,534 or 35.5%), because its own M7
+wiring differs. The check fails when a band has a blocked track or when
 fewer than a third of the tracks are free. The LEF that earlier releases
 wrote kept each band as an obstruction and leaves 67 tracks (1.6%).
 
@@ -95,7 +102,8 @@ connect every M9 strap.
 
 Static IR drop at the typical corner, with the workload's activity and the
 stated SRAM power (1.5 mW for each large macro, 0.3 mW for the 64x28) added
-to the macros' own Liberty power, fed from every M9 strap:
+to the macros' own Liberty power, fed from every M9 strap (release 2.0, run
+signoff-20-2):
 
 .. list-table::
    :header-rows: 1
@@ -104,24 +112,28 @@ to the macros' own Liberty power, fed from every M9 strap:
      - Worst drop
      - Limit at this level
    * - VDD
-     - 7.4 mV (1.06%)
+     - 7.10 mV (1.01%)
      - 2%
    * - VSS
-     - 6.6 mV (0.94%)
+     - 7.09 mV (1.01%)
      - 2%
 
 The top's own drop to the M9 straps adds to these figures.
 
-No power target applies to the block. The figures below are for the top's
-budget, at the typical corner (TT, 0.7 V, 25 C), in mW. The workload comes
-from sign-off's power check, with the activity of an RTL simulation of the
-bench's ``workload`` test (a paging job with SSB tracking), and its SRAM
+The specification sets three power targets for release 2.0 at the typical
+corner (TT, 0.7 V, 25 C): at most 1.60 mW idle, at most 6.47 nJ above idle
+for one SSB, and at most release 1.2's 44.4 mW on sign-off's workload. The
+table gives release 2.0's figures in mW. The workload comes from sign-off's
+power check in run signoff-20-2, with the activity of an RTL simulation of
+the bench's ``workload`` test (a paging job with SSB tracking), and its SRAM
 column adds the stated 9.3 mW for the seven macros to their views' own
-6.9 mW. The groups are sign-off's own (``-v`` prints them). Idle and SSB tracking come from gate-level simulations of
-the routed netlist (``make power_scenarios``, record in
-``runs/power_scenarios.rst``) and hold only the SRAM views' own power, most
-of it their flat leakage. Every figure that includes the SRAMs is an
-estimate, because their views are typical only.
+6.9 mW. The groups are sign-off's own (``-v`` prints them). Idle and SSB
+tracking come from gate-level simulations of the routed netlist in run
+power-5 (``make power_scenarios``) and hold only the SRAM views' own power,
+most of it their flat leakage. The release 1.2 row is run release12-power,
+release 1.2's routed netlist under today's testbench, from the run record
+"Power of an idle block and of SSB tracking". Every figure that includes the
+SRAMs is an estimate, because their views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -132,50 +144,75 @@ estimate, because their views are typical only.
      - Logic
      - SRAMs
      - Total
-   * - workload, sign-off
-     - 5.96
-     - 17.58
-     - 4.64
-     - 16.21
-     - 44.39
-   * - idle, both engines' gates closed, clocks running
-     - 0.63
-     - 1.21
-     - 0.10
-     - 0.90
-     - 2.84
-   * - SSB tracking alone, one SSB every 3.76 us (simulated)
-     - 0.87
-     - 2.04
-     - 0.39
-     - 1.26
-     - 4.56
-   * - SSB tracking alone, one SSB every 20 ms
-     - 0.63
-     - 1.21
-     - 0.10
-     - 0.90
-     - 2.84
+   * - workload, sign-off (signoff-20-2)
+     - 6.00
+     - 16.70
+     - 4.58
+     - 16.20
+     - 43.49
+   * - idle, every clock gate closed, clocks running (power-5)
+     - 0.352
+     - 0.125
+     - 0.087
+     - 0.902
+     - 1.466
+   * - idle, release 1.2 (release12-power)
+     - 0.631
+     - 1.225
+     - 0.098
+     - 0.902
+     - 2.857
+   * - SSB tracking alone, one SSB every 3.76 us (simulated, power-5)
+     - 0.624
+     - 0.957
+     - 0.374
+     - 1.259
+     - 3.214
+   * - SSB tracking alone, one SSB every 20 ms (power-5)
+     - 0.352
+     - 0.125
+     - 0.087
+     - 0.902
+     - 1.466
 
-One SSB costs 6.5 nJ above the idle block, so at one SSB every 20 ms the
-tracking adds 0.3 uW. Most of the idle power is the clock pins of the 1,281
-registers that no clock gate stops (861 on ``clk``, 420 on ``pclk``) and the
-SRAM views' leakage. Leakage at SS would be several times these typical
-figures, and none of the simulations has cell delays, so glitch power is left
-out.
+In power-5 one SSB takes 6.58 nJ above the idle block (1.02 nJ in the clock
+tree and gates, 3.13 nJ in the registers, 1.08 nJ in the logic and 1.34 nJ in
+the SRAMs). That is over the specification's 6.47 nJ, and release 1.2 takes
+6.43 nJ under today's testbench. The miss is open and is listed in
+``signoff/pending``. The SSB input's registers are now clocked only during an
+SSB, so their clocking has moved from the idle figure into each SSB's energy.
+At one SSB every 20 ms the tracking adds about 0.3 uW, and the block draws
+1.466 mW.
+
+In idle, 37 registers on each clock stay clocked (synchronisers, toggles and
+single control flops), and the 25 clock gates (21 on ``clk``, 4 on ``pclk``)
+stop all the others. The rest of the idle power is the SRAM views' leakage
+(0.902 mW), the clock tree above the gates and the leakage of the cells.
+Leakage at SS would be several times these typical figures, and none of the
+simulations has cell delays, so glitch power is left out.
 
 Clocks
 ------
 
 ``clk`` and ``pclk`` each have their own tree inside the block, rooted at
 the pin. The tree of ``clk`` reaches about 20,000 registers and the seven
-SRAMs, that of ``pclk`` 420 registers. The top balances its own tree
-against the arrival at the port registers, the registers that an input
-reaches or that drive an output. The table gives their mean arrival and its
-spread, from the pin, without the constraints' derates, in the models of
-each mode and corner (``views/pgd_top_timing.txt``). In ``shift`` every scan
-flop is a port register, because each one lies on a chain from
-``scan_in`` to ``scan_out``.
+SRAMs, that of ``pclk`` 420 registers. In release 2.0 each tree has clock
+gates, 21 on ``clk`` and 4 on ``pclk``, and feeds the free-running registers
+beside them. The specification's clocking plan ("Clocks, resets and
+crossings", section "Clock gating") gives the gates and the groups of
+registers behind them, and ``doc/images/pgd_clock_tree.png`` shows them in
+the routed layout. The port registers behind gates (the SSB input's pin
+register, the correction port words and the APB read data) are balanced
+with the free ones.
+
+The top balances its own tree against the arrival at the port registers,
+the registers that an input reaches or that drive an output. The table gives
+their mean arrival and its spread, from the pin, without the constraints'
+derates, in release 2.0's models of each mode and corner
+(``views/pgd_top_timing.txt`` of the layout of run signoff-20-2). The gated
+port registers are counted with the free ones. In ``shift`` every scan flop
+is a port register, because each one lies on a chain from ``scan_in`` to
+``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -189,51 +226,51 @@ flop is a port register, because each one lies on a chain from
    * - ``func``
      - SS
      - ``clk``
-     - 399
-     - 239.8
-     - 228.8 to 250.9
+     - 400
+     - 272.8
+     - 268.0 to 308.5
    * - ``func``
      - SS
      - ``pclk``
      - 266
-     - 130.1
-     - 127.8 to 131.4
+     - 198.2
+     - 194.2 to 199.8
    * - ``func``
      - FF
      - ``clk``
-     - 399
-     - 154.4
-     - 146.6 to 165.6
+     - 400
+     - 174.4
+     - 168.3 to 195.5
    * - ``func``
      - FF
      - ``pclk``
      - 266
-     - 90.8
-     - 88.5 to 92.1
+     - 131.4
+     - 128.0 to 132.5
    * - ``shift``
      - SS
      - ``clk``
      - 19,761
-     - 242.1
-     - 228.8 to 259.6
+     - 277.9
+     - 267.5 to 333.7
    * - ``shift``
      - SS
      - ``pclk``
      - 420
-     - 130.0
-     - 127.8 to 131.4
+     - 198.2
+     - 194.2 to 199.8
    * - ``shift``
      - FF
      - ``clk``
      - 19,761
-     - 156.4
-     - 145.5 to 170.0
+     - 174.9
+     - 166.9 to 211.2
    * - ``shift``
      - FF
      - ``pclk``
      - 420
-     - 90.7
-     - 88.5 to 92.1
+     - 131.6
+     - 128.0 to 132.7
 
 Resets
 ------

@@ -429,7 +429,7 @@ named in the last column.
      - +6.8
      - 0
      - 0
-     - 24,129 (global route)
+     - 24,005 (sign-off)
      - ``release20.rst``
    * - cts-3, cts-4
      - 91e1254
@@ -449,5 +449,5 @@ named in the last column.
      - +6.6
      - 0
      - 0
-     - 24,153
+     - 23,978 (sign-off)
      - ``release20.rst``
