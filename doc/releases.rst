@@ -1,18 +1,91 @@
 Release notes
 =============
 
-``pgd_top`` has three signed-off releases. Release 1.0 is the first layout,
-and releases 1.1 and 1.2 are metal-only ECOs on it, each on the routed
-database of the release before. Release 2.0 is the next.
+``pgd_top`` has four releases. Release 1.0 is the first layout, releases
+1.1 and 1.2 are metal-only ECOs on it, each on the routed database of the
+release before, and release 2.0 is a new RTL revision laid out again.
 
 Release 2.0
 -----------
 
 Release 2.0 is a new RTL revision of release 1.2 with exactly its function
-and register map, and ``ID`` reads 0x50474403 as in release 1.2. It adds
-clock gating where the block idles, and it is implemented again from
-synthesis to GDS in the frozen outline. Its figures, hand-off files and
-checksums will be added here when it is signed off.
+and register map, and ``ID`` reads 0x50474403 as in release 1.2, because
+software sees no change. It gates the clocks of the register groups that
+release 1.2 left running while the block idles, and it is implemented again
+from synthesis to GDS in the frozen outline, with release 1.0's macros,
+pins, floorplan and flow. The idle power falls from 2.857 mW to 1.466 mW
+(TT, typical SRAM views, runs release12-power and power-5).
+
+The specification's clocking plan ("Clocks, resets and crossings", section
+"Clock gating") has the table of every register group that was clocked in
+the testbench's ``idle`` run, with its gate and enable or the reason it
+stays free. The plan was reviewed before the RTL changed ("Design review",
+section "Release 2.0 review"), and the review's findings changed the plan
+and brought the lockstep benches in ``tests/gating/``, which run each
+changed module beside its release 1.2 version. The RTL freeze of release 2.0
+is commit 91e1254. From this release on, release 1.2's top-level testbench
+is locked, and the patches of releases 1.1 and 1.2 are part of the RTL and
+benches of the head (commit 619ee21).
+
+The layout of commit 82e15ed passed the whole sign-off run (signoff-20-2,
+``SIGNOFF PASS``, with ``--record``): setup +44.4 ps at SS, hold +6.6 ps at
+FF, 43.5 mW on the workload, IR drop 1.01%, clock slew 42.7 ps and port
+skew 34.1 ps. One target of the specification is open: one SSB takes
+6.58 nJ above the idle power, against release 1.2's 6.47 nJ, because the
+SSB input's registers, which release 1.2 clocked in every cycle, are now
+clocked only during an SSB. The run records are "Release 2.0 layout and
+sign-off" and "Power of an idle block and of SSB tracking" in ``runs/``.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``releases/2.0.sums`` holds this table, written from the working build of
+commit 82e15ed by ``make release20_table``, and ``make signoff`` compares
+every rebuild with it (``make check_release20``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/back``
+     - Use
+     - Digest
+   * - ``final/pgd_top.gds``
+     - layout (SRAMs as empty cells of their LEF names)
+     - GDS digest without dates: ``b506fab575ed021dfaa799443c394e1c8c869b46de02e08558c268fbbcae64af``
+   * - ``views/pgd_top.lef``
+     - abstract, M7 bands open
+     - SHA-256: ``bed4becbaafb534ac22bc1db408f679e5aff8bc1d7513208fb8a3470bdfd4472``
+   * - ``views/pgd_top.v``
+     - routed netlist
+     - SHA-256: ``61c2262ee1b348fc74963560469111bf7df6eadac59dc2c2adaa0b7219d08e72``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - parasitics, one RC set for every corner
+     - SHA-256 without the ``*DATE`` line: ``7d37ea4009ab0dcc31e6b6d6d92afdb770652fc6468f24e53d33938dd877d962``
+   * - ``views/pgd_top_func_ss.lib``
+     - model, mode func, SS
+     - SHA-256: ``21b252ebe26cc396369ee90e2d4010bf5ca2d9bd352532ca905e37a5912442ba``
+   * - ``views/pgd_top_func_ff.lib``
+     - model, mode func, FF
+     - SHA-256: ``fe9abde74286b624d6cf1b1e1d34ecded348d063c07864ac021248b5003302f7``
+   * - ``views/pgd_top_shift_ss.lib``
+     - model, mode shift, SS
+     - SHA-256: ``6f9edd7b041e0cc50ce49be51adc44b0da2f82d608af859723987d57642a63a4``
+   * - ``views/pgd_top_shift_ff.lib``
+     - model, mode shift, FF
+     - SHA-256: ``36d67bfdfa44413534292ee376bf8dd8eef25db0ed3d37c7a097cbb6e226d9d1``
+   * - ``views/pgd_func.sdc``
+     - constraints, mode func, standing alone
+     - SHA-256: ``f0c61615535ba730e8fc120337da397e1d153df6117f4fb0b3d7634392cbd2f0``
+   * - ``views/pgd_shift.sdc``
+     - constraints, mode shift, standing alone
+     - SHA-256: ``a151da2cddfe4f5ae7c25ce56e2c2fcf6f09686956f15bc6a8d614946276ca7d``
+   * - ``views/pgd_top_timing.txt``
+     - clock insertion and port timing tables
+     - SHA-256: ``eff5bd4369160223ae9f563b0475568ba2eac10d8268c5154b4cd1b206570645``
+
+Release 2.0 keeps the known limits of release 1.2's views, and its
+integration notes ("Integration notes") give its power, clocks and the way
+the top tells it from release 1.2.
 
 Release 1.2
 -----------
