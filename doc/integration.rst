@@ -293,6 +293,7 @@ Software that must know the applied correction after an ``rst_n`` reset
 should not trust ``CORR_*`` on these releases until the next
 ``EVENTS.corr_accepted``. Release 1.2 holds the last accepted record there
 once ``STATUS.clk_reset`` reads 0, and reads 0x50474403 in ``ID``.
+Release 2.0 behaves as release 1.2 and reads the same ``ID``.
 
 Port timing
 -----------
@@ -573,6 +574,13 @@ results. Release 1.1 uses six of them, the ``NAND2x2``, ``NOR2x2`` and
 so 495 are left. Release 1.2 uses the ``AO22x1``, ``NAND2x1``, ``INVx2`` and
 ``NOR2x1`` of ``spare_ssb_estimator_1`` and ties ``spare_core_1_0_4`` back,
 so 492 are left.
+
+Release 2.0 places its own spare cells after global placement, with the same
+script (``flow/spares.tcl``). Its RTL holds the changes of releases 1.1 and
+1.2, so the spares that their ECOs used are not used in release 2.0, and
+all of its spares are free. The final DEF of route-20-3 holds 501 spare
+cells in 85 clusters, and in its netlist every one has its inputs on its
+cluster's tie cell and its output open.
 
 .. list-table::
    :header-rows: 1

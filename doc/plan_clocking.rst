@@ -574,6 +574,16 @@ budget. The two port enables leave about 400 ps at SS.
 Verification
 ------------
 
+The clock gates are checked against release 1.2 by the lockstep benches in
+``tests/gating/``. Each bench runs one of the five changed modules
+(``pgd_ssb_input``, ``pgd_ssb_engine``, ``pgd_apb_clk_side``,
+``pgd_apb_registers``, ``pgd_pager``) beside its release 1.2 version, taken
+from the repository's history, under the same random inputs, and every
+output that is read downstream must agree in every cycle. Each new gate must
+be seen both open and closed. Two planted faults, ``write_ce`` left out of
+the SSB input's control gate and the restore term inverted in the clk side's
+status gate, must each make a bench fail.
+
 ``tests/unit/apb/run.sh`` runs the unit testbench of ``pgd_apb`` in
 Verilator from eight random start states, with stand-ins for the pager and
 the SSB engine. ``tests/unit/apb/planted_faults.sh`` runs it on faulty copies of
