@@ -123,16 +123,16 @@ The top's own drop to the M9 straps adds to these figures.
 The specification sets three power targets for release 2.0 at the typical
 corner (TT, 0.7 V, 25 C): at most 1.60 mW idle, at most 6.47 nJ above idle
 for one SSB, and at most release 1.2's 44.4 mW on sign-off's workload. The
-table gives release 2.0's figures in mW. The workload comes from sign-off's
+table gives the figures in mW. The workload comes from sign-off's
 power check in run signoff-20-2, with the activity of an RTL simulation of
 the bench's ``workload`` test (a paging job with SSB tracking), and its SRAM
 column adds the stated 9.3 mW for the seven macros to their views' own
 6.9 mW. The groups are sign-off's own (``-v`` prints them). Idle and SSB
 tracking come from gate-level simulations of the routed netlist in run
 power-5 (``make power_scenarios``) and hold only the SRAM views' own power,
-most of it their flat leakage. The release 1.2 row is run release12-power,
-release 1.2's routed netlist under today's testbench, from the run record
-"Power of an idle block and of SSB tracking". Every figure that includes the
+most of it their flat leakage. The release 1.2 row is release 1.2's routed
+netlist under today's testbench (run release12-power, in the run record
+"Power of an idle block and of SSB tracking"). Every figure that includes the
 SRAMs is an estimate, because their views are typical only.
 
 .. list-table::
@@ -186,8 +186,9 @@ At one SSB every 20 ms the tracking adds about 0.3 uW, and the block draws
 
 In idle, 37 registers on each clock stay clocked (synchronisers, toggles and
 single control flops), and the 25 clock gates (21 on ``clk``, 4 on ``pclk``)
-stop all the others. The rest of the idle power is the SRAM views' leakage
-(0.902 mW), the clock tree above the gates and the leakage of the cells.
+stop all the others. Besides the clock pins of these registers and gates,
+the idle power is the SRAM views' leakage (0.902 mW), the clock tree above
+the gates and the leakage of the cells.
 Leakage at SS would be several times these typical figures, and none of the
 simulations has cell delays, so glitch power is left out.
 
@@ -579,8 +580,8 @@ Release 2.0 places its own spare cells after global placement, with the same
 script (``flow/spares.tcl``). Its RTL holds the changes of releases 1.1 and
 1.2, so the spares that their ECOs used are not used in release 2.0, and
 all of its spares are free. The final DEF of route-20-3 holds 501 spare
-cells in 85 clusters, and in its netlist every one has its inputs on its
-cluster's tie cell and its output open.
+cells in 85 clusters, and in its netlist each of the 416 spares besides
+the tie cells has its inputs tied low and its output open.
 
 .. list-table::
    :header-rows: 1
@@ -603,45 +604,63 @@ cluster's tie cell and its output open.
 Hand-off files
 --------------
 
-``make views`` writes the files of release 1.0 into ``build/back/views``,
-and the GDS into ``build/back/final``. ``make eco_views`` writes those of
-release 1.1 into ``build/eco1/views`` and ``build/eco1/final``, and ``make
-eco2_views`` those of release 1.2 into ``build/eco2``. The release sections
-of the README give their checksums. Release 1.2's files are of the same kinds
-as release 1.1's.
+``make views`` writes the files of release 2.0 into ``build/back/views``,
+and the GDS into ``build/back/final``. Earlier releases are built from their
+own commits. ``make release_rebuild RELEASE=1.2`` exports commit 022c9ae and
+builds releases 1.0, 1.1 and 1.2 there, in its ``build/back``,
+``build/eco1`` and ``build/eco2``. The release notes ("Release notes") give
+the checksums of each release's files in that release's section. Release
+1.2's files are of the same kinds as release 1.1's, and release 2.0's are of
+the same kinds again. The table names the files as release 2.0 has them
+under ``build/back``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Use
-   * - ``pgd_top.gds``
+   * - ``final/pgd_top.gds``
      - layout, with the SRAMs as empty cells of their LEF names
-   * - ``pgd_top.lef``
+   * - ``views/pgd_top.lef``
      - abstract for placement and routing at the top, M7 bands open
-   * - ``pgd_top.v``
+   * - ``views/pgd_top.v``
      - routed netlist, for flat timing, gate-level simulation and LVS at the
        top
-   * - ``pgd_top_rc_nominal.spef``
+   * - ``views/pgd_top_rc_nominal.spef``
      - parasitics of the routed block, for every corner
-   * - ``pgd_top_func_ss.lib``, ``pgd_top_func_ff.lib``
+   * - ``views/pgd_top_func_ss.lib``, ``views/pgd_top_func_ff.lib``
      - timing models of mode ``func`` at SS (0.63 V, 100 C) and FF
        (0.77 V, 0 C)
-   * - ``pgd_top_shift_ss.lib``, ``pgd_top_shift_ff.lib``
+   * - ``views/pgd_top_shift_ss.lib``, ``views/pgd_top_shift_ff.lib``
      - timing models of mode ``shift``, with the scan ports and ``scan_en``
-   * - ``pgd_func.sdc``, ``pgd_shift.sdc``
-     - release 1.1: constraints of each mode, each complete in itself. They
-       hold the periods as numbers and count the port budgets from a
-       reference pin, the register nearest the mean clock arrival of this
-       layout at SS and FF. They keep the ``BUFx4_ASAP7_75t_L`` driving
-       cell, behind which the budgets were signed off.
-   * - ``pgd_func.sdc``, ``pgd_shift.sdc``, ``pgd_common.sdc``
+   * - ``views/pgd_func.sdc``, ``views/pgd_shift.sdc``
+     - releases 1.1, 1.2 and 2.0: constraints of each mode, each complete in
+       itself. They hold the periods as numbers and count the port budgets
+       from a reference pin, the register nearest the mean clock arrival of
+       this layout at SS and FF. They keep the ``BUFx4_ASAP7_75t_L`` driving
+       cell, behind which the budgets were signed off. Release 2.0's name
+       registers of its own layout as reference pins.
+   * - ``views/pgd_func.sdc``, ``views/pgd_shift.sdc``,
+       ``views/pgd_common.sdc``
      - release 1.0: constraints of both modes, as signed off. They read the
        sign-off command's ``at_mean_arrival`` helper from a path of the
        build machine and read each other by a relative path, so the top
        cannot read them as they are. Release 1.1 replaces them.
-   * - ``pgd_top_timing.txt``
-     - the clock insertion and port timing tables of this page
+   * - ``views/pgd_top_timing.txt``
+     - clock insertion at the port registers and the worst port arcs of each
+       model, from which this page's tables are taken
+
+Software cannot tell release 2.0 from release 1.2, because ``ID``, the
+register map and the behaviour of every port are the same. The top tells
+them apart by the hand-off files (``releases/1.2.sums`` against
+``releases/2.0.sums``), by the netlist and by the idle power. Release 2.0's
+netlist has clock gate instances that release 1.2's lacks, such as
+``u_ssb.u_input.u_pin_gate.u_icg`` and
+``u_apb.u_registers.u_config_gate.u_icg``. Release 2.0 is a new layout and
+not an ECO of release 1.2, so its GDS, LEF, netlist, SPEF and models all
+differ from release 1.2's. Its pins, outline, M7 bands and pin sides are
+those of the earlier releases, because it keeps the floorplan scripts
+unchanged.
 
 The SRAMs have typical-only timing and power views. Every path into or out of
 them is derated by 10% in place of 5% and is an estimate at SS and FF, and so
