@@ -295,6 +295,45 @@ finer gates and these two trees, four layouts have missed 6.47 nJ an SSB,
 and the best is power-4's 6.58 nJ. The miss stands in ``signoff/pending``
 (key ``power_ssb_energy``), which the power check reads: a listed miss is
 printed as open, and a listed bound that is met fails the check.
+power-5
+-------
+
+The layout of commit 82e15ed, which differs from power-4's only in the
+flow's false path from ``presetn`` (``runs/release20.rst``), is the one that
+signoff-20-2 signed off and ``releases/2.0.sums`` holds. Its power run gave
+1.466 mW idle and 6.58 nJ an SSB:
+
+.. code-block:: text
+
+   Total          burst energy 6.5797 nJ, average 1.4664 mW
+   idle power 1.4660 mW, bound 1.60 mW
+   power_scenarios: OPEN ssb_track: one SSB takes 6.5797 nJ above idle, over 6.47 nJ (pending row power_ssb_energy)
+
+Registers clocked in ``idle``, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Release 1.2 (power-2)
+     - Release 2.0 (power-5)
+   * - ``u_apb``
+     - 595
+     - 595
+     - 69
+   * - ``u_pager``
+     - 15,032
+     - 123
+     - 0
+   * - ``u_ssb``
+     - 4,554
+     - 563
+     - 5
+
+The 69 of ``u_apb`` are the 32 free flops of the clk side and the 37 of the
+register file; the five of ``u_ssb`` are the engine's single control flops.
+
 The check
 ---------
 
