@@ -144,3 +144,28 @@ check_models_fails: $(MODELS_BUILD)/flat_func_ss.tsv $(MODELS_BUILD)/model_func_
 	head -20 $(MODELS_BUILD)/check_models_fails.log
 	grep -m 3 -E "^  func_ff_against_ss: .* differs by" $(MODELS_BUILD)/check_models_fails.log
 	grep -E "^check_models FAILED" $(MODELS_BUILD)/check_models_fails.log
+
+# Clock slew along both trees, each mode and corner
+CLOCK_SLEW_BUILD := $(CHECKS_BUILD)/clock_slew
+CLOCK_SLEW_CASES := func_SS func_FF shift_SS shift_FF
+CLOCK_SLEW_SPEF ?= $(BACK_VIEWS)/pgd_top_rc_nominal.spef
+CLOCK_SLEW_CHECK = PGD_DEF=$(ROUTED_DEF) PGD_SPEF=$(CLOCK_SLEW_SPEF) PGD_MODE=$(word 1,$(subst _, ,$(1))) \
+  PGD_CORNER=$(word 2,$(subst _, ,$(1))) LIB_FILES="$(call MODELS_LIBS,$(word 2,$(subst _, ,$(1))))" \
+  $(CHECKS_OPENROAD) signoff/check_clock_slew.tcl
+
+.PHONY: check_clock_slew check_clock_slew_fails
+
+$(CLOCK_SLEW_BUILD)/%.rpt: $(ROUTED_DEF) $(CLOCK_SLEW_SPEF) signoff/check_clock_slew.tcl
+	mkdir -p $(dir $@)
+	$(call CLOCK_SLEW_CHECK,$*) > $(@:.rpt=.log) 2>&1 || (grep -A1000 '^check_clock_slew: mode' $(@:.rpt=.log) || tail -20 $(@:.rpt=.log); exit 1)
+	grep -A1000 '^check_clock_slew: mode' $(@:.rpt=.log) > $@
+
+check_clock_slew: $(foreach case,$(CLOCK_SLEW_CASES),$(CLOCK_SLEW_BUILD)/$(case).rpt)
+	grep -h "^check_clock_slew passed" $^
+
+# The same check must fail in func at SS with the limit at 30 ps.
+check_clock_slew_fails: $(ROUTED_DEF) $(CLOCK_SLEW_SPEF) signoff/check_clock_slew.tcl
+	mkdir -p $(CLOCK_SLEW_BUILD)
+	! PGD_SLEW_LIMIT=30 $(call CLOCK_SLEW_CHECK,func_SS) > $(CLOCK_SLEW_BUILD)/fails_func_SS.log 2>&1
+	grep -A1000 '^check_clock_slew: mode' $(CLOCK_SLEW_BUILD)/fails_func_SS.log
+	grep -E "^check_clock_slew FAILED: func SS, [0-9]+ pins over the 30 ps limit" $(CLOCK_SLEW_BUILD)/fails_func_SS.log
