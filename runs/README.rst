@@ -451,3 +451,13 @@ named in the last column.
      - 0
      - 23,978 (sign-off)
      - ``release20.rst``
+   * - release-20
+     - ba8117c
+     - clean checkout: release 2.0 rebuilt from RTL, equal to its table, whole sign-off with ``--release``: SIGNOFF PASS
+     - +44.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 23,978 (sign-off)
+     - ``release20.rst``

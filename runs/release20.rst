@@ -86,6 +86,27 @@ against sign-off's bar of 47.05 ps (5% of the period). The latest is
 correction words beside it. The one control mutant that survived is the restore's
 reload term of the clk side's status gate, as in signoff-20-1.
 
+release-20
+----------
+
+``make signoff SIGNOFF_ARGS="--release -v"`` ran in a clean clone of commit
+ba8117c beside the lock, with the layout on cores 0 to 3 (``BACK_CPUS``) and
+sign-off on cores 0 to 7, in 40 minutes. It rebuilt release 2.0 from the RTL
+to GDS and views, passed every own check and failed each faulty copy as it
+must, found the build equal to ``releases/2.0.sums``, and passed the whole
+sign-off command with the release bars:
+
+.. code-block:: text
+
+   check_release PASSED: build/back equals releases/2.0.sums, 11 files
+   power_scenarios: OPEN ssb_track: one SSB takes 6.5797 nJ above idle, over 6.47 nJ (pending row power_ssb_energy)
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS pgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-20-2's: setup +44.4 ps, hold +6.6 ps, 43.487 mW,
+IR drop 1.014%, port skew 34.1 ps, clock slew 42.7 ps, mutants 96.7% and
+95%.
+
 Before and after
 ----------------
 

@@ -27,8 +27,11 @@ outline. The whole run of `signoff/pgd.toml` on the layout of commit
 `82e15ed` gave `SIGNOFF PASS` (run signoff-20-2, with `--record`), and the
 idle power fell from 2.857 mW to 1.466 mW. One SSB costs 6.58 nJ above the
 idle power, against the 6.47 nJ of release 1.2, which stays open in
-`signoff/pending` (below). The release run with `--release` on a clean
-checkout is recorded in `runs/release20.rst`. Releases 1.0, 1.1 and 1.2,
+`signoff/pending` (below). The release run, `make signoff
+SIGNOFF_ARGS="--release -v"` in a clean checkout of commit `ba8117c`
+(release-20, `runs/release20.rst`), rebuilt release 2.0 from the RTL, found
+it equal to `releases/2.0.sums`, passed the project's own checks and gave
+`SIGNOFF PASS` with the release bars and the record. Releases 1.0, 1.1 and 1.2,
 their checksums and the erratum of 1.0 and 1.1 are in the release notes,
 `doc/releases.rst`, and `make release_rebuild RELEASE=1.2` rebuilds them
 from their own commits.
