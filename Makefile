@@ -52,7 +52,7 @@ include flow/release.mk
 # --release and --record for the release run). The build is held to the release 2.0 table.
 signoff: place check_floorplan check_floorplan_fails equiv final gds views check_routed check_routed_fails scan_shift scan_shift_fails \
   check_lef_bands check_lef_bands_fails check_models check_models_fails power_scenarios power_scenarios_fails \
-  check_views_sdc check_views_sdc_fails check_release20 check_release_fails
+  check_views_sdc check_views_sdc_fails check_clock_slew check_clock_slew_fails check_release20 check_release_fails
 	signoff run signoff/pgd.toml -j 8 $(SIGNOFF_ARGS)
 
 clean:

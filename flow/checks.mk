@@ -155,13 +155,28 @@ CLOCK_SLEW_CHECK = PGD_DEF=$(ROUTED_DEF) PGD_SPEF=$(CLOCK_SLEW_SPEF) PGD_MODE=$(
 
 .PHONY: check_clock_slew check_clock_slew_fails
 
-$(CLOCK_SLEW_BUILD)/%.rpt: $(ROUTED_DEF) $(CLOCK_SLEW_SPEF) signoff/check_clock_slew.tcl
+# A case over the limit stays open rather than failing while signoff/pending lists the key
+# clock_slew_tree, as sign-off's own pending rows do. Any other failure fails, and so does the
+# row once every case passes.
+CLOCK_SLEW_PENDING ?= signoff/pending
+
+$(CLOCK_SLEW_BUILD)/%.rpt: $(ROUTED_DEF) $(CLOCK_SLEW_SPEF) signoff/check_clock_slew.tcl $(CLOCK_SLEW_PENDING)
 	mkdir -p $(dir $@)
-	$(call CLOCK_SLEW_CHECK,$*) > $(@:.rpt=.log) 2>&1 || (grep -A1000 '^check_clock_slew: mode' $(@:.rpt=.log) || tail -20 $(@:.rpt=.log); exit 1)
-	grep -A1000 '^check_clock_slew: mode' $(@:.rpt=.log) > $@
+	if $(call CLOCK_SLEW_CHECK,$*) > $(@:.rpt=.log) 2>&1; then \
+	  grep -A1000 '^check_clock_slew: mode' $(@:.rpt=.log) > $@; \
+	elif grep -qE '^check_clock_slew FAILED: [a-z]+ [A-Z]+, [0-9]+ pins over the' $(@:.rpt=.log) \
+	    && [ $$(grep -c '^check_clock_slew FAILED' $(@:.rpt=.log)) -eq 1 ] \
+	    && grep -qE '^clock_slew_tree[[:space:]]' $(CLOCK_SLEW_PENDING); then \
+	  grep -A1000 '^check_clock_slew: mode' $(@:.rpt=.log) > $@; \
+	  sed -n 's/^check_clock_slew FAILED: /check_clock_slew OPEN: /p' $(@:.rpt=.log) | sed 's/$$/ (pending row clock_slew_tree)/' >> $@; \
+	else \
+	  grep -A1000 '^check_clock_slew: mode' $(@:.rpt=.log) || tail -20 $(@:.rpt=.log); exit 1; \
+	fi
 
 check_clock_slew: $(foreach case,$(CLOCK_SLEW_CASES),$(CLOCK_SLEW_BUILD)/$(case).rpt)
-	grep -h "^check_clock_slew passed" $^
+	grep -h "^check_clock_slew \(passed\|OPEN\)" $^
+	if ! grep -q "^check_clock_slew OPEN" $^ && grep -qE '^clock_slew_tree[[:space:]]' $(CLOCK_SLEW_PENDING); then \
+	  echo "check_clock_slew FAILED: signoff/pending lists clock_slew_tree, but every case passes"; exit 1; fi
 
 # The same check must fail in func at SS with the limit at 30 ps.
 check_clock_slew_fails: $(ROUTED_DEF) $(CLOCK_SLEW_SPEF) signoff/check_clock_slew.tcl
