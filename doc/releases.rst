@@ -30,10 +30,13 @@ benches of the head (commit 619ee21).
 The layout of commit 82e15ed passed the whole sign-off run (signoff-20-2,
 ``SIGNOFF PASS``, with ``--record``): setup +44.4 ps at SS, hold +6.6 ps at
 FF, 43.5 mW on the workload, IR drop 1.01%, clock slew 42.7 ps and port
-skew 34.1 ps. One target of the specification is open: one SSB takes
+skew 34.1 ps. One power target of the specification is open: one SSB takes
 6.58 nJ above the idle power, against release 1.2's 6.47 nJ, because the
 SSB input's registers, which release 1.2 clocked in every cycle, are now
-clocked only during an SSB. The run records are "Release 2.0 layout and
+clocked only during an SSB. A check new in this release measures the clock
+slew at every pin of both trees: at SS 151 pins of the ``clk`` tree are over
+60 ps (worst 82.0 ps), as in release 1.2's layout (73.5 ps), and this is open
+as well. The run records are "Release 2.0 layout and
 sign-off" and "Power of an idle block and of SSB tracking" in ``runs/``.
 
 Hand-off files

@@ -107,6 +107,43 @@ Its figures equal signoff-20-2's: setup +44.4 ps, hold +6.6 ps, 43.487 mW,
 IR drop 1.014%, port skew 34.1 ps, clock slew 42.7 ps, mutants 96.7% and
 95%.
 
+Clock slew along the trees
+--------------------------
+
+``make check_clock_slew`` (``signoff/check_clock_slew.tcl``) walks each
+clock from its port through the tree's buffers and gates, in each mode and
+corner on the routed DEF with the views' SPEF, and reads the slew at every
+pin it passes: 21,445 pins, the clock pins of all 20,174 registers and seven
+SRAMs among them. Sign-off holds only the register clock pins, at TT (42.7 ps
+against 60 ps). On the layout of route-20-3:
+
+.. code-block:: text
+
+   check_clock_slew OPEN: func SS, 151 pins over the 60 ps limit, worst 82.0 ps (pending row clock_slew_tree)
+   check_clock_slew passed: func FF, 21445 pins, 25 clock gates, worst 57.0 ps at u_ssb.u_re1.u_gate.u_icg/CLK, limit 60 ps
+   check_clock_slew OPEN: shift SS, 151 pins over the 60 ps limit, worst 82.0 ps (pending row clock_slew_tree)
+   check_clock_slew passed: shift FF, 21445 pins, 25 clock gates, worst 57.0 ps at u_ssb.u_re1.u_gate.u_icg/CLK, limit 60 ps
+
+The pins over the limit at SS lie on three kinds of net: the long net
+(about 165 um) from a BUFx4 to the clock pins of the gates of the RE
+buffers and the loop state, up to 82.0 ps; the outputs of the seven SRAM
+gates, 72.9 to 74.2 ps, whose 25 fF clock pins rejoin the tree only after it
+is built; and seven inner nets of the decoder's gated tree, 60.7 to 77.1 ps.
+The tree builder aims its slew at the register clock pins alone, with its
+own wire estimates. The same check on release 1.2's layout
+(``build/eco2``) found the same 151 pins over the limit, worst 73.5 ps, so
+this is not new with the gates; it had not been checked before.
+
+slew-1 rebuilt the tree of the same placement aimed at 45 ps in place of
+60 ps, in a build folder of its own. It left 180 pins over 60 ps, worst
+88.8 ps, because the aim acts on the register pins and the builder then
+used longer inner nets. The miss stands in ``signoff/pending`` (key
+``clock_slew_tree``), which the check reads: a case over the limit is
+printed as open while the row is there, and the row must go once every case
+passes. ``make check_clock_slew_fails`` runs func at SS with a limit of
+30 ps and passes only if the check fails there, and without the row the
+check fails at 60 ps too.
+
 Before and after
 ----------------
 

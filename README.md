@@ -19,14 +19,15 @@ chain below them, and the M7 bands kept for the top hatched. The clock gates
 and the registers they feed are in `doc/images/pgd_clock_tree.png`
 (`make clock_tree_picture`).*
 
-**Status: release 2.0 is signed off by the sign-off command, with one target
-of its own open.** Release 2.0 is a new revision of release 1.2's RTL with
+**Status: release 2.0 is signed off by the sign-off command, with two
+targets of the project's own checks open.** Release 2.0 is a new revision of release 1.2's RTL with
 exactly its function and register map (`ID` reads 0x50474403), clock-gated
 where the block idles, and laid out again from synthesis in the frozen
 outline. The whole run of `signoff/pgd.toml` on the layout of commit
 `82e15ed` gave `SIGNOFF PASS` (run signoff-20-2, with `--record`), and the
 idle power fell from 2.857 mW to 1.466 mW. One SSB costs 6.58 nJ above the
-idle power, against the 6.47 nJ of release 1.2, which stays open in
+idle power, against the 6.47 nJ of release 1.2, and at SS 151 clock tree
+pins are over the 60 ps clock slew, as in release 1.2; both stay open in
 `signoff/pending` (below). The release run, `make signoff
 SIGNOFF_ARGS="--release -v"` in a clean checkout of commit `ba8117c`
 (release-20, `runs/release20.rst`), rebuilt release 2.0 from the RTL, found
@@ -53,7 +54,8 @@ rebuilt netlist. Each run has a record in `runs/`.
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +6.1 ps | +6.6 ps | signoff-20-2 |
 | APB clock 100 MHz, scan shift 100 MHz with `scan_en` timed | slack >= 0 in both modes | met | met; shift +2.36 ns setup, +6.6 ps hold | signoff-20-2, `runs/worst_paths.rst` |
 | Clock gate enables | setup and hold met | - | +214 ps setup (`fe_corr_ready`), +29 ps hold | paths-20-1 |
-| Clock slew (60 ps), port-register skew (47 ps) | as locked | 45.7 ps, 10.9 ps | 42.7 ps, 34.1 ps | signoff-20-2 |
+| Clock slew at register pins at TT (60 ps), port-register skew (47 ps) | as locked | 45.7 ps, 10.9 ps | 42.7 ps, 34.1 ps | signoff-20-2 |
+| Clock slew at every tree pin, each corner and mode | <= 60 ps | 151 pins over at SS, worst 73.5 ps | 151 pins over at SS, worst 82.0 ps, open; FF 57.0 ps | `make check_clock_slew` |
 | Idle power, TT 0.7 V 25 C, typical SRAM views | <= 1.60 mW | 2.857 mW | 1.466 mW | power-5 |
 | One SSB above idle | <= 6.47 nJ | 6.43 nJ | 6.58 nJ, open | power-5 |
 | Workload power (sign-off) | <= 44.4 mW | 44.4 mW | 43.5 mW | signoff-20-2 |
@@ -98,6 +100,14 @@ Open:
   input gates (6.58 nJ) and two other clusterings of the clock tree (6.63 and
   6.62 nJ, cts-3 and cts-4) all missed it. At one SSB every 20 ms the block
   draws 1.466 mW, against 2.857 mW in release 1.2.
+- At SS, 151 pins of the `clk` tree are over the 60 ps clock slew, worst
+  82.0 ps, in both modes (row `clock_slew_tree`); at FF the worst is
+  57.0 ps. They are the long net to the gates of the RE buffers and the loop
+  state, the SRAM gates' outputs and seven inner nets of the decoder's gated
+  tree. The tree builder aims its slew at the register pins alone, and the
+  SRAM gates join the tree after it is built. Release 1.2's layout has the
+  same 151 pins over (73.5 ps); no check measured it before this release. A
+  tree aimed at 45 ps (slew-1) did worse (`runs/release20.rst`).
 - One control mutant survives sign-off's draw: the restore's reload term in
   the enable of the clk side's status gate
   (`rtl/apb/pgd_apb_clk_side.sv:248`). The top-level bench is locked and
@@ -134,7 +144,8 @@ placement, clock tree, routing, GDS and the hand-off views, then the
 project's own checks (floorplan, equivalence of the placed netlist, lane
 sites, M7 bands, pin sides and threshold mix, scan shift, the LEF's open
 bands, the models against flat timing, the hand-off SDC in a plain timer,
-and the power scenarios with the idle and SSB bounds), each also on a faulty
+the clock slew at every tree pin, and the power scenarios with the idle and
+SSB bounds), each also on a faulty
 copy that it must fail, compares the build with `releases/2.0.sums`, and
 runs the whole sign-off command. The release run is
 `make signoff SIGNOFF_ARGS="--release -v"`. `make worst_paths`, `make
