@@ -226,11 +226,13 @@ bits return 0. An access to an address that is not listed completes with
 a table entry says otherwise.
 
 A write to a read-only (RO) register changes nothing in any release. Release
-1.0 completes it without ``apb_pslverr``, and releases 1.1 and 1.2 complete it
+1.0 completes it without ``apb_pslverr``, and releases 1.1, 1.2 and 2.0 complete it
 with ``apb_pslverr``. Release 1.2 also keeps ``CORR_*`` current through a
 ``rst_n`` reset, and ``SSB_STATUS`` and ``SSB_METRIC`` then read 0 instead of
-their values from before the reset (see `Resets`_). Software tells the
-releases apart by ``ID``. Reads, writes to the other registers and the error
+their values from before the reset (see `Resets`_). Release 2.0 behaves
+exactly as release 1.2 at every port and register and reads the same ``ID``,
+because it changes only the clocking inside. Software tells the releases up
+to 1.2 apart by ``ID``. Reads, writes to the other registers and the error
 of an unlisted address are the same in every release.
 
 .. list-table::
@@ -244,7 +246,7 @@ of an unlisted address are the same in every release.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50474401 (1.0), 0x50474402 (1.1), 0x50474403 (1.2)
+     - 0x50474401 (1.0), 0x50474402 (1.1), 0x50474403 (1.2 and 2.0)
      - block identifier, which gives the release
    * - 0x004
      - ``STATUS``
