@@ -461,3 +461,13 @@ named in the last column.
      - 0
      - 23,978 (sign-off)
      - ``release20.rst``
+   * - slew-1, slew-2, slew-3
+     - f7ec49f
+     - routed with other trees, clock slew along the trees only: 180, 101 and 65 pins over 60 ps at SS
+     - +51.7, +47.0, +45.3
+     - 0
+     - +6.9, +6.7, +7.4
+     - -
+     - -
+     - -
+     - ``release20.rst``

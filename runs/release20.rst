@@ -134,10 +134,54 @@ own wire estimates. The same check on release 1.2's layout
 (``build/eco2``) found the same 151 pins over the limit, worst 73.5 ps, so
 this is not new with the gates; it had not been checked before.
 
-slew-1 rebuilt the tree of the same placement aimed at 45 ps in place of
-60 ps, in a build folder of its own. It left 180 pins over 60 ps, worst
-88.8 ps, because the aim acts on the register pins and the builder then
-used longer inner nets. The miss stands in ``signoff/pending`` (key
+Three trees were tried on the same placement, each in a build folder of
+its own and routed to the end, and none met 60 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Pins over 60 ps at SS
+     - Worst at SS
+     - Worst at FF
+     - Setup, hold (flow)
+   * - route-20-3
+     - the release layout
+     - 151
+     - 82.0 ps
+     - 57.0 ps
+     - +33.3, +6.6 ps
+   * - slew-1
+     - tree aimed at 45 ps at the register pins
+     - 180
+     - 88.8 ps
+     - -
+     - +51.7, +6.9 ps
+   * - slew-2
+     - after the SRAM gates join, each tree driver whose loads exceed 42 ps
+       (placement estimate) takes the next size, three rounds (412, 50 and
+       4 cells); the SRAM gates up to ICGx8DC
+     - 101
+     - 74.9 ps
+     - -
+     - +47.0, +6.7 ps
+   * - slew-3
+     - tree cells at most 45 um apart in place of 90 um
+     - 65
+     - 76.9 ps
+     - 57.5 ps
+     - +45.3, +7.4 ps
+
+slew-1's aim acts on the register pins, and the builder then used longer
+inner nets. slew-2 sped the inner nets up, but each larger leaf buffer
+loaded the net above it more, so three rounds did not converge. slew-3's
+shorter spans took most of the inner nets under the limit, and what is left
+is the clock pins of the SRAM gates, fed from a net above the nearest leaf
+buffer that can lie far from the macro's pin, and the SRAM gates' outputs.
+Combining shorter spans with a buffer of its own near each SRAM gate is the
+next step; it was not run, and every tree change costs clock power that
+the SSB target can ill afford. The miss stands in ``signoff/pending`` (key
 ``clock_slew_tree``), which the check reads: a case over the limit is
 printed as open while the row is there, and the row must go once every case
 passes. ``make check_clock_slew_fails`` runs func at SS with a limit of

@@ -106,8 +106,9 @@ Open:
   state, the SRAM gates' outputs and seven inner nets of the decoder's gated
   tree. The tree builder aims its slew at the register pins alone, and the
   SRAM gates join the tree after it is built. Release 1.2's layout has the
-  same 151 pins over (73.5 ps); no check measured it before this release. A
-  tree aimed at 45 ps (slew-1) did worse (`runs/release20.rst`).
+  same 151 pins over (73.5 ps); no check measured it before this release.
+  Three other trees missed it too, the best with 65 pins over at 76.9 ps
+  (slew-1 to slew-3, `runs/release20.rst`).
 - One control mutant survives sign-off's draw: the restore's reload term in
   the enable of the clk side's status gate
   (`rtl/apb/pgd_apb_clk_side.sv:248`). The top-level bench is locked and
