@@ -471,3 +471,13 @@ named in the last column.
      - -
      - -
      - ``release20.rst``
+   * - release-20b
+     - f7ec49f
+     - clean checkout with the clock slew check: release 2.0 equal to its table, whole sign-off with ``--release``: SIGNOFF PASS
+     - +44.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 23,978 (sign-off)
+     - ``release20.rst``

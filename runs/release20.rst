@@ -188,6 +188,28 @@ passes. ``make check_clock_slew_fails`` runs func at SS with a limit of
 30 ps and passes only if the check fails there, and without the row the
 check fails at 60 ps too.
 
+release-20b
+-----------
+
+The clock slew check joined ``make signoff`` after release-20, so the
+release run was repeated in a clean clone of commit f7ec49f, in the same way
+(52 minutes, with the tree experiments running beside it on other cores).
+It rebuilt the same files, again equal to ``releases/2.0.sums``, printed the
+two open items as open, and passed:
+
+.. code-block:: text
+
+   power_scenarios: OPEN ssb_track: one SSB takes 6.5797 nJ above idle, over 6.47 nJ (pending row power_ssb_energy)
+   check_clock_slew OPEN: func SS, 151 pins over the 60 ps limit, worst 82.0 ps (pending row clock_slew_tree)
+   check_clock_slew passed: func FF, 21445 pins, 25 clock gates, worst 57.0 ps at u_ssb.u_re1.u_gate.u_icg/CLK, limit 60 ps
+   check_clock_slew FAILED: func SS, 19846 pins over the 30 ps limit, worst 82.0 ps
+   check_release PASSED: build/back equals releases/2.0.sums, 11 files
+   SIGNOFF PASS pgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The line with the 30 ps limit is ``make check_clock_slew_fails``, which must
+fail. CI's ``.ci/run`` passed its 15 steps on clean clones of ba8117c (16
+minutes) and f7ec49f (17 minutes).
+
 Before and after
 ----------------
 

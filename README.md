@@ -29,10 +29,12 @@ idle power fell from 2.857 mW to 1.466 mW. One SSB costs 6.58 nJ above the
 idle power, against the 6.47 nJ of release 1.2, and at SS 151 clock tree
 pins are over the 60 ps clock slew, as in release 1.2; both stay open in
 `signoff/pending` (below). The release run, `make signoff
-SIGNOFF_ARGS="--release -v"` in a clean checkout of commit `ba8117c`
-(release-20, `runs/release20.rst`), rebuilt release 2.0 from the RTL, found
-it equal to `releases/2.0.sums`, passed the project's own checks and gave
-`SIGNOFF PASS` with the release bars and the record. Releases 1.0, 1.1 and 1.2,
+SIGNOFF_ARGS="--release -v"` in a clean checkout of commit `f7ec49f`
+(release-20b, `runs/release20.rst`), rebuilt release 2.0 from the RTL, found
+it equal to `releases/2.0.sums`, passed the project's own checks with the
+two open items printed as open, and gave `SIGNOFF PASS` with the release
+bars and the record. Later commits change only documents, records and the
+wording of the pending rows. Releases 1.0, 1.1 and 1.2,
 their checksums and the erratum of 1.0 and 1.1 are in the release notes,
 `doc/releases.rst`, and `make release_rebuild RELEASE=1.2` rebuilds them
 from their own commits.
@@ -138,7 +140,7 @@ faults, the proof of the staging register and its planted fault,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 placement with the floorplan check, the equivalence proof of the placed
 netlist, and `signoff run --early` on the placed DEF. On a clean clone of
-commit `ba8117c` it passed its 15 steps in 16 minutes.
+commit `f7ec49f` it passed its 15 steps in 17 minutes.
 
 `make signoff` rebuilds release 2.0 from a clean checkout: synthesis,
 placement, clock tree, routing, GDS and the hand-off views, then the
