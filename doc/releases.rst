@@ -44,7 +44,11 @@ Hand-off files
 
 ``releases/2.0.sums`` holds this table, written from the working build of
 commit 82e15ed by ``make release20_table``, and ``make signoff`` compares
-every rebuild with it (``make check_release20``).
+every rebuild with it (``make check_release20``). The release runs
+release-20 and release-20b, ``make signoff SIGNOFF_ARGS="--release -v"`` in
+clean checkouts of commits ba8117c and f7ec49f, rebuilt these files from
+the RTL, found every one equal to the table and gave ``SIGNOFF PASS`` with
+the release bars.
 
 .. list-table::
    :header-rows: 1
