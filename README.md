@@ -20,8 +20,8 @@ and the registers they feed are in `doc/images/pgd_clock_tree.png`
 (`make clock_tree_picture`).*
 
 **Status: release 2.0 is signed off by the sign-off command, with two
-targets of the project's own checks open.** Release 2.0 is a new revision of release 1.2's RTL with
-exactly its function and register map (`ID` reads 0x50474403), clock-gated
+targets of the project's own checks open.** Release 2.0 is a new revision
+of release 1.2's RTL with exactly its function and register map (`ID` reads 0x50474403), clock-gated
 where the block idles, and laid out again from synthesis in the frozen
 outline. The whole run of `signoff/pgd.toml` on the layout of commit
 `82e15ed` gave `SIGNOFF PASS` (run signoff-20-2, with `--record`), and the
@@ -57,7 +57,7 @@ rebuilt netlist. Each run has a record in `runs/`.
 | APB clock 100 MHz, scan shift 100 MHz with `scan_en` timed | slack >= 0 in both modes | met | met; shift +2.36 ns setup, +6.6 ps hold | signoff-20-2, `runs/worst_paths.rst` |
 | Clock gate enables | setup and hold met | - | +214 ps setup (`fe_corr_ready`), +29 ps hold | paths-20-1 |
 | Clock slew at register pins at TT (60 ps), port-register skew (47 ps) | as locked | 45.7 ps, 10.9 ps | 42.7 ps, 34.1 ps | signoff-20-2 |
-| Clock slew at every tree pin, each corner and mode | <= 60 ps | 151 pins over at SS, worst 73.5 ps | 151 pins over at SS, worst 82.0 ps, open; FF 57.0 ps | `make check_clock_slew` |
+| Clock slew at every tree pin, each corner and mode | <= 60 ps | 151 pins over at SS, worst 73.5 ps (the same check on release 1.2's layout) | 151 pins over at SS, worst 82.0 ps, open; FF 57.0 ps | `make check_clock_slew`, release-20b |
 | Idle power, TT 0.7 V 25 C, typical SRAM views | <= 1.60 mW | 2.857 mW | 1.466 mW | power-5 |
 | One SSB above idle | <= 6.47 nJ | 6.43 nJ | 6.58 nJ, open | power-5 |
 | Workload power (sign-off) | <= 44.4 mW | 44.4 mW | 43.5 mW | signoff-20-2 |
