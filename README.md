@@ -69,7 +69,7 @@ rebuilt netlist. Each run has a record in `runs/`.
 | Loop convergence in four bursts, from 2 kHz and 16 samples | < 50 Hz, < 1 sample | 3.4 Hz, 0.23 samples | 3.4 Hz, 0.23 samples | bench `loop` |
 | SLVT share | <= 28% of cells | 5.5% | 4.5% (4,463 of 99,952) | `make check_routed` |
 | M7 tracks kept for the top | one third, open in the LEF | 33.5% free in 10 bands | 1,450 of 4,323 (33.5%) free, every band track open in the LEF | `make check_routed`, `make check_lef_bands` |
-| Pin sides and order | front end and LLR west, decoded data and APB east | met | 208 west, 159 east | `make check_routed` |
+| Pin sides and order | front end and LLR west, decoded data and APB east | met | 208 west, 159 east; the order comes from the unchanged pin script, and no check holds it | `make check_routed`, `make check_floorplan` |
 | Lane registers at their sites | <= 1.5 um | 0.27 um | 0.27 um | `make check_routed` |
 | Scan | full scan, 16 chains | 16 chains, 20,174 flops | 16 chains, 20,174 flops, shift clean | `make scan_shift` |
 | Timing models | within 1% or 2 ps of flat timing | met | met | `make check_models` |
