@@ -37,7 +37,7 @@ First review
        the filler count is 8 bits off and every later LLR lands wrongly.
      - high
      - The job selects CRC24A (default) or CRC16, and K' = TBS + L.
-     - Paging vectors with both CRC lengths at TBS 488 and a small TBS
+     - Paging vectors with both CRC lengths at TBS 360 and a small TBS
        (``paging``, ``workload``)
    * - 3
      - A ``presetn`` reset alone returns both toggles to 0, and the ``clk``

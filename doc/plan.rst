@@ -295,11 +295,13 @@ Memories
      - eight 28-bit words for each of the eight SSB indices
    * - APP ``u_app0``, ``u_app1``
      - fakeram7_64x256
-     - column j at word j (52 of 64), lanes 0 to 31 in ``u_app0`` and 32 to 63
-       in ``u_app1``, 8 bits a lane
+     - column j at word j (52 of 64), lanes 0 to 23 in ``u_app0`` and 24 to 47
+       in ``u_app1``, 8 bits a lane (192 of 256 bits)
    * - check-node store ``u_cn0``, ``u_cn1``
      - fakeram_256x128
-     - 24-bit lane records, layer l at words 6l to 6l + 5 (252 of 256)
+     - 24-bit lane records, layer l at words 6l to 6l + 5 (252 of 256), lanes
+       0 to 23 in ``u_cn0`` and 24 to 47 in ``u_cn1`` (576 of a layer's 768
+       bits)
 
 No macro has a reset value. The SSB engine keeps a valid flag for each index
 and never reads the state of an index that is not valid, and the decoder reads

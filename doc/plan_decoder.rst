@@ -233,15 +233,16 @@ rotation 0. With 48 lanes the upper 64 bits of each macro word are unused.
      - Content
    * - ``u_cn0``
      - 6l + w (w = 0 to 5)
-     - bits 128w+127 to 128w of the 768-bit record of lanes 0 to ``LANES``/2 - 1
-       of layer l
+     - bits 128w+127 to 128w of the records of lanes 0 to ``LANES``/2 - 1 of
+       layer l, padded with 0 to 768 bits
    * - ``u_cn1``
      - 6l + w (w = 0 to 5)
      - the same for the upper half of the lanes
 
 Both macros are accessed together. Lane i (or i - ``LANES``/2) holds bits
-24i+23 to 24i of its half. Words 252 to 255 are unused, and with ``LANES``
-below 64 the upper bits of each half are written as 0.
+24i+23 to 24i of its half. With 48 lanes a half is 576 bits, so word 6l + 4
+holds records in bits 63 to 0 only and word 6l + 5 is written as 0. All six
+words of a layer are still read and written. Words 252 to 255 are unused.
 
 .. list-table:: Check-node record of one lane
    :header-rows: 1

@@ -56,9 +56,9 @@ base graph 2 (10 if K' > 640, 9 if K' > 560, 8 if K' > 192, else 6).
 
 Code 3 needs no table. Every size to 16 is a lifting size, then every even size to 32 and
 every multiple of 4 to 64, so the next smaller size below Zc is Zc − 1, Zc − 2 or Zc − 4,
-and we check Kb·Zc ≥ K' and Kb·(that size) < K'. A block that 64 lanes can't hold fails
-here, because its Zc would have to be 72 or more. With 64 lanes the largest blocks are
-TBS 488 with CRC24A and TBS 496 with CRC16 (K' = 512, Kb = 8, Zc = 64).
+and we check Kb·Zc ≥ K' and Kb·(that size) < K'. A block that 48 lanes can't hold fails
+here, because its Zc would have to be 52 or more. With 48 lanes the largest blocks are
+TBS 360 with CRC24A and TBS 368 with CRC16 (K' = 384, Kb = 8, Zc = 48).
 
 The capacity of 8,192 LLRs bounds the frame at 1,024 beats. A rejected job reports its
 code with ``iterations``, ``crc_ok``, ``parity_ok`` and ``llr`` at 0.
@@ -122,7 +122,7 @@ The order never depends on stalls. For Qm = 2 the LLRs of a beat are added as 0,
 1, 3, 5, 7, and for Qm = 4 as 0, 4, 1, 5, 2, 6, 3, 7. For Qm = 6 it depends on the row of
 the beat's first LLR, which cycles through 0, 2 and 4 from beat to beat.
 
-The accumulator holds one column word (64 lanes of 8 bits) in a register that drives the
+The accumulator holds one column word (48 lanes of 8 bits) in a register that drives the
 load port's write data. An LLR in the held column is added in one cycle. An LLR in another
 column costs two more cycles: the new column is read, and in the cycle its data arrives
 the held word is written back. The next LLR is looked at one cycle ahead, so that the read
@@ -141,7 +141,7 @@ Throughput
 
 A beat takes eight add cycles and two cycles for each change of column, and the rows of a
 beat usually sit in different columns. The figures below were measured in the unit
-testbench with the LLR source never idle. They hardly depend on Zc (4 to 64 measured).
+testbench with the LLR source never idle. They hardly depend on Zc (4 to 48 measured).
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,8 @@ byte (n mod 64) / 8 at bit 7 − (n mod 8). A full packer moves to a staging reg
 from there to the output register, so that ``dec_ready`` drives only the output register.
 The last beat waits for the L CRC bits behind the block and then carries ``dec_last``,
 ``dec_crc_ok`` and ``dec_keep`` with one bit for each of its bytes. The other beats have
-``dec_keep`` = 0xFF and ``dec_crc_ok`` = 0. For K' = 512 and Zc = 64 the read-out takes
-about 580 cycles, most of it the bit-serial CRC.
+``dec_keep`` = 0xFF and ``dec_crc_ok`` = 0. For K' = 384 and Zc = 48 the read-out takes
+about 440 cycles, most of it the bit-serial CRC.
 
 Status and control
 ------------------
@@ -265,9 +265,9 @@ set, rate-matches and makes quantised BPSK LLRs over a seeded AWGN channel. A se
 checks the CRC and the rate matcher against py3gpp's ``nrCRCEncode`` and
 ``nrRateMatchLDPC``.
 
-``model/gen_paging_cases.py`` writes ``tests/cases/paging.memh`` (36 cases) and a
+``model/gen_paging_cases.py`` writes ``tests/cases/paging.memh`` (37 cases) and a
 one-line summary of each case in ``tests/cases/paging_cases.txt``. The cases cover
-Zc 4 to 64 in every set, both CRC lengths at TBS 488 and at small blocks, Qm 2, 4 and 6,
+Zc 4 to 48 in every set, both CRC lengths at TBS 360 and at small blocks, Qm 2, 4 and 6,
 rv 0 to 3, E from 104 to 8,192, one iteration and early stop, CRC failures, one job for
 each reject code, a short and a long frame, junk beats before a frame and clipped LLRs.
 
