@@ -2,11 +2,14 @@ include = "signoff/pgd.limits.toml"
 design = "design.json"
 patience = 3
 
+# Release 2.1, the frozen outline, as make release_rebuild RELEASE=2.1 builds it again from its
+# release commit. The main build is release 3.0, signed off by signoff/pgd_compact.toml.
 [vars]
-back = "build/back"
+release = "build/release-2.1/src/build"
+back = "$release/back"
 
 [files]
-synth = "build/flow/synth/pgd_top.v"
+synth = "$release/flow/synth/pgd_top.v"
 def = "$back/final/pgd_top.def"
 gds = "$back/final/pgd_top.gds"
 
