@@ -11,11 +11,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Sign-off's clock check holds only the register clock pins, at typical. Every pin of both trees
 # (buffers, gates, register and SRAM clock pins) must also stay within 60 ps at the slow corner,
 # as on a production tree.
-# The layout flow sets PGD_TREE_LIMIT_OFF to leave the limit out and builds its tree to it by
-# script, because with ideal clocks the limit changed the floorplan's timing repair.
-if {![info exists ::env(PGD_TREE_LIMIT_OFF)]} {
-  set_max_transition 60 -clock_path [all_clocks]
-}
+set_max_transition 60 -clock_path [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -138,10 +138,14 @@ larger and split twelve nets, in three rounds. The settings are
 ``PGD_CLOCK_SIZES`` in ``flow/config_back.mk``, and ``make clock_slew_grt``
 prints the slews of the global-routed tree.
 
-The layout flow sets ``PGD_TREE_LIMIT_OFF`` so that it reads the
-constraints without the clock transition limit, which with ideal clocks
-changed five cells in the floorplan's timing repair. Sign-off, the project's
-checks and the hand-off SDC read the limit.
+Repair after the tree resizes registers and moves cells under the tree, and
+so does the repair after the global route. The same sizing step therefore
+runs again after each of them, the second time on the global route itself
+with incremental rerouting, after which the route guides are written again.
+Every stage of the flow reads the constraints with the clock transition limit
+of 60 ps, as sign-off, the project's checks and the hand-off SDC do. Release
+2.1 left the limit out of the flow to keep release 2.0's placement, which
+the compact outline of release 3.0 does not keep.
 
 Input buffers
 ~~~~~~~~~~~~~

@@ -21,8 +21,8 @@ BACK_COMMON := flow/config.mk flow/config_back.mk flow/stage_report.tcl
 
 # Inputs of each stage, by content (flow/stamps.mk)
 BACK_STAMPS := $(BACK_BUILD)/stamps
-$(eval $(call content_stamp,$(BACK_STAMPS)/cts.sha,flow/cts.tcl flow/macro_tracks.tcl flow/cts_repair.tcl $(BACK_COMMON)))
-$(eval $(call content_stamp,$(BACK_STAMPS)/grt.sha,flow/groute_post.tcl))
+$(eval $(call content_stamp,$(BACK_STAMPS)/cts.sha,flow/cts.tcl flow/macro_tracks.tcl flow/cts_repair.tcl flow/tree_sizing.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,$(BACK_STAMPS)/grt.sha,flow/groute_post.tcl flow/tree_sizing.tcl))
 $(eval $(call content_stamp,$(BACK_STAMPS)/route.sha,flow/droute_post.tcl))
 $(eval $(call content_stamp,$(BACK_STAMPS)/final.sha,flow/final_pre.tcl flow/final_post.tcl))
 $(eval $(call content_stamp,$(BACK_STAMPS)/rcx.sha,flow/views_rcx.tcl))

@@ -11,7 +11,6 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(PGD_BUILD)/synth/pgd_top.v
 export SDC_FILE = $(PGD_ROOT)/constraints/pgd_func.sdc
 export PGD_TEST_PINS_FREE = 1
-export PGD_TREE_LIMIT_OFF = 1
 
 # Libraries at the slow corner, LVT with SLVT
 export CORNER = WC

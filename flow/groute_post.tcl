@@ -1,5 +1,11 @@
 # Global route figures, and the gate before detailed routing
 
+# Repair after the global route moves and resizes cells under the tree, so the tree is sized
+# once more on the global route, and the guides are written again for the detailed router.
+source $::env(PGD_ROOT)/flow/tree_sizing.tcl
+pgd_size_tree grt
+write_guides $::env(RESULTS_DIR)/route.guide
+
 source $::env(PGD_ROOT)/flow/stage_report.tcl
 pgd_stage_report grt
 

@@ -4,7 +4,7 @@ read_db $::env(PGD_ODB)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-unset -nocomplain ::env(PGD_TEST_PINS_FREE) ::env(PGD_TREE_LIMIT_OFF)
+unset -nocomplain ::env(PGD_TEST_PINS_FREE)
 read_sdc $::env(PGD_ROOT)/constraints/pgd_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

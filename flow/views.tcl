@@ -14,7 +14,7 @@ read_spef $views/pgd_top_rc_nominal.spef
 # Mode constraints as signed off
 # The port budgets count from the built tree. The copy has no driving cells, because the model
 # would count the clock port's driver into every arc.
-unset -nocomplain ::env(PGD_TEST_PINS_FREE) ::env(PGD_TREE_LIMIT_OFF)
+unset -nocomplain ::env(PGD_TEST_PINS_FREE)
 set ::clock_tree_built 1
 set here [pwd]
 cd $views/model_sdc

@@ -16,7 +16,7 @@ read_db $::env(PGD_SDC_DB)
 read_spef $::env(PGD_SDC_SPEF)
 
 # Mode constraints as signed off
-unset -nocomplain ::env(PGD_TEST_PINS_FREE) ::env(PGD_TREE_LIMIT_OFF)
+unset -nocomplain ::env(PGD_TEST_PINS_FREE)
 set ::clock_tree_built 1
 set here [pwd]
 cd $root
@@ -59,13 +59,6 @@ proc replace_once {name text pattern replacement} {
 # reads the block with this file should see the same port paths. The timing models drop them.
 set common [read_text $root/constraints/pgd_common.sdc]
 
-# The clock transition limit is held as at sign-off.
-set pattern {# The layout flow sets PGD_TREE_LIMIT_OFF[^\n]*\n(#[^\n]*\n)*if \{!\[info exists ::env\(PGD_TREE_LIMIT_OFF\)\]\} \{\n((  [^\n]*\n)*)\}\n}
-if {![regexp -- $pattern $common whole comments held]} {
-  error "views_sdc: pgd_common.sdc no longer holds the clock transition under PGD_TREE_LIMIT_OFF"
-}
-regsub -all -line {^  } $held "" held
-set common [replace_once pgd_common.sdc $common $pattern [string map {\\ \\\\ & \\&} $held]]
 set common [replace_once pgd_common.sdc $common {^#[^\n]*\n\n} "# Clock periods\n"]
 set common [replace_once pgd_common.sdc $common {source /opt/signoff/sdc.tcl\n} \
   "# The reference pins are the registers nearest this layout's mean clock arrival at SS and FF.\n"]

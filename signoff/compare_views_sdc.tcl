@@ -27,7 +27,7 @@ sta::set_gated_clk_checks_enabled 1
 # Constraints
 # The sign-off files find their helper and each other from the repository root. The flow's
 # variable is cleared, so that the test pins are held as at sign-off.
-unset -nocomplain ::env(PGD_TEST_PINS_FREE) ::env(PGD_TREE_LIMIT_OFF)
+unset -nocomplain ::env(PGD_TEST_PINS_FREE)
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(PGD_SDC_DIR)
