@@ -24,11 +24,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(PGD_ROOT)/flow/outline.tcl
-# Core outline frozen at RTL freeze: 46% utilisation at 1.6:1 on the synthesis of commit ca024b4
-export PGD_CORE_SIZE = 274.482 171.180
+# Compact outline of release 3.0: the largest 1.6:1 core in whole row pairs whose die stays
+# within 38,360 um2, 58% utilisation on the synthesis
+export PGD_CORE_SIZE = 244.512 152.820
 export POST_FLOORPLAN_TCL = $(PGD_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PGD_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PGD_ROOT)/flow/macros.tcl
+export PGD_COLUMN_SHARE = 0.26
+export PGD_EAST_SHARE = 0.10
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -38,8 +38,8 @@ set cn_width 16.72
 set cn_height 84.0
 
 # Widths of the decoder column and of the output and APB strip, as shares of the core
-set column_width [expr {0.26 * $core_width}]
-set east_width [expr {0.10 * $core_width}]
+set column_width [expr {$::env(PGD_COLUMN_SHARE) * $core_width}]
+set east_width [expr {$::env(PGD_EAST_SHARE) * $core_width}]
 set re_channel 20.0
 
 # Pins are on the left edge of each macro, so MY turns them east.

@@ -1,6 +1,6 @@
-# Core outline from the synthesized netlist: cells and macros at 46% of a 1.6:1 core
+# Core outline from the synthesized netlist: cells and macros at 58% of a 1.6:1 core
 
-set utilisation 0.46
+set utilisation 0.58
 set aspect 1.6
 set margin 1.08
 set row_height 0.27

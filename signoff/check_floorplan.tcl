@@ -1,7 +1,7 @@
 # Floorplan and scan check of a placed pgd_top DEF against the plan and the flow settings
 # Usage: openroad -exit signoff/check_floorplan.tcl with PGD_DEF, PGD_RESULTS, PGD_REPORTS and the LEF variables set
 
-set target_utilisation 0.46
+set target_utilisation 0.58
 set max_placed_utilisation 0.70
 set aspect 1.6
 set halo 2.0
