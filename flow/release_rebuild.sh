@@ -13,6 +13,7 @@ case $release in
   1.1) commit=7d23f30; tables="1.0:back 1.1:eco1" ;;
   1.2) commit=022c9ae; tables="1.0:back 1.1:eco1 1.2:eco2" ;;
   2.0) commit=f7ec49f; tables="2.0:back" ;;
+  2.1) commit=4f2baf2; tables="2.1:back" ;;
   *) echo "release_rebuild FAILED: no release $release"; exit 1 ;;
 esac
 
