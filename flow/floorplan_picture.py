@@ -17,6 +17,7 @@ parser.add_argument("--lef-dir", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--title", default="")
+parser.add_argument("--congestion", help="global route congestion report, whose GCells are marked")
 args = parser.parse_args()
 
 # Units by instance name, first match wins
@@ -280,6 +281,18 @@ for number, (x1, x2) in enumerate(bands, 1):
 
 top.shapes(layer("die")).insert(db.DBox(die_x1, die_y1, die_x2, die_y2))
 
+# GCells over the global router's capacity, enlarged so that they show at this scale
+hot_spots = []
+if args.congestion:
+    with open(args.congestion) as stream:
+        for line in stream:
+            found = re.match(r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if found:
+                hot_spots.append(tuple(float(value) for value in found.groups()))
+    margin = 0.006 * die_width
+    for x1, y1, x2, y2 in hot_spots:
+        top.shapes(layer("congestion")).insert(box(x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+
 # Pins as ticks outside the die, one colour and label a bus
 tick = 0.035 * die_width
 pin_rows = defaultdict(list)
@@ -314,6 +327,8 @@ entries = [(key, f"{label}, {count[key]:,} cells") for key, _, label, _ in UNITS
 entries.append(("other", f"not traced to a unit, {count['other']:,} cells"))
 entries.append(("macro", "SRAM macro"))
 entries.append(("band", f"M7 band kept for the top ({len(bands)}, full height)"))
+if args.congestion:
+    entries.append(("congestion", f"GCell over the global router's capacity ({len(hot_spots)})"))
 columns = 2
 row_height = 1.8 * font
 swatch = 1.2 * font
@@ -371,6 +386,7 @@ for key, _, _, colour in PIN_GROUPS:
 style("pin_other", 0x000000)
 style("die", 0x000000, pattern=1)
 style("halo", 0xF4F4F4)
+style("congestion", 0xD00000, 0xD00000, width=2)
 style("text", 0x000000, width=0)
 
 # Render

@@ -17,3 +17,22 @@ $(PATHS_BUILD)/%.rpt: $(ROUTED_DEF) flow/worst_paths.tcl
 	PGD_DEF=$(ROUTED_DEF) PGD_SPEF=$(PATHS_SPEF) PGD_MODE=$(word 1,$(subst _, ,$*)) PGD_CORNER=$(word 2,$(subst _, ,$*)) \
 	  LIB_FILES="$(call PATHS_LIBS,$(word 2,$(subst _, ,$*)))" $(CHECKS_OPENROAD) flow/worst_paths.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	grep -A1000 '^worst_paths: mode' $@.log > $@
+
+# The layout timer's worst setup and hold by mode and corner, on the router's own extraction and on
+# the views' extraction, beside sign-off's figures
+SLACK_BUILD := build/checks/slack
+SLACK_CASES := $(foreach case,$(PATHS_CASES),$(case)_flow $(case)_views)
+SLACK_SIGNOFF ?= build/signoff/pgd_compact/report.json
+slack_spef = $(if $(filter flow,$(1)),$(BACK_RESULTS)/6_final.spef,$(PATHS_SPEF))
+slack_word = $(word $(1),$(subst _, ,$(2)))
+
+.PHONY: slack_compare
+slack_compare: $(foreach case,$(SLACK_CASES),$(SLACK_BUILD)/$(case).txt) flow/slack_table.py
+	python3 flow/slack_table.py $(SLACK_SIGNOFF) $(foreach case,$(SLACK_CASES),$(SLACK_BUILD)/$(case).txt) | tee $(SLACK_BUILD)/table.txt
+
+$(SLACK_BUILD)/%.txt: $(BACK_RESULTS)/6_final.odb $(VIEWS_SPEF) flow/slack_compare.tcl
+	mkdir -p $(dir $@)
+	PGD_ODB=$(BACK_RESULTS)/6_final.odb PGD_SPEF=$(call slack_spef,$(call slack_word,3,$*)) PGD_ROOT=$(CURDIR) \
+	  PGD_MODE=$(call slack_word,1,$*) PGD_CORNER=$(call slack_word,2,$*) LIB_FILES="$(call PATHS_LIBS,$(call slack_word,2,$*))" \
+	  $(BACK_PIN) $(LAYOUT_RUN) flow/slack_compare.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	grep '^slack_compare: mode' $@.log > $@
