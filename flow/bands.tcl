@@ -2,11 +2,14 @@
 
 set band_count 10
 set band_share [expr {1.0 / 3.0}]
-set m7_pitch 0.064
-set m7_offset 0.016
 
+# The track grid is read from the block, because a count from the die width takes a track on the
+# die edge that the grid leaves out.
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
+set m7_offset [ord::dbu_to_microns $track_origin]
+set m7_pitch [ord::dbu_to_microns $track_step]
 set die [$block getDieArea]
 set die_x1 [ord::dbu_to_microns [$die xMin]]
 set die_y1 [ord::dbu_to_microns [$die yMin]]
@@ -14,7 +17,6 @@ set die_x2 [ord::dbu_to_microns [$die xMax]]
 set die_y2 [ord::dbu_to_microns [$die yMax]]
 
 # Each band spans whole tracks and sits in the middle of its share of the die.
-set track_count [expr {int(($die_x2 - $die_x1 - $m7_offset) / $m7_pitch) + 1}]
 set ::pgd_band_pitch [expr {($die_x2 - $die_x1) / $band_count}]
 set band_tracks [expr {int(ceil($track_count * $band_share / $band_count))}]
 set ::pgd_bands {}
