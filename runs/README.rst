@@ -551,3 +551,63 @@ named in the last column.
      - 0
      - 23,937 (sign-off)
      - ``release21.rst``
+   * - compact-A
+     - 9e3f403 (outline changed)
+     - global route: release 2.1's floorplan on the compact outline; 4 tree pins at 62 ps
+     - +30.5
+     - 0
+     - +8.0
+     - 18 edges
+     - -
+     - 24,132
+     - ``release30_floorplan.rst``
+   * - compact-B
+     - 9e3f403 (outline, tree sizing)
+     - global route: A with the APP read fan-out held to 50% density
+     - +27.9
+     - 0
+     - +8.0
+     - 24 edges
+     - -
+     - 24,177
+     - ``release30_floorplan.rst``
+   * - compact-C
+     - 9e3f403 (outline, tree sizing)
+     - global route: B with the decoder column at 29%; routed as compact-C-route
+     - +34.8
+     - 0
+     - +8.0
+     - 39 edges
+     - 0 (routed)
+     - 24,122
+     - ``release30_floorplan.rst``
+   * - compact-D
+     - 9e3f403 (outline, tree sizing)
+     - global route: column at 29% without the fan-out density
+     - +25.4
+     - 0
+     - +8.0
+     - 37 edges
+     - -
+     - 24,112
+     - ``release30_floorplan.rst``
+   * - compact-E
+     - 9e3f403 (outline, tree sizing)
+     - routed: stacks on the core's bottom edge; flow's final report
+     - +49.3
+     - 0
+     - +7.1
+     - 22 edges
+     - 24 (M5 power spacing)
+     - 24,153
+     - ``release30_floorplan.rst``
+   * - compact-A2
+     - 9e3f403 (outline, tree sizing)
+     - routed: release 2.1's floorplan with the tree sized after repair, chosen for release 3.0; flow's final report
+     - +54.1
+     - 0
+     - +5.0
+     - 18 edges
+     - 0
+     - 24,129
+     - ``release30_floorplan.rst``
