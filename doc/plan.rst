@@ -44,8 +44,8 @@ Targets
    * - Vt mix
      - SLVT on at most 28% of cells, LVT unrestricted
    * - Outline
-     - rectangle, 1.6:1, 46% utilisation at the first synthesis, frozen at RTL
-       freeze
+     - rectangle, 1.6:1; release 2.x frozen at RTL freeze at 46% utilisation,
+       release 3.0 a die of at most 38,360 um2 (see "Outline" below)
    * - Routing
      - M1 to M7, a third of the M7 tracks kept for the top's buses; M8 and M9
        for power
@@ -242,6 +242,45 @@ optimization across modules, so the run has 93,720 cells without the macros,
 4,806 (5.4%) more than the flat synthesis of release-2 with the same 20,174
 flops. The unit figures are therefore a little high, and the flat count is
 the planned total.
+
+Outline
+-------
+
+The block is a 1.6:1 rectangle with its core 1.08 um inside the die on every
+side. Release 2.x froze it at RTL freeze, sized so that the cells and macros
+of the first synthesis filled 46% of the core: core 274.482 x 171.180 um, die
+276.642 x 173.340 um (47,953.1 um2). Release 3.0 is the same design in a die
+at least 20% smaller, at most 38,360 um2, to lower the block's cost.
+
+We derive the compact outline from what release 2.1 showed. Its synthesis has
+12,780 um2 of cells and 8,818 um2 of macros. The tree, hold and port buffers,
+taps and spare cells added 12% (24,112 um2 placed in release 2.1, 51% of its
+core), and its global route used 21% of the routing resources, with the
+fullest spot at 109% of what detailed routing can fill and no violation
+after routing. The same cells in 80% of the area fill about 65% of the core
+and use about 26% of the tracks, which leaves room below the 70% that the
+floorplan check allows. The macros set the other bound: the check-node macro
+stands on its APP macro with their pin edges in line, a stack of 130.8 um,
+and the channel under the stacks carries the QSN and the wires between west
+and east.
+
+The compact outline is therefore the largest 1.6:1 core in whole row pairs
+(0.54 um) whose die stays within 38,360 um2: 283 row pairs, core
+244.512 x 152.820 um, die 246.672 x 154.980 um (38,229 um2, 79.7% of the
+frozen die). The synthesis fills 57.8% of that core, and the channel under
+the stacks is 22.0 um where release 2.1 had 40.4 um.
+
+The floorplan stays release 2.1's, laid along the data flow. The RE buffers
+and the loop memory sit west by the ``fe_*`` pins, with the SSB engine
+beside them. The APP and check-node stacks face each other across the
+decoder column (26% of the core width), with the lane registers in bit slices
+at their data pins and the QSN, the decoder control and the paging chain
+between and under them. An east strip (10%) holds the rest of the lanes and
+the paths to the ``dec_*`` and ``apb_*`` pins. The ten M7 bands still keep a
+third of the M7 tracks for the top (1,290 of 3,854), and the M8 and M9
+straps keep their 21.6 um pitch, 12 of each rail across the narrower die. Six floorplans were placed
+and routed globally on this outline (run record "Release 3.0 floorplans on
+the compact outline"), and release 2.1's arrangement gave the cleanest route.
 
 Idle power
 ----------
