@@ -143,9 +143,16 @@ so does the repair after the global route. The same sizing step therefore
 runs again after each of them, the second time on the global route itself
 with incremental rerouting, after which the route guides are written again.
 Every stage of the flow reads the constraints with the clock transition limit
-of 60 ps, as sign-off, the project's checks and the hand-off SDC do. Release
-2.1 left the limit out of the flow to keep release 2.0's placement, which
-the compact outline of release 3.0 does not keep.
+of 60 ps, as sign-off, the project's checks and the hand-off SDC do, except
+the tree builder itself. With the limit loaded it built 660 buffers in place
+of 551 on release 3.0's placement, more than a third of its leaves BUFx12, and
+idle power rose from 1.398 mW to 1.678 mW, over the bound of 1.60 mW (runs
+compact-A2 and compact-G in the run record "Release 3.0 layout and
+sign-off"). The builder aims at its own ``-max_slew`` of 60 ps anyway, so the
+pre-tree hook sets the clock paths to the libraries' 320 ps, and the post-tree
+hook reads the constraints again before the sizing step and the repair.
+Release 2.1 left the limit out of the whole flow to keep release 2.0's
+placement, which the compact outline of release 3.0 does not keep.
 
 Input buffers
 ~~~~~~~~~~~~~

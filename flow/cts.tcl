@@ -4,6 +4,13 @@ source $::env(PGD_ROOT)/flow/macro_tracks.tcl
 
 set_wire_rc -clock -layer M5
 
+# Slew that the tree builder sees
+# The builder aims at its own -max_slew of 60 ps. With the constraints' clock-path limit loaded as
+# well it built 110 more buffers on the compact outline, most of the extra ones BUFx12, and idle
+# power rose by 0.27 mW. While the tree is built the clock paths therefore keep the libraries' own
+# limit of 320 ps. The post-tree hook reads the constraints again, so every later step holds 60 ps.
+set_max_transition 320 -clock_path [all_clocks]
+
 # SRAM clock pins and their gates
 # Each SRAM is clocked by the clock gate of its wrapper. The tree builder would balance the SRAMs
 # on a macro tree of their own, early against the registers, so their pins are taken off the
