@@ -611,3 +611,13 @@ named in the last column.
      - 0
      - 24,129
      - ``release30_floorplan.rst``
+   * - release-rebuild-3
+     - b0966d6
+     - clean checkout: release 2.1 rebuilt from commit 4f2baf2, equal to ``releases/2.1.sums``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_rebuild.rst``

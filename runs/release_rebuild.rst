@@ -56,6 +56,29 @@ The sign-off command was not run on this rebuild either. The release runs of
 release 2.0 (release-20 and release-20b in the release notes) ran it with the
 release bars on the same files.
 
+release-rebuild-3
+-----------------
+
+``make release_rebuild RELEASE=2.1`` ran in a clean clone of commit b0966d6
+(``/work/rr21``, its ``build`` a plain folder), with the default thread
+count. It exported commit 4f2baf2, the commit of release 2.1's release run
+release-21, and ran its targets from ``place`` to ``check_release_fails``.
+The commit's make took 21 minutes, 22 with the export and the model's
+packages, and the eleven files of the table came out equal:
+
+.. code-block:: text
+
+   same     gds    90dcb6c1656101de  final/pgd_top.gds
+   same     spef   f0ebfbf3bf15361f  views/pgd_top_rc_nominal.spef
+   same     sha256 b32149e1fdc5d88d  views/pgd_top.v
+   check_release PASSED: build/release-2.1/src/build/back equals releases/2.1.sums, 11 files
+   release_rebuild PASSED: release 2.1 rebuilt from 4f2baf2 equals its table
+
+Release 2.1 remains the released layout of level ``pgd``, whose
+configuration reads this rebuild's folder. The sign-off command was not run
+on the rebuild. The release run release-21 ran it with the release bars on
+the same files.
+
 Not run
 -------
 
