@@ -4,27 +4,27 @@ RELEASE_CHECK = python3 flow/check_release.py
 RELEASE ?= 1.2
 RELEASE_BUILD ?= build/release-$(RELEASE)
 
-.PHONY: release_rebuild check_release21 release21_table check_release_fails
+.PHONY: release_rebuild check_release30 release30_table check_release_fails
 
 # make release_rebuild RELEASE=1.2 exports commit 022c9ae and rebuilds releases 1.0, 1.1 and 1.2 there;
-# RELEASE=2.0 exports commit f7ec49f, the commit of release 2.0's second release run.
+# RELEASE=2.0 and 2.1 export the commits of their release runs, f7ec49f and 4f2baf2.
 release_rebuild:
 	flow/release_rebuild.sh $(RELEASE) $(RELEASE_BUILD)
 
-# Release 2.1 is the layout of build/back, held to its table by make signoff.
-check_release21: views
-	$(RELEASE_CHECK) releases/2.1.sums $(BACK_BUILD)
+# Release 3.0 is the layout of build/back, held to its table by make signoff.
+check_release30: views
+	$(RELEASE_CHECK) releases/3.0.sums $(BACK_BUILD)
 
-# The release 2.1 table, written from a build with the files of release 2.0's table
-release21_table: views
-	$(RELEASE_CHECK) --write releases/2.0.sums $(BACK_BUILD) \
-	  "# Release 2.1 hand-off files under build/back, written by make release21_table" > releases/2.1.sums
+# The release 3.0 table, written from a build with the files of release 2.1's table
+release30_table: views
+	$(RELEASE_CHECK) --write releases/2.1.sums $(BACK_BUILD) \
+	  "# Release 3.0 hand-off files under build/back, written by make release30_table" > releases/3.0.sums
 
 # A table with one digest changed must fail.
 check_release_fails:
 	mkdir -p $(CHECKS_BUILD)/bad
 	awk '!/^#/ && !done { $$2 = substr($$2, 1, 63) (substr($$2, 64) == "0" ? "1" : "0"); done = 1 } { print }' \
-	  releases/2.1.sums > $(CHECKS_BUILD)/bad/release.sums
+	  releases/3.0.sums > $(CHECKS_BUILD)/bad/release.sums
 	! $(RELEASE_CHECK) $(CHECKS_BUILD)/bad/release.sums $(BACK_BUILD) > $(CHECKS_BUILD)/bad/release.log 2>&1
 	cat $(CHECKS_BUILD)/bad/release.log
 	grep -E "^differ +gds .*final/pgd_top.gds" $(CHECKS_BUILD)/bad/release.log
