@@ -30,9 +30,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
   -max_slew $(PGD_CLOCK_SLEW) -max_skew $(PGD_CLOCK_SKEW) -distance_between_buffers $(PGD_CLOCK_BUFFER_DISTANCE)
 
 # Timing repair, in picoseconds
-# The constraints carry 8 ps of hold uncertainty, and sign-off reads hold some 5 ps better than
-# the flow's extraction, so a small hold margin suffices. Each picosecond more costs about 350
-# hold cells, most of them on scan hops.
+# Hold is repaired after the global route to this margin. Detailed routing and the tree sizing
+# after that repair took 3 to 4 ps of it in releases 2.1 and 3.0, and sign-off read hold within
+# 1.2 ps of the routed block's own figure, so 8 ps leaves about 4 ps at sign-off. Sign-off reads
+# setup 5 to 10 ps better than the flow's extraction at SS.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100

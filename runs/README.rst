@@ -621,3 +621,43 @@ named in the last column.
      - -
      - -
      - ``release_rebuild.rst``
+   * - signoff-30-1
+     - 693f5ad
+     - routed compact-A2; whole sign-off with ``--record``: SIGNOFF PASS; idle 1.678 mW fails the power scenarios
+     - +60.8
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 23,978 (sign-off)
+     - ``release30.rst``
+   * - compact-G, power-8
+     - 1588996
+     - routed: compact-A2's placement, tree built without the constraints' clock-path limit; flow's final report; 1.398 mW idle, 11.84 nJ a period
+     - +41.3
+     - 0
+     - +5.0
+     - 19 edges
+     - 0
+     - 24,218
+     - ``release30.rst``
+   * - signoff-30-2
+     - 1588996
+     - routed; whole sign-off of ``pgd_compact`` with ``--record``: SIGNOFF PASS
+     - +46.7
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 24,068 (sign-off)
+     - ``release30.rst``
+   * - slack-30
+     - 1588996
+     - layout timer on both extractions beside sign-off, by mode and corner, releases 3.0 and 2.1
+     - +46.4 (views RC)
+     - 0
+     - +4.6 (views RC)
+     - -
+     - -
+     - -
+     - ``release30.rst``

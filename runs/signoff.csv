@@ -17,6 +17,24 @@ pgd,setup_slack_ns,0.059887
 pgd,synth_cells,88954
 pgd,timed_endpoints,103231
 pgd,wire_length_um,692421
+pgd_compact,bench_apb_max_wait_cycles,2
+pgd_compact,bench_iteration_cycles,551
+pgd_compact,bench_loop_freq_error_hz,3.39
+pgd_compact,bench_loop_timing_error_samples,0.2298
+pgd_compact,bench_ssb_latency_cycles,569
+pgd_compact,cell_area_um2,15250.3
+pgd_compact,core_area_um2,37366.3
+pgd_compact,die_area_um2,38229.2
+pgd_compact,excepted_endpoints,3124
+pgd_compact,exceptions,7
+pgd_compact,hold_slack_ns,0.004599
+pgd_compact,max_delays_ns,10.941
+pgd_compact,period_ns,0.941
+pgd_compact,power_mw,43.5278
+pgd_compact,setup_slack_ns,0.04667
+pgd_compact,synth_cells,88629
+pgd_compact,timed_endpoints,103231
+pgd_compact,wire_length_um,706073
 pgd_eco1,bench_apb_max_wait_cycles,2
 pgd_eco1,bench_iteration_cycles,551
 pgd_eco1,bench_loop_freq_error_hz,3.39
