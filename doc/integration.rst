@@ -4,44 +4,157 @@ Integration notes
 ``pgd_top`` is a hard macro for the modem top. This page gives what the top
 needs to place it, route over it, power it, time it and test it. The ports
 and their behaviour are in the interface specification ("Quarry-PGD
-interface"). Figures come from release 1.0 (run release-3, commit 58b7b35,
-whose layout commit f7feb22 builds) unless another run is named. Release 1.1
-changes only metal on M1 to M4 in the register file, so its outline, pins, M7
-bands, clock tree, power grid and port timing are those of release 1.0 (run
-record "Release 1.1 ECO"). Its hand-off SDC is new, as the last section
-describes. Release 1.2 again changes only metal on M1 to M4, on the layout of
-release 1.1 (run record "Release 1.2 ECO"), and mends the erratum below.
-Release 2.0 is a new RTL revision of release 1.2 with the same function,
-register map and ``ID``, clock-gated where the block idles. It was laid out
-again from synthesis in the frozen outline, with the same pins and M7 bands.
+interface").
 
-Release 2.1 is the current release. It keeps release 2.0's RTL, and its
-synthesis netlist, floorplan and placed DEF are byte for byte those of
-release 2.0, dates aside. The clock trees were built again, and everything
-after them was laid out again, so that every pin of both trees stays within
-60 ps of transition (run record "Release 2.1 layout and sign-off"). The
-whole sign-off run signoff-21-1 passed on the build of commit 17502de, with
-setup +59.9 ps at SS and hold +4.1 ps at FF. The figures of releases 2.0 and
-2.1 in the sections below name their runs, and the ``pgd_top_timing.txt`` of
-each release's build gives its port timing.
+Release 3.0 is the current release. It is release 2.1's design laid out
+again in a compact outline, with a die of 38,229 um2 in place of
+47,953.1 um2 (79.7%). The RTL (freeze 91e1254), function, register map,
+``ID`` (0x50474403), constraints and SRAM macros are those of release 2.1,
+the pins keep their edges and their order, and the M7 bands keep their
+scheme. The floorplan is release 2.1's, scaled to the new core by query (run
+record "Release 3.0 floorplans on the compact outline"). The tree builder no
+longer reads the constraints' clock-path limit, which every step after it
+reads again (run record "Release 3.0 layout and sign-off"). The layout is
+built from commit 1588996, and sign-off level ``pgd_compact`` signs it off.
+The whole sign-off run signoff-30-2 passed, with setup +46.7 ps at SS and
+hold +4.6 ps at FF. Figures on this page come from signoff-30-2, from run
+power-8 (``make power_scenarios`` on release 3.0's routed netlist) and from
+the checks and views of the build of release 3.0, unless another run or
+release is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +46.7
+     - +185.8
+     - +227.0
+     - +14.8
+     - +11.4
+     - +4.6
+   * - ``shift``
+     - +3,877.6
+     - +4,195.8
+     - +4,373.9
+     - +14.8
+     - +11.4
+     - +4.6
+
+The table gives signoff-30-2's worst slack in ps.
+
+Release 1.0 (run release-3, commit 58b7b35, whose layout commit f7feb22
+builds) was the first layout. Releases 1.1 and 1.2 change only metal on M1
+to M4 in the register file (run records "Release 1.1 ECO" and "Release 1.2
+ECO"), and release 1.2 mends the erratum below. Release 2.0 is a new RTL
+revision of release 1.2 with the same function, register map and ``ID``,
+clock-gated where the block idles, laid out again from synthesis in the
+outline that was frozen at RTL freeze. Release 2.1 keeps release 2.0's RTL
+and placement and builds the clock trees again, so that every pin of both
+trees stays within 60 ps of transition (run record "Release 2.1 layout and
+sign-off"). It passed sign-off in run signoff-21-1, with setup +59.9 ps at SS
+and hold +4.1 ps at FF. Release 2.1 stays the released layout of sign-off
+level ``pgd``, and ``make release_rebuild RELEASE=2.1`` rebuilds it from its
+release commit 4f2baf2 (run release-rebuild-3, equal to
+``releases/2.1.sums``).
 
 Outline and pins
 ----------------
 
-The die is 276.642 x 173.340 um, with the core 1.08 um inside it on every
-side (core 274.482 x 171.180 um, frozen at RTL freeze). Signal pins are on
-M4 at the die edge.
+The die is 246.672 x 154.980 um, with the core 1.08 um inside it on every
+side (core 244.512 x 152.820 um), and the LEF gives ``SIZE 246.672 BY
+154.98``. Releases 1.0 to 2.1 have the frozen outline, die 276.642 x
+173.340 um and core 274.482 x 171.180 um. The specification's outline
+section ("Quarry-PGD specification", section "Outline") derives the compact
+one. In signoff-30-2 the block has 99,729 placed cells with 15,250 um2 of
+cell area, which fill 64.8% of the core with the macros, and 706,073 um of
+wire (release 2.1 in signoff-21-1: 99,883 cells, 15,119 um2, 51.3% and
+692,421 um).
+
+Signal pins are M4 rectangles of 0.084 x 0.024 um on the die edge, 208 on
+the west edge and 159 on the east edge (``make check_routed`` on the final
+DEF), in release 2.1's order. Neighbouring
+pins lie 0.720 or 0.768 um apart on the west edge and 0.912 or 0.960 um on
+the east edge (release 2.1: 0.816 or 0.864 um, and 1.056 or 1.104 um). The
+table lists each edge from the top down, with the y of the pin centres in
+the final DEF. The west pins are centred at x = 0.042 um and the east pins
+at x = 246.630 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Count
+     - y (um)
    * - west
-     - ``clk``, ``rst_n``, ``fe_re_*``, ``fe_corr_*``, ``llr_*``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out`` (208 pins)
+     - ``fe_re_*``
+     - 51
+     - 153.180 to 116.604
+   * - west
+     - ``fe_corr_*``
+     - 69
+     - 115.884 to 66.156
+   * - west
+     - ``clk``
+     - 1
+     - 65.436
+   * - west
+     - ``rst_n``
+     - 1
+     - 64.716
+   * - west
+     - ``llr_*``
+     - 52
+     - 63.948 to 26.652
+   * - west
+     - ``scan_en``
+     - 1
+     - 25.932
+   * - west
+     - ``test_mode``
+     - 1
+     - 25.212
+   * - west
+     - ``scan_in``, ``scan_out``
+     - 32
+     - 24.492 to 1.788
    * - east
-     - ``dec_*``, ``pclk``, ``presetn``, ``apb_*`` (159 pins)
+     - ``dec_*``
+     - 76
+     - 152.940 to 81.324
+   * - east
+     - ``pclk``
+     - 1
+     - 80.364
+   * - east
+     - ``presetn``
+     - 1
+     - 79.404
+   * - east
+     - ``apb_*``
+     - 81
+     - 78.444 to 2.028
+
+Telling release 3.0 from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software cannot tell releases 1.2, 2.0, 2.1 and 3.0 apart, because ``ID``,
+the register map and the behaviour of every port are the same. The top tells
+release 3.0 from release 2.1 by its abstract. The LEF's ``SIZE`` is
+246.672 BY 154.98 where release 2.1's is 276.642 BY 173.34, and the pins,
+the M7 bands and the M9 straps lie at other positions. Every one of the
+eleven hand-off files differs from release 2.1's, and ``releases/3.0.sums``
+shares no digest with ``releases/2.1.sums``, so the digests of the delivered
+files tell the two apart as well. In the netlist, the split tree
+buffers of release 3.0 end in ``_cts_split`` where release 2.1's end in
+``_split``, and release 3.0 has 447 spare cells where release 2.1 has 501.
 
 Routing over the block
 ----------------------
@@ -53,17 +166,20 @@ is open in the LEF: its M7 OBS covers only the block's own M7 shapes, which
 are signal wires and the power straps between the bands. M8 and M9 carry the
 block's power straps and pins, and everything else on M1 to M9 is OBS.
 
+The bands keep a third of the block's M7 tracks for the top. In release 3.0
+each band is 8.256 um wide with 129 tracks, at a pitch of 24.667 um, so the
+bands hold 1,290 of the 3,854 M7 tracks (``m7_bands.txt`` of the layout).
+In releases 1.0 to 2.1 each band was 9.280 um wide with 145 tracks, 1,450 of
+4,323.
+
 ``make check_lef_bands`` counts the M7 tracks that the hand-off LEF leaves
 free of OBS and pins, with the spacing of the technology LEF around each
-shape. In the release LEF every one of the 145 tracks of each band is free,
-1,450 of the 4,323 M7 tracks in all, and 87 more between the bands
-(1,537 or 35.6%). Release 2.0's LEF (route-20-3) also leaves every band track
-free, with 84 more between the bands (1,534 or 35.5%), because its own M7
-wiring differs. So does release 2.1's, with 110 more (1,560 or 36.1%, in
-the checks of the build of release 2.1). The check fails when a band has a
-blocked track or when fewer than a third of the tracks are free. The LEF
-that earlier releases wrote kept each band as an obstruction and leaves 67
-tracks (1.6%).
+shape. The check fails when a band has a blocked track or when fewer than a
+third of the tracks are free. In release 3.0's LEF every one of the 129
+tracks of each band is free, with 24 more between the bands, 1,314 of 3,854
+in all (34.1%), so the check passes by 29 tracks. Release 2.1's LEF left
+1,560 of 4,323 free (36.1%), 110 of them between the bands. ``make
+check_routed`` also finds no block wire on a band track in the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -72,63 +188,71 @@ tracks (1.6%).
      - x1 (um)
      - x2 (um)
    * - 1
-     - 9.136
-     - 18.416
+     - 8.176
+     - 16.432
    * - 2
-     - 36.848
-     - 46.128
+     - 32.816
+     - 41.072
    * - 3
-     - 64.496
-     - 73.776
+     - 57.520
+     - 65.776
    * - 4
-     - 92.144
-     - 101.424
+     - 82.160
+     - 90.416
    * - 5
-     - 119.792
-     - 129.072
+     - 106.864
+     - 115.120
    * - 6
-     - 147.504
-     - 156.784
+     - 131.504
+     - 139.760
    * - 7
-     - 175.152
-     - 184.432
+     - 156.208
+     - 164.464
    * - 8
-     - 202.800
-     - 212.080
+     - 180.848
+     - 189.104
    * - 9
-     - 230.448
-     - 239.728
+     - 205.488
+     - 213.744
    * - 10
-     - 258.160
-     - 267.440
+     - 230.192
+     - 238.448
 
 Power
 -----
 
 VDD and VSS come in on M9 straps (1.6 um wide, 21.6 um pitch), which are the
-block's power pins. M8 straps run under them, and M7 straps between the
-bands connect M8 to the M5 and M6 straps of the core grid. The top must
+block's power pins. Release 3.0 has 12 straps of each rail, where release
+2.x has 13. They run from y = 1.071 um to 153.909 um, the VDD straps centred
+at x = 7.68 um and every 21.6 um up to 245.28 um, and the VSS straps at
+x = 5.08 um up to 242.68 um. M8 straps run under them, and M7 straps between
+the bands connect M8 to the M5 and M6 straps of the core grid. The top must
 connect every M9 strap.
 
 Static IR drop at the typical corner, with the workload's activity and the
 stated SRAM power (1.5 mW for each large macro, 0.3 mW for the 64x28) added
-to the macros' own Liberty power, fed from every M9 strap (release 2.1, run
-signoff-21-1):
+to the macros' own Liberty power, fed from every M9 strap:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop
-     - Limit at this level
+     - Worst drop, signoff-30-2
+     - Release 2.1 (signoff-21-1)
+     - Limit
    * - VDD
+     - 7.26 mV (1.04%)
      - 7.09 mV (1.01%)
      - 2%
    * - VSS
+     - 7.11 mV (1.02%)
      - 6.25 mV (0.89%)
      - 2%
 
-The top's own drop to the M9 straps adds to these figures.
+In signoff-30-2 the worst drop of both rails lies at the loop memory
+(``u_ssb.u_loop.u_macro``) in the south-west corner of the block, and in
+signoff-21-1 it lay at the first RE buffer. The top's own drop to the M9
+straps adds to these figures.
 
 The specification sets four power targets at the typical corner (TT,
 0.7 V, 25 C). The block must draw at most 1.60 mW idle. One SSB period of
@@ -139,17 +263,17 @@ workload must stay at or below release 1.2's 44.4 mW. The energy of an SSB
 above the idle power is still reported, but it no longer has a bound.
 
 The table gives the figures in mW. The workload comes from sign-off's power
-check in run signoff-21-1, with the activity of an RTL simulation of the
-bench's ``workload`` test (a paging job with SSB tracking), and its SRAM
-column adds the stated 9.3 mW for the seven macros to their views' own
-6.9 mW. The groups are sign-off's own (``-v`` prints them). Idle and SSB
-tracking come from gate-level simulations of release 2.1's routed netlist in
-run power-7 (``make power_scenarios``) and hold only the SRAM views' own
-power, most of it their flat leakage. The rows of releases 2.0 and 1.2 are
-their routed netlists under today's testbench (runs power-6 and
-release12-power, in the run record "Power of an idle block and of SSB
-tracking"). Every figure that includes the SRAMs is an estimate, because
-their views are typical only.
+check, with the activity of an RTL simulation of the bench's ``workload``
+test (a paging job with SSB tracking), and its SRAM column adds the stated
+9.3 mW for the seven macros to their views' own power. The groups are
+sign-off's own (``-v`` prints them). Idle and SSB tracking come from
+gate-level simulations of the routed netlist in run power-8 (``make
+power_scenarios``) and hold only the SRAM views' own power, most of it their
+flat leakage. Release 2.1's rows come from signoff-21-1 and power-7. The
+rows of releases 2.0 and 1.2 are their routed netlists under today's
+testbench (runs power-6 and release12-power, in the run record "Power of an
+idle block and of SSB tracking"). Every figure that includes the SRAMs is an
+estimate, because their views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +284,25 @@ their views are typical only.
      - Logic
      - SRAMs
      - Total
-   * - workload, sign-off (signoff-21-1)
+   * - workload, sign-off (signoff-30-2)
+     - 5.99
+     - 16.62
+     - 4.71
+     - 16.21
+     - 43.53
+   * - workload, release 2.1 (signoff-21-1)
      - 5.99
      - 16.67
      - 4.57
      - 16.20
      - 43.43
-   * - idle, every clock gate closed, clocks running (power-7)
+   * - idle, every clock gate closed, clocks running (power-8)
+     - 0.300
+     - 0.116
+     - 0.080
+     - 0.902
+     - 1.398
+   * - idle, release 2.1 (power-7)
      - 0.296
      - 0.123
      - 0.089
@@ -184,35 +320,46 @@ their views are typical only.
      - 0.098
      - 0.902
      - 2.857
-   * - SSB tracking alone, one SSB every 3.76 us (simulated, power-7)
-     - 0.559
-     - 0.954
-     - 0.376
+   * - SSB tracking alone, one SSB every 3.76 us (simulated, power-8)
+     - 0.564
+     - 0.943
+     - 0.378
      - 1.259
-     - 3.148
-   * - SSB tracking alone, one SSB every 20 ms (power-7)
+     - 3.145
+   * - SSB tracking alone, one SSB every 20 ms (power-8)
+     - 0.300
+     - 0.116
+     - 0.080
+     - 0.902
+     - 1.398
+   * - SSB tracking alone, one SSB every 20 ms, release 2.1 (power-7)
      - 0.296
      - 0.123
      - 0.089
      - 0.902
      - 1.410
 
-In power-7 one SSB period takes 11.85 nJ with the idle power included
-(2.10 nJ in the clock tree and gates, 3.59 nJ in the registers, 1.42 nJ in
+In power-8 one SSB period takes 11.84 nJ with the idle power included
+(2.12 nJ in the clock tree and gates, 3.55 nJ in the registers, 1.42 nJ in
 the logic and 4.74 nJ in the SRAMs), against the bound of 17.182 nJ. Release
-2.0 takes 12.10 nJ (power-6). Above the idle block one SSB takes 6.55 nJ,
-where release 2.0 takes 6.58 nJ and release 1.2 6.43 nJ. Since release 2.0
-the SSB input's registers are clocked only during an SSB, so their clocking
-is part of each SSB's energy and not of the idle figure. At one SSB every
-20 ms the tracking adds about 0.3 uW, and the block averages 1.410 mW.
+2.1 takes 11.85 nJ (power-7) and release 2.0 12.10 nJ (power-6). Above the
+idle block one SSB takes 6.57 nJ, where release 2.1 takes 6.55 nJ and release
+1.2 6.43 nJ. Since release 2.0 the SSB input's registers are clocked only
+during an SSB, so their clocking is part of each SSB's energy and not of the
+idle figure. At one SSB every 20 ms the tracking adds about 0.3 uW, and the
+block averages 1.398 mW.
 
 In idle, 37 registers on each clock stay clocked (synchronisers, toggles and
 single control flops), and the 25 clock gates (21 on ``clk``, 4 on ``pclk``)
 stop all the others. Besides the clock pins of these registers and gates,
 the idle power is the SRAM views' leakage (0.902 mW), the clock tree above
-the gates and the leakage of the cells. Release 2.1 draws 0.057 mW less than
-release 2.0 in idle, nearly all of it in the clock group, because its trees
-have fewer buffers above the gates (next section).
+the gates and the leakage of the cells. Release 3.0 draws 0.011 mW less than
+release 2.1 in idle. Its registers and logic draw 0.015 mW less, most of it
+leakage, and its routed netlist has 3,992 SLVT cells where release 2.1's has
+4,647 (``make check_routed``). Its clock group draws 0.004 mW more, with 57
+tree buffers above the gates where release 2.1 has 51 (next section). Release
+2.1 drew 0.057 mW less than release 2.0, nearly all of it in the clock
+group, because its trees had fewer buffers above the gates.
 Leakage at SS would be several times these typical figures, and none of the
 simulations has cell delays, so glitch power is left out.
 
@@ -226,17 +373,28 @@ gates, 21 on ``clk`` and 4 on ``pclk``, and feeds the free-running registers
 beside them. The specification's clocking plan ("Clocks, resets and
 crossings", section "Clock gating") gives the gates and the groups of
 registers behind them, and ``doc/images/pgd_clock_tree.png`` shows them in
-the routed layout of release 2.1. The port registers behind gates (the SSB
-input's pin register, the correction port words and the APB read data) are
-balanced with the free ones.
+the routed layout of release 3.0.
+The port registers behind gates (the SSB input's pin register, the correction
+port words and the APB read data) are balanced with the free ones.
 
-In release 2.1 every pin of both trees stays within 60 ps of transition at
-SS and FF in both modes, the buffers, the gates and the register and SRAM
-clock pins alike. ``make check_clock_slew`` on the build of release 2.1 reads
-56.0 ps at worst at SS and 48.5 ps at FF over 21,449 pins, where release 2.0
-had 151 pins over 60 ps at SS (worst 82.0 ps). Sign-off's own clock check
-holds only the register clock pins, at TT, where signoff-21-1 read 42.1 ps
-at worst. The release 2.1 trees differ from release 2.0's in three ways:
+Every pin of both trees stays within 60 ps of transition at SS and FF in
+both modes, the buffers, the gates and the register and SRAM clock pins
+alike. ``make check_clock_slew`` on the build of release 3.0 reads
+56.5 ps at worst at SS, on register clock pins of the APP write data, and
+41.2 ps at FF, on a buffer of the decoder's gated tree, over 21,471 pins in
+either mode (release 2.1: 56.0 ps and 48.5 ps over 21,449 pins, where
+release 2.0 had 151 pins over 60 ps at SS). Sign-off's own clock check holds
+only the register clock pins, at TT, where signoff-30-2 read 42.1 ps at
+worst, as did signoff-21-1.
+
+The trees of release 3.0 are built as release 2.1's, with one change. The
+tree builder aims at its own limit of 60 ps at the register pins, and while
+it builds the tree the clock paths keep the libraries' limit of 320 ps. The
+steps after it read the constraints again and hold 60 ps. With the
+constraints' limit loaded, the builder made 660 buffers on ``clk`` in place
+of 551 on release 3.0's placement, and idle rose to 1.678 mW, over the bound
+(run record "Release 3.0 layout and sign-off"). The trees keep release 2.1's
+SRAM gates and feeds and its sizing of the tree drivers:
 
 * Each of the seven SRAM clock gates is an ``ICGx8DC_ASAP7_75t_SL`` (release
   2.0: ``ICGx4``) placed at its macro's clock pin.
@@ -244,32 +402,38 @@ at worst. The release 2.1 trees differ from release 2.0's in three ways:
   between the gate and the tree. The buffer is named after the gate's instance,
   with underscores for its dots and ``_feed`` at the end, for example
   ``u_ssb_u_re0_u_gate_u_icg_feed``.
-* Twelve inner nets of the decoder's gated tree are split in two, each half
-  driven by its own copy of the driver, and the copies' names end in
-  ``_split``.
+* An inner net of many tree buffers whose loads read too slow at a sizing
+  step is split in two, each half driven by its own copy of the driver. The
+  copy's name tells the step: ``_cts_split`` after the tree,
+  ``_cts_repair_split`` after the repair that follows it and ``_grt_split``
+  after the global route. In release 3.0 ten inner nets of the decoder's
+  gated tree were split, all after the tree, so the final DEF has ten
+  ``*_cts_split`` buffers and none of the other two. Release 2.1 split
+  twelve, and their copies end in ``_split``.
 
-Both trees also came out smaller. The picture counts 38 buffers above the
-gates on ``clk`` and 13 on ``pclk`` (release 2.0: 45 and 19), and the tree
-builder gives the latency of ``clk`` as 280.2 to 291.8 ps (release 2.0:
-298.8 to 313.7 ps).
+The builder made 551 buffers on ``clk`` and 52 on ``pclk`` (release 2.1: 552
+and 38 in its rebuild release-rebuild-3), and it gives the latency of
+``clk`` as 292.1 to 303.8 ps and that of ``pclk`` as 197.9 to 199.8 ps
+(release 2.1: 280.2 to 291.8 ps and 206.8 to 210.5 ps).
+``flow/clock_tree_picture.py`` on the final DEF counts 31 buffers above the
+gates on ``clk`` and 26 on ``pclk`` (release 2.1: 38 and 13).
 
-Both modes of the constraints now carry ``set_max_transition 60
+Both modes of the constraints carry ``set_max_transition 60
 -clock_path [all_clocks]`` (in ps), and so do the hand-off SDC files of
-release 2.1. A top that reads them therefore holds the block's clock pins to
-60 ps as well.
+releases 2.1 and 3.0. A top that reads them therefore holds the block's
+clock pins to 60 ps as well.
 
 The top balances its own tree against the arrival at the port registers,
 the registers that an input reaches or that drive an output. The table gives
 their mean arrival and its spread, from the pin, without the constraints'
-derates, in release 2.1's models of each mode and corner
-(``views/pgd_top_timing.txt`` of the build of release 2.1, whose layout
-signoff-21-1 signed off). The gated port registers are counted with the free
+derates, in release 3.0's models of each mode and corner
+(``views/pgd_top_timing.txt`` of the build of release 3.0). Release 2.1's
+file gives its own table. The gated port registers are counted with the free
 ones. In ``shift`` every scan flop is a port register, because each one lies
-on a chain from ``scan_in`` to ``scan_out``. In signoff-21-1 the port
-registers of ``clk`` in ``func`` lie within 10.8 ps of their mean arrival at
-SS, against sign-off's bar of 47.05 ps (5% of the period). Sign-off's port
-skew over both modes is 13.8 ps, where release 2.0 had 34.1 ps
-(signoff-20-2).
+on a chain from ``scan_in`` to ``scan_out``. In signoff-30-2 the port
+registers of ``clk`` in ``func`` lie within 14.3 ps of the mean clock
+arrival at SS, against sign-off's bar of 47.05 ps (5% of the period).
+Sign-off's port skew over both modes is 18.8 ps (signoff-21-1: 13.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -283,51 +447,51 @@ skew over both modes is 13.8 ps, where release 2.0 had 34.1 ps
    * - ``func``
      - SS
      - ``clk``
-     - 400
-     - 248.9
-     - 237.3 to 253.9
+     - 398
+     - 236.0
+     - 230.9 to 259.2
    * - ``func``
      - SS
      - ``pclk``
      - 266
-     - 171.6
-     - 168.1 to 172.8
+     - 169.0
+     - 167.6 to 169.8
    * - ``func``
      - FF
      - ``clk``
-     - 400
-     - 160.8
-     - 153.0 to 168.4
+     - 398
+     - 153.7
+     - 149.9 to 167.5
    * - ``func``
      - FF
      - ``pclk``
      - 266
-     - 114.5
-     - 112.4 to 115.7
+     - 111.1
+     - 109.6 to 113.6
    * - ``shift``
      - SS
      - ``clk``
      - 19,761
-     - 244.1
-     - 194.1 to 268.3
+     - 246.0
+     - 164.7 to 264.5
    * - ``shift``
      - SS
      - ``pclk``
      - 420
-     - 170.6
-     - 168.1 to 172.8
+     - 168.8
+     - 167.6 to 169.8
    * - ``shift``
      - FF
      - ``clk``
      - 19,761
-     - 159.8
-     - 128.2 to 180.3
+     - 160.1
+     - 111.6 to 172.2
    * - ``shift``
      - FF
      - ``pclk``
      - 420
-     - 114.0
-     - 112.3 to 115.8
+     - 111.1
+     - 109.6 to 113.6
 
 Resets
 ------
@@ -350,7 +514,7 @@ Software that must know the applied correction after an ``rst_n`` reset
 should not trust ``CORR_*`` on these releases until the next
 ``EVENTS.corr_accepted``. Release 1.2 holds the last accepted record there
 once ``STATUS.clk_reset`` reads 0, and reads 0x50474403 in ``ID``.
-Releases 2.0 and 2.1 behave as release 1.2 and read the same ``ID``.
+Releases 2.0, 2.1 and 3.0 behave as release 1.2 and read the same ``ID``.
 
 Port timing
 -----------
@@ -368,9 +532,10 @@ without the driving cell, because the model writer would count the clock
 pin's driver into every arc, and the top times its own drivers. The table
 gives the worst arc of each port group in release 1.0's models, at an ideal
 clock edge and input slew, with the outputs at the loads above. Input setup
-and hold are the models' check values, so a larger value is worse. The
-``pgd_top_timing.txt`` of each later release gives the same table for its
-own models, and release 2.1's replaces release 2.0's.
+and hold are the models' check values, so a larger value is worse. Each
+release's arcs differ, and the ``pgd_top_timing.txt`` among each release's
+hand-off files gives the same table for that release's own models. For
+release 3.0 that is ``views/pgd_top_timing.txt`` of its build.
 
 .. list-table::
    :header-rows: 1
@@ -546,26 +711,26 @@ own models, and release 2.1's replaces release 2.0's.
 
 ``make check_models`` compares every port arc of each model with flat timing
 of the routed block in the router's timer at the same corner and mode, with
-the same SPEF and constraints. All 2,918 port checks of the four models lie
-within 1% or 2 ps (0.7 ps at most). The check fails on the FF model of
-``func`` compared with flat timing at SS, on 714 arcs. On the build of
-release 2.1 the same 2,918 checks lie within 0.6 ps, and the failing case
-finds 719 arcs. Three paths are not compared, because flat timing bounds
-them by the crossings' ``set_max_delay -ignore_clock_latency``, which a
-check arc can't express: ``presetn`` to the ``clk`` registers, ``rst_n`` to
-the ``pclk`` registers and, in ``shift``, ``scan_en`` to the ``pclk``
-synchronisers. The models time them against the
-clock as ordinary inputs.
+the same SPEF and constraints. On the build of release 3.0 all 2,918 port
+checks of the four models lie within 1% or 2 ps (0.53 ps at most), and the
+check fails on the FF model of ``func`` compared with flat timing at SS,
+with 666 faults. Release 1.0's checks lay within 0.7 ps, with 714 arcs in
+the failing case, and release 2.1's within 0.6 ps, with 719. Three paths are
+not compared, because flat timing bounds them by the crossings'
+``set_max_delay -ignore_clock_latency``, which a check arc can't express:
+``presetn`` to the ``clk`` registers, ``rst_n`` to the ``pclk`` registers
+and, in ``shift``, ``scan_en`` to the ``pclk`` synchronisers. The models
+time them against the clock as ordinary inputs.
 
 The router's timer bounds the delay of a cell with state-dependent arcs
 (such as ``AO331x1`` and ``OA331x1``) by the extremes over all its states,
 while the open timer that sign-off runs takes fewer of them. The models
 therefore carry that bound. Read against the open timer's flat timing of the
-same SPEF, the models are pessimistic on a few inputs with deep logic behind
-them (run views-1): at FF, input hold by up to 14.6 ps (``apb_paddr[0]``),
-5.9 ps on ``fe_re_first`` and 2.6 ps on ``dec_ready``, and at SS by up to
-25.4 ps (``apb_paddr[0]``). Outputs and the other inputs agree within
-1.3 ps.
+same SPEF, the models of run views-1 are pessimistic on a few inputs with
+deep logic behind them: at FF, input hold by up to 14.6 ps
+(``apb_paddr[0]``), 5.9 ps on ``fe_re_first`` and 2.6 ps on ``dec_ready``,
+and at SS by up to 25.4 ps (``apb_paddr[0]``). Outputs and the other inputs
+agree within 1.3 ps. No later run repeats this comparison.
 
 Parasitics
 ----------
@@ -574,9 +739,13 @@ The kit gives one set of extraction rules, and sign-off extracts every corner
 with it, so the SS and FF SPEF of a sign-off run are the same. The block
 therefore ships one SPEF, ``pgd_top_rc_nominal.spef``, extracted from the
 final DEF as sign-off extracts it, and both the SS and the FF models rest on
-it. Its total capacitance equals sign-off's (105.2 pF). The router's own
-extraction of the same layout gives 115.2 pF, so the flow's slack figures
-lie a few picoseconds off sign-off's.
+it. In release 3.0 its nets add up to 110.3 pF, which equals sign-off's
+wire capacitance at every corner in signoff-30-2. The router's own
+extraction of the same layout (``6_final.spef``) gives 120.4 pF, so the
+flow's own slack figures differ from sign-off's. The flow's final setup at
+SS in ``func`` is +41.3 ps, against sign-off's +46.7 ps (run record
+"Release 3.0 layout and sign-off"). Release 2.1 had 106.7 pF (signoff-21-1)
+against the router's 116.7 pF (in its rebuild release-rebuild-3).
 
 Scan
 ----
@@ -619,31 +788,27 @@ In functional use both ``scan_en`` and ``test_mode`` must be held at 0.
 
 ``make scan_shift`` shifts a pattern through all 16 chains of the routed
 netlist in the simulator and checks each chain's length and data
-(``tools/scan_shift.sh``). ``make scan_shift_fails`` shows the same run
+(``tools/scan_shift.sh``). On the build of release 3.0 it passed on all 16
+chains and 20,174 flops. ``make scan_shift_fails`` shows the same run
 failing on a netlist with two chains crossed. No ATPG patterns are made
 here.
 
 Spare cells
 -----------
 
-The block carries 501 spare cells for metal-only ECOs, all LVT, with their
+The block carries spare cells for metal-only ECOs, all LVT, with their
 inputs tied low by a ``TIELOx1`` of their cluster and their outputs open.
 The specification's back-end section gives their clusters and the steps of
 an ECO. Placement writes their positions into ``spares.tsv`` beside its
-results. Release 1.1 uses six of them, the ``NAND2x2``, ``NOR2x2`` and
-``AO22x1`` of the core clusters ``spare_core_1_0`` and ``spare_core_1_1``,
-so 495 are left. Release 1.2 uses the ``AO22x1``, ``NAND2x1``, ``INVx2`` and
-``NOR2x1`` of ``spare_ssb_estimator_1`` and ties ``spare_core_1_0_4`` back,
-so 492 are left.
+results.
 
-Release 2.0 places its own spare cells after global placement, with the same
-script (``flow/spares.tcl``). Its RTL holds the changes of releases 1.1 and
-1.2, so the spares that their ECOs used are not used in release 2.0, and
-all of its spares are free. The final DEF of route-20-3 holds 501 spare
-cells in 85 clusters, and in its netlist each of the 416 spares besides
-the tie cells has its inputs tied low and its output open. Release 2.1 keeps
-release 2.0's placement, so its spare cells are the same, and its hand-off
-netlist again holds all 501, 85 of them tie cells.
+Release 3.0 places its own spare cells after global placement, with the same
+script as release 2.0 (``flow/spares.tcl``), and none of them is used. Its
+final DEF holds 447 spare cells in 76 clusters, and in its hand-off netlist
+each of the 371 spares besides the tie cells has its inputs tied low and its
+output open. The script lays the core clusters on a grid of about 45 um,
+which gives 5 by 3 clusters on the compact core where the frozen core had 6
+by 4, so release 3.0 has 54 spare cells fewer than release 2.x.
 
 .. list-table::
    :header-rows: 1
@@ -659,25 +824,33 @@ netlist again holds all 501, 85 of them tie cells.
      - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``INVx1``,
        ``INVx2``, ``BUFx2``, ``AO22x1`` and the tie cell
    * - core grid
-     - 24, 6 by 4
+     - 15, 5 by 3 (release 2.x: 24, 6 by 4)
      - ``NAND2x2``, ``NOR2x2``, ``INVx2``, ``BUFx2``, ``AO22x1`` and the
        tie cell
+
+Releases 1.0 to 1.2 carry 501 spare cells. Release 1.1 uses six of them,
+the ``NAND2x2``, ``NOR2x2`` and ``AO22x1`` of the core clusters
+``spare_core_1_0`` and ``spare_core_1_1``, and release 1.2 uses the
+``AO22x1``, ``NAND2x1``, ``INVx2`` and ``NOR2x1`` of
+``spare_ssb_estimator_1`` and ties ``spare_core_1_0_4`` back, so 492 are
+left. Releases 2.0 and 2.1 hold the changes of those ECOs in their RTL and
+place 501 spare cells of their own in 85 clusters, all of them free.
 
 Hand-off files
 --------------
 
-``make views`` writes the files of release 2.1 into ``build/back/views``,
+``make views`` writes the files of release 3.0 into ``build/back/views``,
 and the GDS into ``build/back/final``. Their digests are in
-``releases/2.1.sums``, which ``make release21_table`` wrote from the build of
-release 2.1, and ``make check_release21`` compares a build with it. Earlier
-releases are built from their own commits. ``make release_rebuild
-RELEASE=1.2`` exports commit 022c9ae and builds releases 1.0, 1.1 and 1.2
-there, in its ``build/back``, ``build/eco1`` and ``build/eco2``, and
-``RELEASE=2.0`` exports commit f7ec49f and builds release 2.0. Each release
-has its own table in ``releases/``, and the release notes ("Release notes")
-give the checksums in that release's section. Release 1.2's files are of the
-same kinds as release 1.1's, and those of releases 2.0 and 2.1 are of the
-same kinds again. The table names the files as release 2.1 has them under
+``releases/3.0.sums``, which ``make release30_table`` wrote from the build
+of commit 1588996, and ``make check_release30`` compares a build with it.
+Earlier releases are built from their own commits. ``make release_rebuild
+RELEASE=2.1`` exports commit 4f2baf2 and rebuilds release 2.1, and
+``RELEASE=2.0`` exports commit f7ec49f and builds release 2.0.
+``RELEASE=1.2`` exports commit 022c9ae and builds releases 1.0, 1.1 and 1.2
+there, in its ``build/back``, ``build/eco1`` and ``build/eco2``. Each release
+has its own table in ``releases/``. Release 1.2's files are of the same
+kinds as release 1.1's, and those of releases 2.0 to 3.0 are of the same
+kinds again. The table names the files as release 3.0 has them under
 ``build/back``.
 
 .. list-table::
@@ -700,13 +873,14 @@ same kinds again. The table names the files as release 2.1 has them under
    * - ``views/pgd_top_shift_ss.lib``, ``views/pgd_top_shift_ff.lib``
      - timing models of mode ``shift``, with the scan ports and ``scan_en``
    * - ``views/pgd_func.sdc``, ``views/pgd_shift.sdc``
-     - releases 1.1 to 2.1: constraints of each mode, each complete in
+     - releases 1.1 to 3.0: constraints of each mode, each complete in
        itself. They hold the periods as numbers and count the port budgets
        from a reference pin, the register nearest the mean clock arrival of
        this layout at SS and FF. They keep the ``BUFx4_ASAP7_75t_L`` driving
-       cell, behind which the budgets were signed off. Releases 2.0 and 2.1
-       name registers of their own layouts as reference pins, and release
-       2.1's also limit every clock pin to 60 ps of transition.
+       cell, behind which the budgets were signed off. Releases 2.0 to 3.0
+       name registers of their own layouts as reference pins, and those of
+       releases 2.1 and 3.0 also limit every clock pin to 60 ps of
+       transition.
    * - ``views/pgd_func.sdc``, ``views/pgd_shift.sdc``,
        ``views/pgd_common.sdc``
      - release 1.0: constraints of both modes, as signed off. They read the
@@ -715,35 +889,17 @@ same kinds again. The table names the files as release 2.1 has them under
        cannot read them as they are. Release 1.1 replaces them.
    * - ``views/pgd_top_timing.txt``
      - clock insertion at the port registers and the worst port arcs of each
-       model, from which this page's tables are taken
+       model, from which this page's tables of release 3.0 are taken
 
-Software cannot tell releases 1.2, 2.0 and 2.1 apart, because ``ID``, the
-register map and the behaviour of every port are the same. The top tells
-them apart by the hand-off files, by the netlist and by the idle power.
-
-Release 2.1 shares release 2.0's placement but not its clock trees or its
-routing, so every one of its hand-off files differs from release 2.0's, as
-``releases/2.1.sums`` and ``releases/2.0.sums`` show. In release 2.1's
-netlist the seven SRAM clock gates are ``ICGx8DC_ASAP7_75t_SL`` cells, where
-release 2.0's has ``ICGx4_ASAP7_75t_SL``, and each has a feed buffer whose
-name ends in ``_feed``, such as ``u_ssb_u_re0_u_gate_u_icg_feed``. Release
-2.0's netlist has no such buffer. Under today's testbench release 2.1 draws
-1.409 mW idle (power-7) and release 2.0 1.466 mW (power-6).
-
-Release 2.0's netlist has clock gate instances that release 1.2's lacks,
-such as ``u_ssb.u_input.u_pin_gate.u_icg`` and
-``u_apb.u_registers.u_config_gate.u_icg``, and release 1.2 draws 2.857 mW
-idle (release12-power). Release 2.0 is a new layout and not an ECO of
-release 1.2, so its GDS, LEF, netlist, SPEF and models all differ from
-release 1.2's (``releases/1.2.sums`` against ``releases/2.0.sums``). The
-pins, outline, M7 bands and pin sides of releases 2.0 and 2.1 are those of
-the earlier releases, because the floorplan scripts are unchanged.
-
-The SRAMs have typical-only timing and power views. Every path into or out of
-them is derated by 10% in place of 5% and is an estimate at SS and FF, and so
-are the models' arcs that pass through them (none of the port arcs does, since
-every port is registered). All power and IR drop figures include the SRAMs
-and are estimates.
+Release 3.0's SDC files count the budgets of ``clk`` from
+``u_pager.u_derate.cache[209]$_DFFE_PP_/CLK`` and those of ``pclk`` from
+``u_apb.u_registers.cfg_loop_coupling[2]$_DFFE_PP_/CLK``. The SDC writer
+gives the mean arrival over all registers of each clock as 260.6 ps at SS
+and 165.2 ps at FF on ``clk``, and 184.7 ps and 117.0 ps on ``pclk``. In the
+checks of the build of release 3.0 both files passed ``make
+check_views_sdc`` with 365 port delays each. Release 2.1's files counted
+from other registers of its own layout, whose mean arrivals were 254.3 ps
+and 163.6 ps on ``clk`` and 185.3 ps and 119.0 ps on ``pclk``.
 
 The release 1.1 constraints were read with the views netlist in a plain
 OpenSTA session with no error, every port delayed and no unconstrained
@@ -752,10 +908,23 @@ every internal path as sign-off's constraints do. Port paths differ by up
 to 1.65 ps at FF, because sign-off picks the reference pin at each corner
 and these files name one pin for both corners.
 
-Release 2.1's SDC files count the budgets of ``clk`` from
-``u_pager.u_dec.u_app_mem.app_write_q[182]$_DFF_P_/CLK`` and those of
-``pclk`` from ``u_apb.u_registers.prdata[17]$_DFFE_PP_/CLK``. The SDC writer
-gives the mean arrival over all registers of each clock as 254.3 ps at SS
-and 163.6 ps at FF on ``clk``, and 185.3 ps and 119.0 ps on ``pclk``. In the
-checks of the build of release 2.1 both files passed ``make
-check_views_sdc`` with 365 port delays each.
+The SRAMs have typical-only timing and power views. Every path into or out of
+them is derated by 10% in place of 5% and is an estimate at SS and FF, and so
+are the models' arcs that pass through them (none of the port arcs does, since
+every port is registered). All power and IR drop figures include the SRAMs
+and are estimates.
+
+Earlier releases are told apart in the same way as release 3.0 from release
+2.1. Release 2.1 shares release 2.0's placement but not its clock trees or
+its routing, so every one of its hand-off files differs from release 2.0's
+(``releases/2.1.sums`` against ``releases/2.0.sums``). Its netlist has the
+``ICGx8DC_ASAP7_75t_SL`` SRAM gates and their ``_feed`` buffers, where
+release 2.0's has ``ICGx4_ASAP7_75t_SL`` gates and no feed buffer. Release
+2.0's netlist has clock gate instances that release 1.2's lacks, such as
+``u_ssb.u_input.u_pin_gate.u_icg`` and
+``u_apb.u_registers.u_config_gate.u_icg``. Release 2.0 is a new layout and
+not an ECO of release 1.2, so its GDS, LEF, netlist, SPEF and models all
+differ from release 1.2's (``releases/1.2.sums`` against
+``releases/2.0.sums``), while its pins, outline and M7 bands are release
+1.2's. Under today's testbench release 2.1 draws 1.409 mW idle (power-7),
+release 2.0 1.466 mW (power-6) and release 1.2 2.857 mW (release12-power).

@@ -133,7 +133,8 @@ driver placed beside it, which adds no stage. Made larger, such drivers
 loaded the net above over the limit, and copies moved to their halves'
 centres lengthened it. The step repeats with a new global route until
 nothing changes, at most four rounds; in release 2.1 it made 252 drivers
-larger and split twelve nets, in three rounds. The settings are
+larger and split twelve nets, in three rounds, and in release 3.0 192 drivers
+and ten nets, in four rounds. The settings are
 ``PGD_CLOCK_SIZING_SLEW``, ``PGD_CLOCK_SPLIT_LOADS`` and
 ``PGD_CLOCK_SIZES`` in ``flow/config_back.mk``, and ``make clock_slew_grt``
 prints the slews of the global-routed tree.
@@ -396,3 +397,32 @@ Sign-off reads +26.6 ps of setup slack and +6.1 ps of hold slack on this
 layout, and its size, electrical, slack and routing checks pass. The whole back
 end, from the placed design to the views, takes about three minutes on four
 cores.
+
+Release 3.0 runs the same back end on the compact outline (run record
+"Release 3.0 layout and sign-off", layout of commit 1588996). The builder
+made 551 buffers for ``clk`` with a latency of 292 to 304 ps at SS, the
+sizing step then made 192 drivers larger and split ten nets, and the repairs
+added 2,128 hold cells after the tree and 1,395 at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - Global route
+     - Final
+   * - worst setup slack
+     - +42.0
+     - +31.1
+     - +41.3
+   * - worst hold slack
+     - +5.6
+     - +5.2
+     - +5.0
+   * - cell and macro area (um2)
+     - 23,882
+     - 24,218
+     - 24,218
+
+Sign-off reads +46.7 ps of setup slack and +4.6 ps of hold slack on it
+(signoff-30-2).

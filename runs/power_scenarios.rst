@@ -483,6 +483,48 @@ on ``pclk``, against 45 and 19), which took 0.056 mW off the clock in idle
 (``runs/release21.rst``). ``power_scenarios_fails`` passed on the same
 build, with the open copy of this netlist failing all three bounds.
 
+power-8
+-------
+
+Release 3.0's layout (the build of commit 1588996, signed off in
+signoff-30-2, ``releases/3.0.sums``), by the default ``make power_scenarios``
+in the main build, with the same bounds:
+
+.. code-block:: text
+
+   period energy 11.8365 nJ over 4000 cycles, bound 17.182 nJ
+   average 1.3983 mW at one SSB every 20 ms, bound 1.60 mW
+   idle power 1.3980 mW, bound 1.60 mW
+   power_scenarios: done
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (power-7)
+     - Release 3.0 (power-8)
+   * - Idle power (mW)
+     - 1.4093
+     - 1.3980
+   * - Clock group in idle (mW)
+     - 0.2958
+     - 0.2998
+   * - One SSB period of 4,000 cycles (nJ)
+     - 11.8503
+     - 11.8365
+   * - Average at one SSB every 20 ms (mW)
+     - 1.4096
+     - 1.3983
+   * - One SSB above idle (nJ)
+     - 6.5458
+     - 6.5746
+
+The same target on compact-A2, whose tree builder read the constraints'
+clock-path limit, gave 1.6779 mW idle and 13.0125 nJ a period and failed the
+idle and average bounds; its clock group drew 0.5596 mW in idle (run record
+"Release 3.0 layout and sign-off"). ``power_scenarios_fails`` passed on the
+build of release 3.0.
+
 The check
 ---------
 

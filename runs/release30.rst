@@ -118,7 +118,7 @@ both modes with 21,471 pins, worst 56.5 ps at SS and 41.2 ps at FF;
 ``make power_scenarios`` (power-8) gave 1.398 mW idle, 11.84 nJ a period and
 1.398 mW on average at one SSB every 20 ms; ``make check_routed`` found the
 lane registers within 0.27 um of their sites, 1,290 of the 3,854 M7 tracks
-free in the ten bands and 6.5% SLVT cells; the models, the hand-off SDC, the
+free in the ten bands and 4.0% SLVT cells; the models, the hand-off SDC, the
 LEF's bands, scan shift and the equivalence of the placed netlist passed,
 each check also failing on its faulty copy. The wire length grew by 2%
 although the die shrank by 20%, because most of it is local wiring between
