@@ -73,7 +73,10 @@ proc report_class {label side from to} {
     set arrival [get_property $point arrival]
     if {$last ne ""} {
       set pin [get_property $point pin]
-      set cell [get_cells -quiet -of_objects $pin]
+      # A port's pin has no cell, and on a port whose net was renamed the query fails outright.
+      if {[catch {get_cells -quiet -of_objects $pin} cell]} {
+        set cell ""
+      }
       set master [expr {$cell eq "" ? "port" : [get_property $cell ref_name]}]
       lappend stages [list [expr {$arrival - $last}] "[get_full_name $pin] ($master)"]
     }
