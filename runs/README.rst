@@ -661,3 +661,13 @@ named in the last column.
      - -
      - -
      - ``release30.rst``
+   * - paths-30-1
+     - 1588996
+     - worst paths of release 3.0's layout, clock gate enables among them
+     - +46.7
+     - 0
+     - +4.6
+     - -
+     - -
+     - -
+     - ``worst_paths.rst``

@@ -1,6 +1,34 @@
 Worst paths
 ===========
 
+Release 3.0
+-----------
+
+Run paths-30-1 is ``make worst_paths`` on release 3.0's layout (the build of
+commit 1588996 that signoff-30-2 judged), with the views' SPEF. Slack in ps:
+
+.. code-block:: text
+
+   func at SS: worst slack max 46.6696, min 14.7538
+   func at FF: worst slack max 226.9658, min 4.5994
+   shift at SS: worst slack max 3877.6147, min 14.7538
+   == register to register (max), func SS
+         46.7 ps  u_ssb.u_estimator.u_correlator.square_in[1]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_correlator.metric[25]$_DFFE_PP_/D
+   == clock gate enables (max), func SS
+        231.2 ps  fe_corr_ready -> u_ssb.u_corr_gate.u_icg/ENA
+        295.8 ps  u_ssb.u_input.pin_first$_DFFE_PP_/QN -> u_ssb.u_input.u_pin_gate.u_icg/ENA
+   == all endpoints (min), func FF
+          4.6 ps  u_pager.u_dec.g_lane[19].u_lane.final_signs[7]$_DFFE_PP_/QN -> u_pager.u_dec.g_lane[3].u_lane.final_signs[4]$_DFFE_PP_/SI
+   == clock gate enables (min), func FF
+         52.0 ps  fe_re_valid -> u_ssb.u_input.u_pin_gate.u_icg/ENA
+
+The worst setup path is again the correlator's square to metric, now 13 ps
+closer than in release 2.1, and the largest stage on it is a full adder's sum
+(121.7 ps). The worst hold is a scan hop between two lanes' registers. The
+gate enables keep their margins (+231 ps setup, +52 ps hold). The first run
+stopped in the register-to-output class at a port whose net had been renamed,
+and ``flow/worst_paths.tcl`` now passes such a stage as a port.
+
 Release 2.1
 -----------
 
