@@ -330,6 +330,48 @@ data gate's enable is the one the reviewer worked through, except the skid
 word's, which now opens only around a stall. The lockstep benches cover both
 versions.
 
+Release 2.1 findings
+--------------------
+
+Three faults were found in release 2.1's specification and flow after its
+release, before release 3.0 was laid out. Release 3.0 mends each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 28
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+   * - 1
+     - The specification's memory table put APP lanes 0 to 31 in ``u_app0``
+       and 32 to 63 in ``u_app1``, as the plan at 64 lanes had them, while
+       the RTL at 48 lanes puts lanes 0 to 23 and 24 to 47 there, 192 of
+       each word's 256 bits. Paging figures also still counted 64 lanes.
+     - The memory table, the check-node memory's word layout and the paging
+       figures (largest block TBS 360 and 368 at Zc 48) follow the RTL.
+     - The RTL's wrappers and the model, read against the text; the paging
+       cases 0 and 1 at TBS 360
+   * - 2
+     - The layout flow read the constraints without the clock transition
+       limit at every stage, so that only the project's check and sign-off
+       held it.
+     - Every step reads the limit except the tree builder, and the tree is
+       sized again after each repair. A run showed why the builder is left
+       out: with the limit it built a larger tree and idle power broke its
+       bound.
+     - compact-A2 and compact-G (run record "Release 3.0 layout and
+       sign-off"), ``make check_clock_slew``
+   * - 3
+     - Hold at FF read +4.1 ps at sign-off where the flow had reported
+       +8.0 ps, and the figures were not compared.
+     - ``make slack_compare`` sets the flow's and sign-off's slack side by
+       side by mode and corner. The +8.0 ps was the global route's figure,
+       where hold is repaired, and the routed block's own reads within
+       1.2 ps of sign-off. The margins' reasons are in the flow settings.
+     - slack-30, for releases 3.0 and 2.1
+
 The surviving mutant
 --------------------
 
