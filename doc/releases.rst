@@ -1,10 +1,102 @@
 Release notes
 =============
 
-``pgd_top`` has five releases. Release 1.0 is the first layout, releases
+``pgd_top`` has six releases. Release 1.0 is the first layout, releases
 1.1 and 1.2 are metal-only ECOs on it, each on the routed database of the
-release before, release 2.0 is a new RTL revision laid out again, and
-release 2.1 is release 2.0's RTL and placement with new clock trees.
+release before, release 2.0 is a new RTL revision laid out again, release
+2.1 is release 2.0's RTL and placement with new clock trees, and release 3.0
+is release 2.1's design in a die 20% smaller.
+
+Release 3.0
+-----------
+
+Release 3.0 has release 2.1's RTL (freeze 91e1254), function, register map
+and ``ID`` (0x50474403), constraints with their 60 ps clock transition limit,
+macros and pins, and it was laid out again from the floorplan in a compact
+outline: core 244.512 x 152.820 um, die 246.672 x 154.980 um, 38,229 um2
+against release 2.1's 47,953 um2 (79.7%). The specification's outline
+section ("Quarry-PGD specification", section "Outline") derives it from
+release 2.1's synthesis, placement and routing. Six floorplans were judged
+at global route with the clock tree in, and release 2.1's arrangement,
+scaled to the new core by the same scripts, routed clean with the best
+slack (run record "Release 3.0 floorplans on the compact outline").
+
+Two things changed in the flow. Every step now reads the constraints with
+the clock transition limit, and the tree is sized again after the repair
+that follows the tree and after the repair at global route, so that the
+flow's own repairs hold the limit. The tree builder itself does not see the
+limit, because with it the builder built a larger tree that raised idle
+power to 1.678 mW, over the bound of 1.60 mW (run record "Release 3.0 layout
+and sign-off"). Release 3.0 idles at 1.398 mW, takes 11.84 nJ for an SSB
+period and averages 1.398 mW at one SSB every 20 ms (run power-8).
+
+The layout of commit 1588996 passed the whole sign-off run of level
+``pgd_compact`` (signoff-30-2, ``SIGNOFF PASS``, with ``--record``): setup
++46.7 ps at SS, hold +4.6 ps at FF, 43.5 mW on the workload, IR drop 1.04%,
+clock slew 42.1 ps at the register pins and port skew 18.8 ps. Every pin of
+both trees stays within 56.5 ps at SS and 41.2 ps at FF (``make
+check_clock_slew``). Nothing is pending. The release run release-30, ``make
+signoff SIGNOFF_ARGS="--release -v"`` in a clean checkout of commit a995a07,
+rebuilt release 3.0 from the RTL in 45 minutes, found every file equal to the
+table below, passed every own check with its faulty copy and gave ``SIGNOFF
+PASS`` of ``pgd_compact`` with the release bars (29 checks, the record within
+its bounds).
+
+Release 2.1 stays the released layout of level ``pgd``. ``make
+release_rebuild RELEASE=2.1`` rebuilds it from commit 4f2baf2, and in a
+clean checkout it came out equal to ``releases/2.1.sums``
+(release-rebuild-3).
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``releases/3.0.sums`` holds this table, written from the build of commit
+1588996 by ``make release30_table``, and ``make signoff`` compares every
+rebuild with it (``make check_release30``). The files have the names and
+kinds of release 2.1's, and every digest differs from release 2.1's. The
+top tells the two releases apart by the LEF's size and pins, since software
+sees no difference ("Integration notes").
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/back``
+     - Use
+     - Digest
+   * - ``final/pgd_top.gds``
+     - layout (SRAMs as empty cells of their LEF names)
+     - GDS digest without dates: ``23218badd24603bdde565ae658746a6f1dd1bdd38b4648fecdfd8538aeec9134``
+   * - ``views/pgd_top.lef``
+     - abstract, M7 bands open
+     - SHA-256: ``28a171becffffb51611f4b381fa4f2fae2ffcaa79281039b446012f17cdd0d18``
+   * - ``views/pgd_top.v``
+     - routed netlist
+     - SHA-256: ``dec5a2e3279dfc82de39e23e3a24e3a643535105bd900058f1310f4a54d59dd6``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - parasitics, one RC set for every corner
+     - SHA-256 without the ``*DATE`` line: ``681ce04f8fc243989ebc57cd55bba2188e4ee818672e4fac1ab0d30463564234``
+   * - ``views/pgd_top_func_ss.lib``
+     - model, mode func, SS
+     - SHA-256: ``90c005bb4ffb4595e8085676dee545c6b061bfcc6f8b9e52eb7aef6db44c7bfa``
+   * - ``views/pgd_top_func_ff.lib``
+     - model, mode func, FF
+     - SHA-256: ``58572de0b818940bfff3e6d059547115ae21047246f85e6ed6a3a5055657be3c``
+   * - ``views/pgd_top_shift_ss.lib``
+     - model, mode shift, SS
+     - SHA-256: ``9e7090395df45fda8584cc2bf25fa91a10ac072edfe1f7aec7ffc64c3bfeb0b7``
+   * - ``views/pgd_top_shift_ff.lib``
+     - model, mode shift, FF
+     - SHA-256: ``f710cb089c2f2b63345c16e12d0103ed7460d4166609718cae66c0932199d08f``
+   * - ``views/pgd_func.sdc``
+     - constraints, mode func, standing alone
+     - SHA-256: ``efa1532e3201d57fde788406083538481e241ce6929bc2f2da4a59ac9139065f``
+   * - ``views/pgd_shift.sdc``
+     - constraints, mode shift, standing alone
+     - SHA-256: ``9d053c0351931c13f22930142c78632bf3658b85013658b7c3c59f47a8b56233``
+   * - ``views/pgd_top_timing.txt``
+     - clock insertion and port timing tables
+     - SHA-256: ``071f726b1a563333bfdc55ce2bfa6d07e2e78a8ef888b7416fb555d6927751ea``
+
 
 Release 2.1
 -----------

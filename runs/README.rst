@@ -671,3 +671,13 @@ named in the last column.
      - -
      - -
      - ``worst_paths.rst``
+   * - release-30
+     - a995a07
+     - clean checkout: release 3.0 rebuilt from RTL, equal to its table, whole sign-off of ``pgd_compact`` with ``--release``: SIGNOFF PASS
+     - +46.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 24,068 (sign-off)
+     - ``release30.rst``

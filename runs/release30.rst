@@ -124,6 +124,23 @@ each check also failing on its faulty copy. The wire length grew by 2%
 although the die shrank by 20%, because most of it is local wiring between
 the lanes, the QSN and the memory slices, which the outline does not change.
 
+Release run
+-----------
+
+Run release-30 is ``make signoff SIGNOFF_ARGS="--release -v"`` in a clean
+clone of commit a995a07, its ``build`` a link into ``/var/cache``. It rebuilt
+release 3.0 from the RTL, ran every own check with its faulty copy, found the
+eleven hand-off files equal to ``releases/3.0.sums`` and ran the sign-off
+command with the release bars, in 45 minutes (17:27 to 18:12):
+
+.. code-block:: text
+
+   check_release PASSED: build/back equals releases/3.0.sums, 11 files
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pgd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-30-2's (setup +46.7 ps, hold +4.6 ps, 43.53 mW).
+
 Flow and sign-off slack
 -----------------------
 

@@ -12,6 +12,7 @@ commit 1588996 that signoff-30-2 judged), with the views' SPEF. Slack in ps:
    func at SS: worst slack max 46.6696, min 14.7538
    func at FF: worst slack max 226.9658, min 4.5994
    shift at SS: worst slack max 3877.6147, min 14.7538
+   shift at FF: worst slack max 4373.8496, min 4.5994
    == register to register (max), func SS
          46.7 ps  u_ssb.u_estimator.u_correlator.square_in[1]$_DFFE_PP_/QN -> u_ssb.u_estimator.u_correlator.metric[25]$_DFFE_PP_/D
    == clock gate enables (max), func SS

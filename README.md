@@ -11,76 +11,83 @@ streams the transport block out. It runs at 1.0627 GHz (941 ps) with about
 
 ![Floorplan of pgd_top](doc/images/pgd_floorplan.png)
 
-*Release 2.1 (274.5 x 171.2 um core), drawn by `flow/floorplan_picture.py`
-(`make floorplan_picture`) from the routed DEF of commit `17502de` without
+*Release 3.0 (244.5 x 152.8 um core), drawn by `flow/floorplan_picture.py`
+(`make floorplan_picture`) from the routed DEF of commit `1588996` without
 its wiring: the RE buffers, loop state and SSB engine in the west, the
 decoder lanes around the APP and check-node macros, the QSN and the paging
 chain below them, and the M7 bands kept for the top hatched. The clock gates
 and the registers they feed are in `doc/images/pgd_clock_tree.png`
 (`make clock_tree_picture`).*
 
-**Status: release 2.1 is signed off, and nothing is pending.** Release 2.1
-is release 2.0's clock-gated RTL and placement with both clock trees rebuilt
-to 60 ps at every pin at the slow corner, a limit that its constraints now
-state. The layout of commit `17502de` gave `SIGNOFF PASS` in the whole
-sign-off run (signoff-21-1), and every target below is met, the SSB power
-now measured over the SSB's period. The release run (release-21, `make
-signoff SIGNOFF_ARGS="--release -v"` in a clean checkout of commit
-`4f2baf2`) rebuilt it equal to `releases/2.1.sums` and gave `SIGNOFF PASS`
-with the release bars, and the history of releases 1.0 to 2.0 is in
-`doc/releases.rst`.
+**Status: release 3.0 is signed off, and nothing is pending.** Release 3.0
+is release 2.1's RTL, constraints and floorplan in a compact outline whose
+die is 38,229 um2, 20.3% smaller than release 2.1's, and it holds every
+target of release 2.1 (whole sign-off run signoff-30-2 of level
+`pgd_compact` on the layout of commit `1588996`, `SIGNOFF PASS`). The release run release-30 (`make signoff
+SIGNOFF_ARGS="--release -v"` in a clean checkout of commit `a995a07`)
+rebuilt it equal to `releases/3.0.sums` and gave `SIGNOFF PASS` with the
+release bars.
+Release 2.1 stays the released layout of level `pgd`, rebuilt equal to
+`releases/2.1.sums` from its own commit (release-rebuild-3), and the history
+of all releases is in `doc/releases.rst`.
 
 ## Targets and results
 
-Release 2.1's figures come from signoff-21-1, power-7 and `make
-check_clock_slew` on the layout of commit `17502de`, release 2.0's from
-signoff-20-2, power-6 and route-20-3 (commit `82e15ed`). Each run has a
-record in `runs/`.
+Release 3.0's figures come from signoff-30-2, power-8, paths-30-1 and the
+project's checks on the build of commit `1588996`, release 2.1's from
+signoff-21-1, power-7 and paths-21-1 on the layout of commit `17502de`. Each
+run has a record in `runs/`. Figures that rest on the SRAMs' typical-only
+views are estimates.
 
-| Target | Required | Release 2.0 | Release 2.1 | Run (2.1) |
+| Target | Required | Release 2.1 | Release 3.0 | Run (3.0) |
 |---|---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 at 941 ps | +44.4 ps | +59.9 ps | signoff-21-1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +6.6 ps | +4.1 ps | signoff-21-1 |
-| APB clock 100 MHz, scan shift 100 MHz with `scan_en` timed | slack >= 0 in both modes | met | met; shift +3.25 ns setup, +4.1 ps hold | signoff-21-1 |
-| Clock gate enables | setup and hold met | +214 ps setup, +29 ps hold | +232 ps setup (`fe_corr_ready`), +48 ps hold | paths-21-1 |
-| Clock slew at register pins at TT (60 ps), port-register skew (47 ps) | as locked | 42.7 ps, 34.1 ps | 42.1 ps, 13.8 ps | signoff-21-1 |
-| Clock slew at every tree pin (buffers, gates, register and SRAM pins), both modes, SS | <= 60 ps, in the SDC since 2.1 | 151 pins over, worst 82.0 ps | 0 pins over, worst 56.0 ps | `make check_clock_slew`, signoff-21-1 (electrical) |
-| The same at FF | <= 60 ps | 57.0 ps | 48.5 ps | `make check_clock_slew` |
-| Idle power, TT 0.7 V 25 C, typical SRAM views | <= 1.60 mW | 1.466 mW | 1.409 mW | power-7 |
-| One SSB period of `ssb_track` (4,000 cycles, idle included) | <= 17.182 nJ (release 1.2's) | 12.10 nJ | 11.85 nJ | power-7 |
-| Average at one SSB every 20 ms | <= 1.60 mW | 1.466 mW | 1.410 mW | power-7 |
-| One SSB above idle (for information, no bound since 2.1) | - | 6.58 nJ | 6.55 nJ | power-7 |
-| Workload power (sign-off) | <= 44.4 mW | 43.5 mW | 43.4 mW | signoff-21-1 |
-| Static IR drop, 1.5 / 0.3 mW in the SRAMs | <= 2% a rail | 1.01% | 1.01% (7.1 mV) | signoff-21-1 |
-| DRC, LVS, routing | clean | clean | 0 DRC and router violations, LVS clean | signoff-21-1 |
-| Outline frozen at RTL freeze | die 47,953.0 to 47,953.3 um2 | 47,953.1 um2 | 47,953.1 um2 (276.642 x 173.340 um) | signoff-21-1 |
+| Die area | <= 38,360 um2 for 3.0 (80% of 2.1's); 2.1 frozen at RTL freeze | 47,953.1 um2 (276.642 x 173.340 um) | 38,229.2 um2 (246.672 x 154.980 um) | signoff-30-2 |
+| Core area | 1.6:1 | 46,985.8 um2 (274.482 x 171.180 um) | 37,366.3 um2 (244.512 x 152.820 um) | signoff-30-2 |
+| Utilisation (cells and macros over the core) | - | 45.9% at synthesis, 51.3% placed | 57.8% at synthesis, 64.8% placed | `make place`, compact-G |
+| Placed cells, cell area | ceiling 100,000 synthesized cells | 99,883, 15,119 um2 (88,954 synthesized) | 99,729, 15,250 um2 (88,629 synthesized) | signoff-30-2 |
+| Wire length | - | 692,421 um | 706,073 um | signoff-30-2 |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 at 941 ps | +59.9 ps | +46.7 ps | signoff-30-2 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.1 ps | +4.6 ps | signoff-30-2 |
+| APB clock 100 MHz, scan shift 100 MHz with `scan_en` timed | slack >= 0 in both modes | met; shift +3.25 ns setup | met; shift +3.88 ns setup, +4.6 ps hold | signoff-30-2 |
+| Clock gate enables | setup and hold met | +232 ps setup, +48 ps hold | +231 ps setup (`fe_corr_ready`), +52 ps hold | paths-30-1 |
+| Clock slew at register pins at TT | <= 60 ps | 42.1 ps | 42.1 ps | signoff-30-2 |
+| Port-register skew | <= 47 ps | 13.8 ps | 18.8 ps | signoff-30-2 |
+| Clock slew at every tree pin (buffers, gates, register and SRAM pins), both modes, SS | <= 60 ps, in the SDC | 0 pins over, worst 56.0 ps | 0 of 21,471 pins over, worst 56.5 ps | `make check_clock_slew` |
+| The same at FF | <= 60 ps | 48.5 ps | 41.2 ps | `make check_clock_slew` |
+| Idle power, TT 0.7 V 25 C, typical SRAM views | <= 1.60 mW | 1.409 mW | 1.398 mW | power-8 |
+| One SSB period of `ssb_track` (4,000 cycles, idle included) | <= 17.182 nJ (release 1.2's) | 11.85 nJ | 11.84 nJ | power-8 |
+| Average at one SSB every 20 ms | <= 1.60 mW | 1.410 mW | 1.398 mW | power-8 |
+| Workload power (sign-off) | <= 44.4 mW | 43.43 mW | 43.53 mW | signoff-30-2 |
+| Static IR drop, 1.5 / 0.3 mW in the SRAMs | <= 2% a rail | 1.01% (7.1 mV) | 1.04% (7.3 mV) VDD, 1.02% VSS | signoff-30-2 |
+| DRC, LVS, routing | clean | clean | 0 DRC and router violations, LVS clean | signoff-30-2 |
 | Decoder iteration | <= 800 cycles | 551 | 551 | bench `workload` |
 | SSB record after the last RE | <= 2,000 cycles | 569 | 569 | bench `workload` |
 | Loop convergence in four bursts, from 2 kHz and 16 samples | < 50 Hz, < 1 sample | 3.4 Hz, 0.23 samples | 3.4 Hz, 0.23 samples | bench `loop` |
-| SLVT share | <= 28% of cells | 4.5% | 4.65% (4,647 of 99,883) | `make check_routed` |
-| M7 tracks kept for the top | one third, open in the LEF | 33.5% free in 10 bands | 1,450 of 4,323 (33.5%) free, every band track open in the LEF | `make check_routed`, `make check_lef_bands` |
-| Pin sides and order | front end and LLR west, decoded data and APB east | 208 west, 159 east | 208 west, 159 east; the order comes from the unchanged pin script, and no check holds it | `make check_routed`, `make check_floorplan` |
+| SLVT share | <= 28% of cells | 4.65% | 4.00% (3,992 of 99,729) | `make check_routed` |
+| M7 tracks kept for the top | one third, open in the LEF | 1,450 of 4,323 (33.5%) free | 1,290 of 3,854 (33.5%) free in 10 bands, every band track open in the LEF | `make check_routed`, `make check_lef_bands` |
+| Pin sides and order | front end and LLR west, decoded data and APB east | 208 west, 159 east | 208 west, 159 east, in the same order from the same pin script | `make check_routed`, `make check_floorplan` |
 | Lane registers at their sites | <= 1.5 um | 0.27 um | 0.27 um | `make check_routed` |
-| Scan | full scan, 16 chains | 16 chains, 20,174 flops | 16 chains, 20,174 flops, shift clean | `make scan_shift` |
+| Scan | full scan, 16 chains | 16 chains, 20,174 flops, shift clean | 16 chains, 20,174 flops, shift clean | `make scan_shift` |
 | Timing models | within 1% or 2 ps of flat timing | met | met | `make check_models` |
 | Hand-off SDC | stands alone in a plain timer | met | met, with the clock transition limit | `make check_views_sdc` |
-| Function against release 1.2 | every visible output equal, cycle by cycle | five changed modules, 2,000,000 cycles each, no mismatch | the same RTL | `tests/gating/run.sh` |
-| Coverage | 90% lines and branches | 99.5%, 98.2% | 99.5%, 98.2% | signoff-21-1 |
-| Mutants | 85% and 70% caught | 96.7%, 95% | 96.7%, 95% | signoff-21-1 |
-| Size | ceiling 100,000 synthesized cells | 88,954 synthesized | 88,954 synthesized, 99,883 placed | signoff-21-1 |
+| Placed netlist equal to the RTL | proven | proven | proven | `make equiv` |
+| Coverage | 90% lines and branches | 99.5%, 98.2% | 99.5%, 98.2% | signoff-30-2 |
+| Mutants | 85% and 70% caught | 96.7%, 95% | 96.7%, 95% | signoff-30-2 |
 
 ## Closed and open
 
-Closed in release 2.1: the clock trees with every pin within 60 ps at SS
-and FF in both modes, with the SRAM gates at their macros and fed by buffers
-of their own (`runs/release21.rst`, five trees tried), the clock transition
-limit in the constraints of both modes and in the hand-off SDC, the SSB power
-target measured over the SSB's period with its reason in the specification
-(`doc/plan.rst`, "Idle power"), `SIGNOFF PASS` of the whole sign-off run, the
-release table `releases/2.1.sums`, and the rebuild of release 2.0 from its
-own commit (release-rebuild-2, equal to `releases/2.0.sums`). What release
-2.0 closed (the gating plan, its review, the gated RTL and the lockstep
-benches) stands, since the RTL is the same (RTL freeze at commit `91e1254`).
+Closed in release 3.0: the compact outline derived in the specification
+(`doc/plan.rst`, "Outline"), six floorplans judged at global route with the
+tree in and three of them routed (`runs/release30_floorplan.rst`), release
+2.1's floorplan kept on the new outline, the clock transition limit read by
+every step of the flow but the tree builder, whose larger tree with the
+limit broke the idle bound (`runs/release30.rst`), the tree sized again after
+each repair, the flow's and sign-off's slack compared by mode and corner
+(`make slack_compare`), `SIGNOFF PASS` of `pgd_compact`, the release table
+`releases/3.0.sums`, the specification's memory table and paging figures at
+48 lanes, and the rebuild of release 2.1 from its own commit
+(release-rebuild-3, equal to `releases/2.1.sums`). What release 2.1 closed
+stands, since the RTL is the same (RTL freeze at commit `91e1254`).
 
 Open, none of it in `signoff/pending`:
 
@@ -90,10 +97,15 @@ Open, none of it in `signoff/pending`:
   never makes that reload visible; the lockstep bench of `pgd_apb_clk_side`
   catches it as a planted fault. The survivor of the check-node memory's
   read flag is proved undetectable (`tests/formal/cn_stage`).
-- The bench runs take 52 s in sign-off's function checks, over the 40 s
+- The bench runs take 46 s in sign-off's function checks, over the 40 s
   that sign-off asks for; the checks pass, and gate-level runs and mutants
   get slower.
-- Hold at FF is +4.1 ps, 2.5 ps less than in release 2.0.
+- Setup at SS is +46.7 ps, 13 ps less than release 2.1's, and hold at FF
+  +4.6 ps. The global route of release 3.0 leaves 19 GCell edges over the
+  router's adjusted capacity, all with free tracks, and the detailed route is
+  clean.
+- Why the tree builder builds a larger tree when the constraints' clock-path
+  limit equals its own `-max_slew` was not traced in the builder.
 - Timing through the SRAMs and every power and IR-drop figure rest on the
   macros' typical-only views and are estimates. Leakage at a hot corner will
   be several times the 25 C figures, and the power simulations have no cell
@@ -111,27 +123,35 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-tests and the generated-file check, the unit benches, the four-state
 simulation, the lockstep benches against release 1.2 and their planted
 faults, the proof of the staging register and its planted fault,
-`signoff run --only lock,design,bench,coverage,mutants`, the flow through
-placement with the floorplan check, the equivalence proof of the placed
-netlist, and `signoff run --early` on the placed DEF. On a clean clone of
-commit `4f2baf2` it passed its 15 steps in 18 minutes; later commits change only documents and records.
+`signoff run --only lock,design,bench,coverage,mutants` on level
+`pgd_compact`, the flow through placement with the floorplan check, the
+equivalence proof of the placed netlist, `signoff run --early` of
+`pgd_compact` on the placed DEF, and `signoff run --early` of `pgd` on the
+synthesized netlist. On a clean clone of commit `a995a07`, with an empty
+home folder and only `PATH` and `TERM` set, it passed its 16 steps in 18
+minutes; the later commits change documents, records and the path report
+script, which CI does not run.
 
-`make signoff` rebuilds release 2.1 from a clean checkout: synthesis,
+`make signoff` rebuilds release 3.0 from a clean checkout: synthesis,
 placement, clock tree, routing, GDS and the hand-off views, then the
 project's own checks (floorplan, equivalence of the placed netlist, lane
 sites, M7 bands, pin sides and threshold mix, scan shift, the LEF's open
 bands, the models against flat timing, the hand-off SDC in a plain timer,
 the clock slew at every tree pin at SS and FF in both modes, and the power
 scenarios with the idle, period and average bounds), each also on a faulty
-copy that it must fail, compares the build with `releases/2.1.sums`, and
-runs the whole sign-off command. The release run is
+copy that it must fail, compares the build with `releases/3.0.sums`, and
+runs the whole sign-off command on level `pgd_compact`. The release run is
 `make signoff SIGNOFF_ARGS="--release -v"`. `make clock_slew_grt` reads the
-tree's slew at global route, before detailed routing. `make worst_paths`,
-`make floorplan_picture` and `make clock_tree_picture` make the path reports
-and the pictures, `make power_bound_fails` runs the power bounds on release
-1.2's netlist from `make release_rebuild RELEASE=1.2`, where they must fail,
-and `make release_rebuild RELEASE=2.0` rebuilds release 2.0 from its own
-commit.
+tree's slew at global route, before detailed routing, and `make
+slack_compare` sets the layout timer's slack on the router's and the views'
+extraction beside sign-off's. `make worst_paths`, `make floorplan_picture`
+and `make clock_tree_picture` make the path reports and the pictures, `make
+power_bound_fails` runs the power bounds on release 1.2's netlist from `make
+release_rebuild RELEASE=1.2`, where they must fail, and `make
+release_rebuild RELEASE=2.0` or `RELEASE=2.1` rebuilds that release from its
+own commit. Level `pgd` (`signoff/pgd.toml`) reads release 2.1 where `make
+release_rebuild RELEASE=2.1` leaves it, in `build/release-2.1`; its whole
+sign-off run was not repeated on that rebuild.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator 5, OpenROAD, Yosys,
