@@ -31,6 +31,7 @@ over the router's adjusted capacity in red.
      - Tightest area
      - Wire length (um)
      - Tree pins over 60 ps
+     - Cells and macros over the core
    * - compact-A
      - release 2.1's shares (column 26%, east strip 10%), stacks at the top
      - (91.06, 23.10), (107.59, 69.90)
@@ -41,6 +42,7 @@ over the router's adjusted capacity in red.
      - 106%
      - 886,553
      - 4 (62.0 ps)
+     - 64.6%
    * - compact-B
      - A with the read fan-out held to 50% density
      - as A
@@ -51,6 +53,7 @@ over the router's adjusted capacity in red.
      - 98%
      - 917,766
      - 0
+     - 64.7%
    * - compact-C
      - B with the column at 29%
      - (83.71, 23.10), (100.24, 69.90)
@@ -61,6 +64,7 @@ over the router's adjusted capacity in red.
      - 103%
      - 880,865
      - 0
+     - 64.6%
    * - compact-D
      - column at 29%, no fan-out density
      - as C
@@ -71,6 +75,7 @@ over the router's adjusted capacity in red.
      - 107%
      - 887,916
      - 0
+     - 64.5%
    * - compact-E
      - A with the stacks at the bottom of the core
      - (91.06, 1.27), (107.59, 48.07)
@@ -81,6 +86,7 @@ over the router's adjusted capacity in red.
      - 103%
      - 890,110
      - 0
+     - 64.6%
    * - compact-A2
      - A with the tree sized after repair
      - as A
@@ -91,9 +97,12 @@ over the router's adjusted capacity in red.
      - 109%
      - 886,316
      - 0
+     - 64.6%
 
 The loop memory is at (1.08, 1.08) and the RE buffers at (1.08, 69.90) and
-(37.80, 69.90) in every floorplan. Setup is the flow's worst slack at SS in
+(37.80, 69.90) in every floorplan. The last column is the flow's design
+area (cells and macros, after the tree and the repair at global route) over
+the core of 37,366 um2. Setup is the flow's worst slack at SS in
 ``func`` at global route, hold its worst at FF, both in ps. "GCell edges
 over" counts the edges that the last global route left over the adjusted
 capacity, and the router reported free tracks on every one of them. The
