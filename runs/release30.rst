@@ -223,6 +223,10 @@ global route to +5.2 ps, and the routed block read +5.0 ps and +4.6 ps at
 sign-off. The +8.0 ps that the flow reported for release 2.1 was this global
 route figure, not a routed one.
 
+``flow/slack_table.py`` stops when a case file holds no slack line or
+sign-off's report lacks a figure; it was seen to stop on an empty case file
+(``slack_table: ... holds no slack line``).
+
 The flow's margins stay as they are. The setup margin of 5 ps covers the
 router's pessimism at SS with room, since sign-off reads 5 to 10 ps more
 slack than the flow's final report. The hold margin of 8 ps at the global
