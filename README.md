@@ -127,10 +127,10 @@ faults, the proof of the staging register and its planted fault,
 `pgd_compact`, the flow through placement with the floorplan check, the
 equivalence proof of the placed netlist, `signoff run --early` of
 `pgd_compact` on the placed DEF, and `signoff run --early` of `pgd` on the
-synthesized netlist. On a clean clone of commit `a995a07`, with an empty
-home folder and only `PATH` and `TERM` set, it passed its 16 steps in 18
-minutes; the later commits change documents, records and the path report
-script, which CI does not run.
+synthesized netlist. On clean clones of commits `a995a07` and `e1ca1b2`,
+with an empty home folder and only `PATH` and `TERM` set, it passed its 16
+steps in 18 and 16 minutes; later commits change only documents and
+records.
 
 `make signoff` rebuilds release 3.0 from a clean checkout: synthesis,
 placement, clock tree, routing, GDS and the hand-off views, then the
