@@ -145,11 +145,12 @@ runs again after each of them, the second time on the global route itself
 with incremental rerouting, after which the route guides are written again.
 Every stage of the flow reads the constraints with the clock transition limit
 of 60 ps, as sign-off, the project's checks and the hand-off SDC do, except
-the tree builder itself. With the limit loaded it built 660 buffers in place
-of 551 on release 3.0's placement, more than a third of its leaves BUFx12, and
-idle power rose from 1.398 mW to 1.678 mW, over the bound of 1.60 mW (runs
-compact-A2 and compact-G in the run record "Release 3.0 layout and
-sign-off"). The builder aims at its own ``-max_slew`` of 60 ps anyway, so the
+the tree builder itself. With the limit loaded the builder holds the register
+pins to it with a margin of about a tenth (53.8 ps at most, run
+tree-30-limit), so it built 660 buffers in place of 551 on release 3.0's
+placement, and idle power rose from 1.398 mW to 1.678 mW, over the bound of
+1.60 mW (runs compact-A2 and compact-G in the run record "Release 3.0 layout
+and sign-off"). The builder aims at its own ``-max_slew`` of 60 ps anyway, so the
 pre-tree hook sets the clock paths to the libraries' 320 ps, and the post-tree
 hook reads the constraints again before the sizing step and the repair.
 Release 2.1 left the limit out of the whole flow to keep release 2.0's

@@ -681,3 +681,13 @@ named in the last column.
      - 0
      - 24,068 (sign-off)
      - ``release30.rst``
+   * - tree-30-limit
+     - 9b6df11 (pre-tree hook without its 320 ps line)
+     - clock tree only, on release 3.0's placement with the clock-path limit loaded: 660 buffers, 53.8 ps largest slew at a register
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release30.rst``

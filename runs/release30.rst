@@ -236,10 +236,38 @@ larger margin would add hold cells, most of them on scan hops, and the hold
 target is met with the present one. The shift figures need no margin, since
 the shift period is 10 ns.
 
+Why the builder grows the tree
+------------------------------
+
+Run tree-30-limit repeated the tree step of compact-A2 on release 3.0's
+placement with the clock-path limit loaded (the pre-tree hook without its
+320 ps line) and stopped after the tree. The builder's own summary of the
+``clk`` tree, against release 3.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Buffers
+     - Latency at SS (ps)
+     - Largest slew at a register (ps)
+   * - limit loaded (tree-30-limit)
+     - 660
+     - 326.1 to 335.9
+     - 53.8
+   * - limit at 320 ps (release 3.0)
+     - 551
+     - 292.1 to 303.8
+     - 60.1
+
+With the limit in the constraints, the builder holds the register pins to it
+as a limit and keeps a margin of about a tenth under it, so it builds to
+54 ps where ``-max_slew`` alone makes it aim at 60 ps. The extra level and
+the stronger leaves run in idle above the gates. The sizing step after the
+tree then takes the few pins that routing pushes over 58 ps.
+
 Not done
 --------
 
-The tree builder's choice of buffers with the limit loaded was read from its
-output only. Why it builds a larger tree with a limit equal to its own
-``-max_slew`` was not traced in the builder. compact-A2 and compact-G share
-one placement, so the effect of the tree on placement is not measured.
+compact-A2 and compact-G share one placement, so the effect of the tree on
+placement is not measured.

@@ -104,8 +104,6 @@ Open, none of it in `signoff/pending`:
   +4.6 ps. The global route of release 3.0 leaves 19 GCell edges over the
   router's adjusted capacity, all with free tracks, and the detailed route is
   clean.
-- Why the tree builder builds a larger tree when the constraints' clock-path
-  limit equals its own `-max_slew` was not traced in the builder.
 - Timing through the SRAMs and every power and IR-drop figure rest on the
   macros' typical-only views and are estimates. Leakage at a hot corner will
   be several times the 25 C figures, and the power simulations have no cell
