@@ -104,6 +104,9 @@ Open, none of it in `signoff/pending`:
   +4.6 ps. The global route of release 3.0 leaves 19 GCell edges over the
   router's adjusted capacity, all with free tracks, and the detailed route is
   clean.
+- Release 3.0 carries 447 spare cells where release 2.1 has 501, because the
+  spare script's core grid (one cluster every 45 um) has 5 by 3 clusters on
+  the smaller core instead of 6 by 4.
 - Timing through the SRAMs and every power and IR-drop figure rest on the
   macros' typical-only views and are estimates. Leakage at a hot corner will
   be several times the 25 C figures, and the power simulations have no cell
