@@ -691,3 +691,13 @@ named in the last column.
      - -
      - -
      - ``release30.rst``
+   * - signoff-21-rebuild
+     - 1406d07 (configuration), release 2.1's rebuild
+     - whole sign-off of level ``pgd`` on release 2.1 as ``make release_rebuild RELEASE=2.1`` builds it: SIGNOFF PASS
+     - +59.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 23,937 (sign-off)
+     - ``release_rebuild.rst``

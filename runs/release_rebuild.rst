@@ -75,9 +75,16 @@ packages, and the eleven files of the table came out equal:
    release_rebuild PASSED: release 2.1 rebuilt from 4f2baf2 equals its table
 
 Release 2.1 remains the released layout of level ``pgd``, whose
-configuration reads this rebuild's folder. The sign-off command was not run
-on the rebuild. The release run release-21 ran it with the release bars on
-the same files.
+configuration reads this rebuild's folder. The whole sign-off run of level
+``pgd`` (``signoff run signoff/pgd.toml -j 8``, run signoff-21-rebuild) was
+made on an earlier rebuild of release 2.1 in the main build tree, from the
+working tree of commit 30cd66a, whose eleven files were equal to the table
+as well. It passed, with the figures of signoff-21-1:
+
+.. code-block:: text
+
+   figures: ... die_area_um2=47953 core_area_um2=46986 cell_area_um2=15119 wire_length_um=6.9242e+05 power_mw=43.429 ...
+   SIGNOFF PASS pgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not run
 -------

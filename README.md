@@ -151,8 +151,8 @@ power_bound_fails` runs the power bounds on release 1.2's netlist from `make
 release_rebuild RELEASE=1.2`, where they must fail, and `make
 release_rebuild RELEASE=2.0` or `RELEASE=2.1` rebuilds that release from its
 own commit. Level `pgd` (`signoff/pgd.toml`) reads release 2.1 where `make
-release_rebuild RELEASE=2.1` leaves it, in `build/release-2.1`; its whole
-sign-off run was not repeated on that rebuild.
+release_rebuild RELEASE=2.1` leaves it, in `build/release-2.1`, and its
+whole sign-off run there gave `SIGNOFF PASS` (signoff-21-rebuild).
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator 5, OpenROAD, Yosys,
