@@ -692,7 +692,7 @@ named in the last column.
      - -
      - ``release30.rst``
    * - signoff-21-rebuild
-     - 1406d07 (configuration), release 2.1's rebuild
+     - 9b6df11 (configuration), release 2.1's rebuild
      - whole sign-off of level ``pgd`` on release 2.1 as ``make release_rebuild RELEASE=2.1`` builds it: SIGNOFF PASS
      - +59.9
      - 0
