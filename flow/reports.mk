@@ -36,3 +36,21 @@ $(SLACK_BUILD)/%.txt: $(BACK_RESULTS)/6_final.odb $(VIEWS_SPEF) flow/slack_compa
 	  PGD_MODE=$(call slack_word,1,$*) PGD_CORNER=$(call slack_word,2,$*) LIB_FILES="$(call PATHS_LIBS,$(call slack_word,2,$*))" \
 	  $(BACK_PIN) $(LAYOUT_RUN) flow/slack_compare.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	grep '^slack_compare: mode' $@.log > $@
+
+# Setup at the slow corner of a routed layout with clk at another period, all else as signed off:
+# failing endpoints by unit and class, a histogram and the worst stages (make period_study;
+# STUDY_PERIOD_PS, STUDY_DEF, STUDY_SPEF and STUDY_SDC_DIR choose the layout and constraints).
+STUDY_BUILD := build/checks/period
+STUDY_PERIOD_PS ?= 800
+STUDY_DEF ?= $(ROUTED_DEF)
+STUDY_SPEF ?= $(PATHS_SPEF)
+STUDY_SDC_DIR ?= constraints
+
+.PHONY: period_study
+period_study:
+	mkdir -p $(STUDY_BUILD)
+	FLOW_HOME=$(FLOW_HOME) PGD_DEF=$(STUDY_DEF) PGD_SPEF=$(STUDY_SPEF) PGD_PERIOD_PS=$(STUDY_PERIOD_PS) PGD_SDC_DIR=$(STUDY_SDC_DIR) \
+	  PGD_WORK=$(STUDY_BUILD)/work LIB_FILES="$(call PATHS_LIBS,SS)" $(CHECKS_OPENROAD) flow/period_study.tcl \
+	  > $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).log 2>&1 || (tail -20 $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).log; exit 1)
+	grep -A100000 '^period_study: clk period' $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).log > $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).rpt
+	grep -q '^period_study: done' $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).rpt
