@@ -4,12 +4,16 @@ RELEASE_CHECK = python3 flow/check_release.py
 RELEASE ?= 1.2
 RELEASE_BUILD ?= build/release-$(RELEASE)
 
-.PHONY: release_rebuild check_release30 release30_table check_release_fails
+.PHONY: release_rebuild release_sources check_release30 release30_table check_release_fails
 
 # make release_rebuild RELEASE=1.2 exports commit 022c9ae and rebuilds releases 1.0, 1.1 and 1.2 there;
-# RELEASE=2.0 and 2.1 export the commits of their release runs, f7ec49f and 4f2baf2.
+# RELEASE=2.0, 2.1 and 3.0 export the commits of their release runs, f7ec49f, 4f2baf2 and a995a07.
 release_rebuild:
 	flow/release_rebuild.sh $(RELEASE) $(RELEASE_BUILD)
+
+# The sources of a past release and its level's sign-off inputs, without a build
+release_sources:
+	flow/release_rebuild.sh --sources $(RELEASE) $(RELEASE_BUILD)
 
 # Release 3.0 is the layout of build/back, held to its table by make signoff.
 check_release30: views

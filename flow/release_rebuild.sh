@@ -1,9 +1,16 @@
 #!/usr/bin/env bash
 # Rebuilds a past release from its own commit and compares the result with releases/N.sums.
-# Usage: flow/release_rebuild.sh RELEASE FOLDER
+# Usage: flow/release_rebuild.sh [--sources] RELEASE FOLDER
+# With --sources it only exports the commit, unless FOLDER/src is there already, and writes the
+# sign-off inputs of the release's level into FOLDER/level.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+sources_only=0
+if [ "${1:-}" = "--sources" ]; then
+  sources_only=1
+  shift
+fi
 release=$1
 folder=$2
 
@@ -14,6 +21,7 @@ case $release in
   1.2) commit=022c9ae; tables="1.0:back 1.1:eco1 1.2:eco2" ;;
   2.0) commit=f7ec49f; tables="2.0:back" ;;
   2.1) commit=4f2baf2; tables="2.1:back" ;;
+  3.0) commit=a995a07; tables="3.0:back" ;;
   *) echo "release_rebuild FAILED: no release $release"; exit 1 ;;
 esac
 
@@ -22,10 +30,21 @@ for entry in $tables; do
   test -s "releases/${entry%%:*}.sums" || { echo "release_rebuild FAILED: no table releases/${entry%%:*}.sums"; exit 1; }
 done
 
+if [ $sources_only -eq 1 ]; then
+  if [ ! -d "$folder/src" ]; then
+    mkdir -p "$folder/src"
+    git archive "$commit" | tar -x -C "$folder/src"
+    echo "release_rebuild: sources of release $release from commit $(git rev-parse "$commit") in $folder/src"
+  fi
+  python3 flow/release_level.py "$folder/src" "$folder/level"
+  exit 0
+fi
+
 rm -rf "$folder"
 mkdir -p "$folder/src"
 git archive "$commit" | tar -x -C "$folder/src"
 echo "release_rebuild: release $release from commit $(git rev-parse "$commit") in $folder/src"
+python3 flow/release_level.py "$folder/src" "$folder/level"
 
 # Everything that the commit's make signoff runs before the sign-off command: the layout from RTL
 # to GDS, the views, the project's own checks with their faulty copies, and the ECOs. The sign-off

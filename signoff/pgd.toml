@@ -1,10 +1,13 @@
 include = "signoff/pgd.limits.toml"
-design = "design.json"
+# Release 2.1, the frozen outline, as make release_rebuild RELEASE=2.1 builds it again from its
+# release commit: the design file, RTL, bench settings and constraints are that commit's, with their
+# paths moved into the rebuild by flow/release_level.py. The main build is release 4.0
+# (signoff/pgd_fast.toml); release 3.0 is signoff/pgd_compact.toml.
+design = "build/release-2.1/level/design.json"
 patience = 3
 
-# Release 2.1, the frozen outline, as make release_rebuild RELEASE=2.1 builds it again from its
-# release commit. The main build is release 3.0, signed off by signoff/pgd_compact.toml.
 [vars]
+level = "build/release-2.1/level"
 release = "build/release-2.1/src/build"
 back = "$release/back"
 
@@ -15,11 +18,11 @@ gds = "$back/final/pgd_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pgd_func.sdc"]
+sdc = ["$level/pgd_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pgd_shift.sdc"]
+sdc = ["$level/pgd_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

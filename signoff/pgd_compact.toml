@@ -1,22 +1,29 @@
 include = "signoff/pgd_compact.limits.toml"
-design = "design.json"
+
+# Release 3.0, the compact outline, as make release_rebuild RELEASE=3.0 builds it again from its
+# release commit: the design file, RTL, bench settings and constraints are that commit's, with their
+# paths moved into the rebuild by flow/release_level.py. The main build is release 4.0
+# (signoff/pgd_fast.toml).
+design = "build/release-3.0/level/design.json"
 patience = 3
 
 [vars]
-back = "build/back"
+level = "build/release-3.0/level"
+release = "build/release-3.0/src/build"
+back = "$release/back"
 
 [files]
-synth = "build/flow/synth/pgd_top.v"
+synth = "$release/flow/synth/pgd_top.v"
 def = "$back/final/pgd_top.def"
 gds = "$back/final/pgd_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pgd_func.sdc"]
+sdc = ["$level/pgd_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pgd_shift.sdc"]
+sdc = ["$level/pgd_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
