@@ -1,7 +1,7 @@
 # Functional mode of pgd_top
 
 # Clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # Test pins
