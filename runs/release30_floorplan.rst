@@ -162,10 +162,20 @@ no violation and gave the best slack after extraction.
      - 0
      - +54.1
      - +4.95
+   * - compact-C
+     - 0
+     - not read
+     - not read
    * - compact-E
      - 24 (M5 spacing, power)
      - +49.3
      - +7.1
+
+Run compact-C-route stopped after detailed routing and filling (the
+flow's stages 5_2 and 5_3). No extraction or timing report was made on its
+routed database, so its slack after routing was never read, and its build
+folder was not kept, so the figure cannot be added now. Its "0" is the
+router's own violation count.
 
 The differences in setup between the floorplans at global route (25 to
 40 ps) are of the size that one cell's move makes, and they reversed after
