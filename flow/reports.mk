@@ -54,3 +54,11 @@ period_study:
 	  > $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).log 2>&1 || (tail -20 $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).log; exit 1)
 	grep -A100000 '^period_study: clk period' $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).log > $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).rpt
 	grep -q '^period_study: done' $(STUDY_BUILD)/study_$(STUDY_PERIOD_PS).rpt
+
+# Where the APB logic sits against its pins and the logic it talks to (make apb_fanout)
+.PHONY: apb_fanout
+apb_fanout:
+	mkdir -p $(CHECKS_BUILD)
+	PGD_DEF=$(STUDY_DEF) $(CHECKS_OPENROAD) flow/apb_fanout.tcl > $(CHECKS_BUILD)/apb_fanout.log 2>&1 || (tail -20 $(CHECKS_BUILD)/apb_fanout.log; exit 1)
+	grep '^apb_fanout:' $(CHECKS_BUILD)/apb_fanout.log | tee $(CHECKS_BUILD)/apb_fanout.rpt
+	grep -q '^apb_fanout: done' $(CHECKS_BUILD)/apb_fanout.rpt

@@ -75,9 +75,12 @@ foreach group {lanes ssb} {
 }
 
 # Core grid
+# The grid is set from the core, with a pitch of 45 um at most, so that every cell is within
+# about 30 um of a cluster. Rounding to the nearest count instead gave the compact core of
+# release 3.0 a 5 by 3 grid and fewer spares than release 2.1's 6 by 4.
 set grid_pitch [ord::microns_to_dbu 45.0]
-set columns [expr {max(1, int(round(double([$core dx]) / $grid_pitch)))}]
-set grid_rows [expr {max(1, int(round(double([$core dy]) / $grid_pitch)))}]
+set columns [expr {max(1, int(ceil(double([$core dx]) / $grid_pitch)))}]
+set grid_rows [expr {max(1, int(ceil(double([$core dy]) / $grid_pitch)))}]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $grid_rows} {incr row} {
     set x [expr {[$core xMin] + int(($column + 0.5) * [$core dx] / $columns)}]
