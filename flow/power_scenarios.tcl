@@ -67,6 +67,31 @@ foreach entry [split $::env(PGD_SCENARIOS)] {
   }
   puts "annotated: $read_from_vcd of $read_pins pins read from the dump"
 
+  # The run must have clocked clk at the constraints' period, or every rate below is off by their ratio.
+  set log $::env(PGD_LOG_DIR)/$scenario.log
+  set window_ns {}
+  set cycles {}
+  if {[file readable $log]} {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    regexp -line {^FIGURE power_window_ns ([0-9.]+)} $text -> window_ns
+    if {$scenario eq "idle"} {
+      set cycles $::env(PGD_IDLE_CYCLES)
+    } elseif {[regexp -line {^FIGURE power_bursts ([0-9]+)} $text -> bursts] && [string is integer -strict $::env(PGD_BURST_CYCLES)]} {
+      set cycles [expr {$bursts * $::env(PGD_BURST_CYCLES)}]
+    }
+  }
+  if {$window_ns eq "" || ![string is integer -strict $cycles] || $cycles <= 0} {
+    lappend failures "$scenario: $log gives no power window and cycle count"
+  } else {
+    set run_period_ps [expr {1000.0 * $window_ns / $cycles}]
+    puts [format "clock: the run clocked clk at %.2f ps, the constraints at %.2f ps" $run_period_ps [expr {$clk_period_s * 1e12}]]
+    if {abs($run_period_ps - $clk_period_s * 1e12) > 0.005 * $clk_period_s * 1e12} {
+      lappend failures "$scenario: the run clocked clk at [format %.2f $run_period_ps] ps, not at the constrained period"
+    }
+  }
+
   # Pins whose activity comes from neither the dump nor a clock are listed. OpenSTA leaves the
   # SRAM outputs, and what only they drive, in that state although the dump holds them.
   set used [dict create vcd 0 clock 0 none 0]
