@@ -22,7 +22,7 @@ $(PATHS_BUILD)/%.rpt: $(ROUTED_DEF) flow/worst_paths.tcl
 # the views' extraction, beside sign-off's figures
 SLACK_BUILD := build/checks/slack
 SLACK_CASES := $(foreach case,$(PATHS_CASES),$(case)_flow $(case)_views)
-SLACK_SIGNOFF ?= build/signoff/pgd_compact/report.json
+SLACK_SIGNOFF ?= build/signoff/pgd_fast/report.json
 slack_spef = $(if $(filter flow,$(1)),$(BACK_RESULTS)/6_final.spef,$(PATHS_SPEF))
 slack_word = $(word $(1),$(subst _, ,$(2)))
 

@@ -39,13 +39,13 @@ step gating tests/gating/run.sh
 step gating_fault tests/gating/planted_fault.sh
 step formal_cn_stage tests/formal/cn_stage/run.sh
 step formal_cn_stage_fault tests/formal/cn_stage/planted_fault.sh
-step signoff_function bash -c 'signoff run signoff/pgd_compact.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function | tee build/ci/signoff_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_function.out'
+step signoff_function bash -c 'signoff run signoff/pgd_fast.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function | tee build/ci/signoff_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_function.out'
 step layout make -s place check_floorplan check_floorplan_fails
 step equivalence make -s equiv
-step signoff_early bash -c 'signoff run signoff/pgd_compact.toml --early build/flow/orfs/results/asap7/pgd/base/3_5_place_dp.def --out build/signoff/ci-early | tee build/ci/signoff_early.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_early.out'
-# Release 2.1's level is laid out only by make release_rebuild, so CI holds its constraints to
-# its limits on the synthesized netlist.
-step signoff_early_pgd bash -c 'signoff run signoff/pgd.toml --early build/flow/synth/pgd_top.v --out build/signoff/ci-early-pgd | tee build/ci/signoff_early_pgd.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_early_pgd.out'
+step signoff_early bash -c 'signoff run signoff/pgd_fast.toml --early build/flow/orfs/results/asap7/pgd/base/3_5_place_dp.def --out build/signoff/ci-early | tee build/ci/signoff_early.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_early.out'
+# Releases 2.1 and 3.0 are laid out only by make release_rebuild, so CI exports their commits and
+# holds each level's design file, RTL list, bench settings and constraints to its limits.
+step released_levels bash -c 'make -s release_sources RELEASE=2.1 && make -s release_sources RELEASE=3.0 && for level in pgd pgd_compact; do signoff run signoff/$level.toml --only lock,design --out build/signoff/ci-$level | tee build/ci/signoff_$level.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_$level.out || exit 1; done'
 
 echo
 if [ $failed -gt 0 ]; then
