@@ -184,3 +184,27 @@ check_clock_slew_fails: $(ROUTED_DEF) $(CLOCK_SLEW_SPEF) signoff/check_clock_sle
 	! PGD_SLEW_LIMIT=30 $(call CLOCK_SLEW_CHECK,func_SS) > $(CLOCK_SLEW_BUILD)/fails_func_SS.log 2>&1
 	grep -A1000 '^check_clock_slew: mode' $(CLOCK_SLEW_BUILD)/fails_func_SS.log
 	grep -E "^check_clock_slew FAILED: func SS, [0-9]+ pins over the 30 ps limit" $(CLOCK_SLEW_BUILD)/fails_func_SS.log
+
+# The same comparison with both sides in OpenSTA, as a top that reads the models in OpenSTA would
+# see them. It measures the models' pessimism there and is no pass or fail of its own: the
+# report lists every arc outside 1% or 2 ps, and the target fails only when a side can't be timed.
+MODELS_OPENSTA_BUILD := $(CHECKS_BUILD)/models_opensta
+MODELS_OPENSTA = PGD_NETLIST=$(ROUTED_NETLIST) PGD_SDC_DIR=$(BACK_VIEWS)/model_sdc \
+  sta -no_init -no_splash -exit -threads $(TOOL_THREADS) signoff/check_models.tcl
+
+$(MODELS_OPENSTA_BUILD)/flat_%.tsv: $(ROUTED_NETLIST) $(MODELS_SPEF) signoff/check_models.tcl
+	mkdir -p $(dir $@)
+	PGD_SIDE=flat PGD_MODE=$(call mode_of,$*) PGD_LIBS="$(call MODELS_LIBS,$(call corner_of,$*))" \
+	  PGD_SPEF=$(MODELS_SPEF) PGD_OUT=$@ $(MODELS_OPENSTA) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); rm -f $@; exit 1)
+
+$(MODELS_OPENSTA_BUILD)/model_%.tsv: $(BACK_VIEWS)/pgd_top_%.lib signoff/check_models.tcl
+	mkdir -p $(dir $@)
+	PGD_SIDE=model PGD_MODE=$(call mode_of,$*) PGD_MODEL=$< \
+	  PGD_OUT=$@ $(MODELS_OPENSTA) > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); rm -f $@; exit 1)
+
+.PHONY: models_opensta
+models_opensta: $(foreach name,$(MODELS_NAMES),$(MODELS_OPENSTA_BUILD)/flat_$(name).tsv $(MODELS_OPENSTA_BUILD)/model_$(name).tsv)
+	python3 signoff/check_models.py $(foreach name,$(MODELS_NAMES),$(name):$(MODELS_OPENSTA_BUILD)/flat_$(name).tsv:$(MODELS_OPENSTA_BUILD)/model_$(name).tsv) \
+	  > $(MODELS_OPENSTA_BUILD)/compare.log 2>&1; status=$$?; \
+	  grep -E " worst |matched|check_models" $(MODELS_OPENSTA_BUILD)/compare.log; \
+	  test $$status -le 1 && test $$(grep -c "port checks matched" $(MODELS_OPENSTA_BUILD)/compare.log) -eq $(words $(MODELS_NAMES))
