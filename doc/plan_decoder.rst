@@ -83,7 +83,8 @@ read, the stages are:
      - port arbitration, scoreboard, first shift reduction step
    * - t
      - 0
-     - APP macro access, second shift reduction step
+     - APP macro access, second shift reduction step, stored rotation of the
+       column
    * - t + 1
      - 1
      - read data into ``app_read_q``, last reduction step and turn ``delta``
@@ -98,20 +99,24 @@ read, the stages are:
      - magnitude and two-minimum search, Q into the Q store
    * - t + 5 + k
      - 5
-     - R_new and L_new of write k into the lane's ``new_value_q``
+     - Q of write k from the Q store, magnitude and sign of R_new, into the
+       lane's stage 5 registers
    * - t + 6 + k
      - 6
-     - write-back decision, L_new of write k into ``app_write_q``, parity and
-       change flags
+     - L_new = sat(Q + R_new) of write k into the lane's ``new_value_q``
    * - t + 7 + k
      - 7
+     - write-back decision, L_new of write k into ``app_write_q``, parity and
+       change flags
+   * - t + 8 + k
+     - 8
      - APP macro write of write k
 
-Stage 6 is there for the floorplan. The lanes sit in the middle of the
+Stage 7 is there for the floorplan. The lanes sit in the middle of the
 decoder column and ``app_write_q`` sits in bit slices at the APP macro pins, so
 L_new is registered in the lane first and only a plain transfer crosses the
-column. ``app_write_q`` has no enable, because ``new_value_q`` holds its value
-until the next write-back edge.
+column. The stage 5 registers load only with a write and hold their edge until
+the next one, so ``new_value_q`` and ``app_write_q`` need no enable.
 
 Stage 5 needs two control values in every lane: the write position, which
 chooses min1 or min2, and the one-hot slot of the Q store entry. Both are
@@ -138,9 +143,64 @@ but two lanes meet the clock in placement. Lanes 43 and 44 still miss by up to
 min2 choice and the L_new add, where ``final_idx`` also drives the long wires
 to the check-node write register.
 
+At 800 ps stage 5 no longer fits in one cycle. In the 800 ps placement study
+of release 3.0's RTL (``make place``, then ``make period_study`` with
+placement parasitics at the SS corner) 417 decoder endpoints failed, the worst
+by 105.9 ps, on the path from a slot copy through the Q store select, the min1
+or min2 choice and the L_new add into ``new_value_q``. We therefore register
+Q, its hard decision and the magnitude and sign of R_new at the end of stage
+5, and the add and saturation get stage 6 to themselves. The extra stage takes
+the one spare cycle of the read-to-write-back bound, so the rotation table
+read and the QSN fine step, which also failed, were cut without a new cycle
+(see below). The same study of the new RTL, in the same flow, gives:
+
+.. list-table:: Worst setup slack at placement, 800 ps, SS (ps)
+   :header-rows: 1
+
+   * - Path
+     - Release 3.0 RTL
+     - Release 4.0 RTL
+   * - stage 5, slot copy and write position into the lane
+     - -105.9
+     - +95.4
+   * - stage 6, L_new add into ``new_value_q``
+     - (in stage 5)
+     - +33.6
+   * - rotation table select and turn into ``delta``
+     - -58.4
+     - +9.9
+   * - QSN stage 2 and Q into ``q_value_q``
+     - -58.8
+     - -11.5
+   * - sequencer, into ``read_shift_q``
+     - -7.3
+     - +27.6
+   * - check-node write register ``cn_write_q``
+     - -3.1
+     - +57.3
+   * - failing decoder endpoints
+     - 429
+     - 7
+
+The seven endpoints left are six bits of one lane's ``q_value_q``, reached from
+the pager's ``zc`` register through the lane mask of the QSN merge (-11.5 ps at
+worst), and one ``final_parity`` at -5.7 ps. Misses of this size moved by tens
+of picoseconds between our placements of intermediate versions of this RTL, so
+they are left to sizing.
+
+The check-node write register loads its word in every cycle in which a record
+word is owed, whether or not the port grants it, which takes the port
+arbitration off its 256 enables. A word that loses the port to a read is
+loaded again when it is written.
+
 When t is the port cycle of a layer's last read, its first write-back is at
-t + 7. The bound from a layer's last APP read to its first write-back is 8
-cycles, so one cycle of margin is left.
+t + 8. The bound from a layer's last APP read to its first write-back is 8
+cycles, SRAM read and write included, so no margin is left for another stage.
+At the APP macro wrappers (``u_app0`` and ``u_app1``) the last read is the
+cycle with ``ce`` high and ``we`` low that follows a decision with the
+sequencer's ``read_issue`` and ``read_last_q`` high, and the first write-back
+is the cycle with ``ce`` and ``we`` high that follows a decision with
+``port_write_q`` and ``port_first_q`` high.
 
 The read side and the check-node port have no such stage, because their paths
 are short. In the same placement the paths from ``app_read_q`` into QSN stage 1
@@ -153,13 +213,28 @@ with which column j was last written (0 after the load). Output lane i takes
 input lane (i + delta) mod Zc. A left shift by delta and a right shift by
 Zc - delta run side by side and are merged by OR.
 
+The rotation table is read in stage 0, a cycle before the turn, into a
+register. Stage 1 then compares the reduced shift s with rot_j and takes
+s - rot_j or s + (Zc - rot_j), where Zc - rot_j comes from registers while
+the last reduction step runs, so the 52-entry table select no longer sits in
+front of the subtraction. The early read sees the table as stage 1 would,
+because a job start reads 0 and a table write of the read one cycle ahead is
+passed on directly. The second case does not arise in a job, since a column is
+not read again before its write-back, but it keeps the turn exact for any order
+of reads.
+
+The second QSN stage takes its fine step (delta mod 8 and its counterpart for
+the right shift) from one-hot registers, one pair for each group of eight
+output lanes. This keeps the select decode and most of the buffer tree out of
+stage 3, which also holds the Q subtraction and its saturation.
+
 Scheduling rules
 ----------------
 
 Both memories are single-port, and the sequencer arbitrates them as follows.
 
 * APP port: a write-back has the port whenever one is due. The write-back of a
-  layer starts at t + 7 and runs for d cycles in a row.
+  layer starts at t + 8 and runs for d cycles in a row.
 * APP read: the next edge in read order is read when the port is free and the
   scoreboard shows no write-back pending for its column.
 * Check-node port: a read of the next layer's record (6 words) has priority
@@ -175,17 +250,18 @@ Both memories are single-port, and the sequencer arbitrates them as follows.
   reads of the next iteration start in the cycle after it.
 
 The scoreboard keeps a pending bit for each of the 52 columns. A read sets the
-bit of its column and the column's write-back decision (stage 6) clears it, so
+bit of its column and the column's write-back decision (stage 7) clears it, so
 a read of a column that the previous layer still has to write waits until one
-cycle after that write. Note that L_new is already in the lane in stage 5, but
-the bit stays set until stage 6, because the macro still holds the old value.
+cycle after that write. Note that L_new is already in the lane after stage 6,
+but the bit stays set until stage 7, because the macro still holds the old
+value.
 Because the APP port is busy during a write-back, the shared columns of the
 next layer are read after the previous layer's write-back in practice.
 
 The Q store has ten slots a lane, shared by the layer in write-back and the
-next layer. A slot is freed in stage 5, when L_new is computed from it, and can
-be taken by an update in the same cycle. The slot of each edge is kept by layer
-parity and read position.
+next layer. A slot is freed in stage 5, when its Q is read for the
+write-back, and can be taken by an update in the same cycle. The slot of each
+edge is kept by layer parity and read position.
 
 Records are read ahead into a staging record in the check-node memory
 interface and move into the lanes at the end of the previous layer's last
@@ -281,27 +357,36 @@ The schedule depends only on which columns each layer uses, which is the same
 for every set index, so every Zc and set index gives the same cycle counts.
 The model's study runs all 376 pairs of Zc from 2 to 48 and set index.
 
-.. list-table:: Cycles per iteration (first read to last write-back, both included)
+.. list-table:: Cycles per iteration (first read to last write-back, both included), model study
    :header-rows: 1
 
    * - Iteration
-     - Cycles
+     - Release 3.0 (write-back at t + 7)
+     - Release 4.0 (write-back at t + 8)
    * - first, ``max_iter`` = 1
      - 527
+     - 563
    * - first, ``max_iter`` > 1
      - 528
+     - 563
    * - later
      - 551
+     - 569
    * - last of ``max_iter`` = 8
      - 550
+     - 569
 
-The worst case is 551 cycles against the limit of 800. The check-node port
-makes 504 of its accesses in those 551 cycles and sets the pace of 12 cycles a
-layer for most layers. Layers 1 to 8, 11, 14 and 17 take 13 to 21 cycles,
-because their reads wait for the APP port or for the write-back of a shared
-column. The first iteration is shorter because it reads no records. From
-``start`` to ``done`` a job takes 529 cycles for one iteration with
-``max_iter`` = 1, 1082 for two iterations and 4393 for eight.
+The worst case is 569 cycles against the limit of 800. The unit bench gives
+the same ``iteration_cycles`` as the model in every job, at 48 and at 64
+lanes (563 for the jobs of one iteration, 569 for all others), and the top
+bench's workload run reports 569. The check-node port makes 504 of its
+accesses in those 569 cycles and sets the pace of 12 cycles a layer for most
+layers. Layers 1 to 8, 10 to 12, 14, 15, 17, 18, 27 and 31 take 13 to 22
+cycles, because their reads wait for the APP port or for the write-back of a
+shared column, which now comes a cycle later. The first iteration is shorter
+because it reads no records. From ``start`` to ``done`` a job takes 565
+cycles for one iteration with ``max_iter`` = 1, 1135 for two iterations and
+4555 for eight.
 
 Size
 ----
@@ -349,6 +434,13 @@ flop with its output inverter and enable costs about three cells.
 The core's own gate and glue add 16 cells, and the four SRAM wrappers 12
 besides their macros. Kept hierarchy stops optimization across module
 borders, so these counts are a little higher than in the flat netlist.
+
+These counts are from release 3.0's RTL. The release 4.0 cuts add 826
+registers at 48 lanes: 15 a lane for the stage 5 registers (Q and its hard
+decision 9, R_new 6), 90 for the one-hot QSN fine steps, 6 for the early
+rotation read and 10 for the sequencer's stage 6. In the flat synthesis of the
+800 ps placement study the whole design went from 89,339 cells and 20,174
+registers to 91,469 cells and 21,000 registers.
 
 An earlier synthesis of the core alone, before the write position and slot
 copies, the ahead registers of the write order and the search offsets were

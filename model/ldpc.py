@@ -20,9 +20,9 @@ CN_WORDS = 6
 
 # Pipeline offsets in cycles. The first two count from the decision cycle of a layer's last APP
 # read, and the third from the decision of an iteration's last write-back to its evaluation.
-# L_new is registered in the lane a cycle before its write-back is decided.
+# The lane reads Q two cycles before the write-back is decided and registers L_new one cycle before.
 READ_TO_FIN = 5
-READ_TO_FIRST_WRITE = 7
+READ_TO_FIRST_WRITE = 8
 WRITE_TO_EVALUATE = 1
 HD_LATENCY = 5
 

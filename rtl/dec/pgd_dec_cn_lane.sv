@@ -1,11 +1,11 @@
 // One check-node lane of the decoder loop.
 // Each edge of a layer passes four stages here: the old message R_old from the layer's record
 // (stage 2), Q = L - R_old on the shift network's output (stage 3), the running two-minimum
-// search (stage 4), and later, in the layer's write order, L_new = Q + R_new from the finished
-// search (stage 5). L_new is registered in the lane and moves to the write register at the
-// macro pins in stage 6. The ten-entry Q store is shared by the layer being written and the
-// next one, through slots that the slot allocator hands out. The lane also keeps the
-// hard-decision parity and change flags for early stop.
+// search (stage 4), and later, in the layer's write order, Q and R_new from the Q store and the
+// finished search (stage 5) and L_new = Q + R_new (stage 6). L_new is registered in the lane and
+// moves to the write register at the macro pins in stage 7. The ten-entry Q store is shared by
+// the layer being written and the next one, through slots that the slot allocator hands out.
+// The lane also keeps the hard-decision parity and change flags for early stop.
 module pgd_dec_cn_lane (
   input  logic        clk,
 
@@ -30,14 +30,14 @@ module pgd_dec_cn_lane (
   input  logic [3:0]  update_position,
   input  logic [9:0]  update_slot,
 
-  // stage 5: new APP value, stage 6: move to the write register
+  // stage 5: Q and R_new, stage 6: new APP value, stage 7: move to the write register
   input  logic        write_valid,
   input  logic [3:0]  write_position,
   input  logic [9:0]  write_slot,
   output logic [7:0]  app_new,
   output logic [23:0] final_record,
 
-  // early stop, stage 6
+  // early stop, stage 7
   input  logic        check_valid,
   input  logic        check_first,
   input  logic        check_last,
@@ -215,7 +215,7 @@ module pgd_dec_cn_lane (
   end
 
   // The offset and the sign product are taken when the search ends, not in stage 5,
-  // so that the write path keeps only the select and the add.
+  // so that the write path keeps only the selects there.
   always_ff @(posedge clk) begin
     if (update_valid && update_last) begin
       final_offset1 <= (next_min1 == 5'd0) ? 5'd0 : next_min1 - 5'd1;
@@ -236,16 +236,12 @@ module pgd_dec_cn_lane (
   // macro pins do not pull the lane's own copy away from the stage 5 selection.
   assign final_record = {final_signs, final_idx_record, final_min2, final_min1};
 
-  // Stage 5: new message and APP value
+  // Stage 5: Q from the store and the new message
   logic [8:0] entry;
-  logic [7:0] entry_q;
-  logic       entry_hd;
   logic [4:0] new_magnitude;
-  logic       new_sign;
-  logic [8:0] new_wide;
-  logic [7:0] new_value;
-  logic [7:0] new_value_q;
-  logic       hd_old_q;
+  logic [8:0] entry_q;
+  logic [4:0] new_magnitude_q;
+  logic       new_sign_q;
 
   always_comb begin
     entry = 9'd0;
@@ -254,12 +250,24 @@ module pgd_dec_cn_lane (
     end
   end
 
-  assign entry_q = entry[7:0];
-  assign entry_hd = entry[8];
   assign new_magnitude = (write_position == final_idx) ? final_offset2 : final_offset1;
-  assign new_sign = final_parity ^ entry_q[7];
-  assign new_wide = new_sign ? {entry_q[7], entry_q} - {4'd0, new_magnitude}
-                             : {entry_q[7], entry_q} + {4'd0, new_magnitude};
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      entry_q <= entry;
+      new_magnitude_q <= new_magnitude;
+      new_sign_q <= final_parity ^ entry[7];
+    end
+  end
+
+  // Stage 6: L_new
+  logic [8:0] new_wide;
+  logic [7:0] new_value;
+  logic [7:0] new_value_q;
+  logic       hd_old_q;
+
+  assign new_wide = new_sign_q ? {entry_q[7], entry_q[7:0]} - {4'd0, new_magnitude_q}
+                               : {entry_q[7], entry_q[7:0]} + {4'd0, new_magnitude_q};
 
   always_comb begin
     if (!new_wide[8] && new_wide[7]) begin
@@ -272,17 +280,16 @@ module pgd_dec_cn_lane (
   end
 
   // The write registers sit at the macro pins, far from the lanes, so L_new is registered here
-  // first and the trip to the pins gets a cycle of its own.
+  // first and the trip to the pins gets a cycle of its own. The stage 5 registers hold their
+  // edge until the next write, so neither these registers nor the write registers need an enable.
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      new_value_q <= new_value;
-      hd_old_q <= entry_hd;
-    end
+    new_value_q <= new_value;
+    hd_old_q <= entry_q[8];
   end
 
   assign app_new = new_value_q;
 
-  // Stage 6: early stop flags
+  // Stage 7: early stop flags
   logic hd_new;
   logic parity_next;
 

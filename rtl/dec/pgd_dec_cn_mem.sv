@@ -13,6 +13,8 @@ module pgd_dec_cn_mem #(
   input  logic                write_issue,
   input  logic [7:0]          address,
   input  logic [2:0]          word,
+  input  logic                write_owed,
+  input  logic [2:0]          write_word,
   input  logic [LANES*24-1:0] final_records,
 
   output logic [LANES*24-1:0] staged_records
@@ -47,9 +49,12 @@ module pgd_dec_cn_mem #(
     cn_address_q <= address;
   end
 
+  // The write data is taken in every cycle in which a record word is owed, granted or not, so
+  // that the port arbitration stays off the 256 enables. A word that loses the port to a read
+  // is taken again with its grant, and the macro only uses the register in a write.
   always_ff @(posedge clk) begin
-    if (write_issue) begin
-      cn_write_q <= {final_high[128*word +: 128], final_low[128*word +: 128]};
+    if (write_owed) begin
+      cn_write_q <= {final_high[128*write_word +: 128], final_low[128*write_word +: 128]};
     end
   end
 

@@ -68,6 +68,8 @@ module pgd_dec_core #(
   logic       cn_write_issue;
   logic [7:0] cn_address;
   logic [2:0] cn_word;
+  logic       cn_write_owed;
+  logic [2:0] cn_write_word;
   logic [3:0] old_position;
   logic       old_ahead;
   logic       record_load;
@@ -107,6 +109,8 @@ module pgd_dec_core #(
     .cn_write_issue  (cn_write_issue),
     .cn_address      (cn_address),
     .cn_word         (cn_word),
+    .cn_write_owed   (cn_write_owed),
+    .cn_write_word   (cn_write_word),
     .old_position    (old_position),
     .old_ahead       (old_ahead),
     .record_load     (record_load),
@@ -230,6 +234,8 @@ module pgd_dec_core #(
     .write_issue   (cn_write_issue),
     .address       (cn_address),
     .word          (cn_word),
+    .write_owed    (cn_write_owed),
+    .write_word    (cn_write_word),
     .final_records (final_records),
     .staged_records(staged_records)
   );

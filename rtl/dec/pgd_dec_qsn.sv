@@ -30,8 +30,12 @@ module pgd_dec_qsn #(
   logic [7:0] right_coarse [LANES];
   logic [7:0] left_coarse_q [LANES];
   logic [7:0] right_coarse_q [LANES];
-  logic [2:0] left_fine_q;
-  logic [2:0] right_fine_q;
+  // The fine steps are registered one-hot, once for each group of eight output lanes, so that
+  // stage 2 starts from a register close by with no decode in front of its selects.
+  localparam int GROUPS = (LANES + 7) / 8;
+
+  logic [7:0] left_fine_q [GROUPS];
+  logic [7:0] right_fine_q [GROUPS];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -53,8 +57,10 @@ module pgd_dec_qsn #(
   always_ff @(posedge clk) begin
     left_coarse_q <= left_coarse;
     right_coarse_q <= right_coarse;
-    left_fine_q <= delta[2:0];
-    right_fine_q <= reverse[2:0];
+    for (int group = 0; group < GROUPS; group++) begin
+      left_fine_q[group] <= 8'd1 << delta[2:0];
+      right_fine_q[group] <= 8'd1 << reverse[2:0];
+    end
   end
 
   // Stage 2: single lanes and merge
@@ -67,11 +73,11 @@ module pgd_dec_qsn #(
       left = 8'd0;
       right = 8'd0;
       for (int step = 0; step < 8; step++) begin
-        if (left_fine_q == 3'(step) && lane + step < LANES) begin
-          left = left_coarse_q[lane + step];
+        if (lane + step < LANES) begin
+          left = left | (left_coarse_q[lane + step] & {8{left_fine_q[lane / 8][step]}});
         end
-        if (right_fine_q == 3'(step) && lane >= step) begin
-          right = right_coarse_q[lane - step];
+        if (lane >= step) begin
+          right = right | (right_coarse_q[lane - step] & {8{right_fine_q[lane / 8][step]}});
         end
       end
       merged[lane] = (7'(lane) < zc) ? (left | right) : 8'd0;

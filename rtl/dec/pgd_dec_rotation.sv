@@ -1,8 +1,9 @@
 // Shift reduction and rotation table.
 // The table shift of each read is reduced mod zc by restoring subtraction over three cycles
 // (the decision cycle, the port cycle and the read-data cycle), and the turn for the shift
-// network is the reduced shift minus the column's stored rotation, mod zc. The column then
-// holds the new shift as its rotation, which its write-back, issued later, makes true.
+// network is the reduced shift minus the column's stored rotation, mod zc. The stored rotation
+// is looked up a cycle before the turn. The column then holds the new shift as its rotation,
+// which its write-back, issued later, makes true.
 module pgd_dec_rotation (
   input  logic       clk,
   input  logic       job_start,
@@ -43,6 +44,8 @@ module pgd_dec_rotation (
   end
 
   // Cycle 2: weights 3 to 1
+  logic [5:0] rotation [52];
+  logic [5:0] shift;
   logic [7:0] partial_second;
   logic [7:0] partial_second_q;
   logic       update_second_q;
@@ -56,15 +59,12 @@ module pgd_dec_rotation (
     column_second_q <= column_first_q;
   end
 
-  // Cycle 3: last step, turn and table update
-  logic [5:0] rotation [52];
-  logic [5:0] shift;
-  logic [5:0] stored;
-  logic [6:0] difference;
-
-  // the reduced shift is below zc, so it fits six bits
-  assign shift = 6'(reduce(partial_second_q, zc, 0));
+  // Stored rotation of the column, as the table will hold it in cycle 3. The table write of
+  // the read ahead is forwarded, and a job start clears the table, so the early lookup gives
+  // the same value as a lookup in cycle 3 would.
   logic [5:0] rotation_padded [64];
+  logic [5:0] stored;
+  logic [5:0] stored_q;
 
   always_comb begin
     for (int column = 0; column < 64; column++) begin
@@ -72,14 +72,33 @@ module pgd_dec_rotation (
     end
   end
 
-  assign stored = rotation_padded[column_second_q];
-  assign difference = {1'b0, shift} - {1'b0, stored};
+  always_comb begin
+    if (job_start) begin
+      stored = 6'd0;
+    end else if (update_second_q && column_second_q == column_first_q) begin
+      stored = shift;
+    end else begin
+      stored = rotation_padded[column_first_q];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (difference[6]) begin
-      delta <= 6'(difference + zc);
+    stored_q <= stored;
+  end
+
+  // Cycle 3: last step, turn and table update. The turn is shift - stored, plus zc where that
+  // is negative. zc - stored comes from registers and is ready before the last step ends.
+  logic [6:0] gap;
+
+  // the reduced shift is below zc, so it fits six bits
+  assign shift = 6'(reduce(partial_second_q, zc, 0));
+  assign gap = zc - {1'b0, stored_q};
+
+  always_ff @(posedge clk) begin
+    if (shift < stored_q) begin
+      delta <= 6'({1'b0, shift} + gap);
     end else begin
-      delta <= difference[5:0];
+      delta <= shift - stored_q;
     end
   end
 

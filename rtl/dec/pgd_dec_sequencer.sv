@@ -4,9 +4,9 @@
 // allows it, and a check-node read of the next layer's record, else a check-node write of the
 // finished layer's record. A layer's last read waits until the next record is fully read and
 // the previous layer's record fully written, which keeps two layers in flight at most. Each
-// write-back edge is walked twice, once for the lanes' L_new (stage 5) and a cycle later for
-// the APP port (stage 6). The write order is looked up one edge ahead, and the lanes get the
-// write position from a copy per group of lanes.
+// write-back edge is walked once for the lanes' Q store read (stage 5) and followed two cycles
+// later, after the lanes' L_new add, by the APP port (stage 7). The write order is looked up one
+// edge ahead, and the lanes get the write position from a copy per group of lanes.
 module pgd_dec_sequencer #(
   parameter int GROUPS = 6
 ) (
@@ -40,6 +40,8 @@ module pgd_dec_sequencer #(
   output logic       cn_write_issue,
   output logic [7:0] cn_address,
   output logic [2:0] cn_word,
+  output logic       cn_write_owed,
+  output logic [2:0] cn_write_word,
 
   // lanes, stages 2 and 3
   output logic [3:0] old_position,
@@ -58,7 +60,7 @@ module pgd_dec_sequencer #(
   output logic [4*GROUPS-1:0] write_position,
   output logic [3:0] write_position_next,
 
-  // lanes, stage 6
+  // lanes, stage 7
   output logic       check_valid,
   output logic       check_first,
   output logic       check_last,
@@ -133,6 +135,13 @@ module pgd_dec_sequencer #(
   logic       write_first_q;
 
   // write-back state, stage 6
+  logic       add_write_q;
+  logic [5:0] add_column_q;
+  logic       add_first_q;
+  logic       add_last_q;
+  logic       add_final_q;
+
+  // write-back state, stage 7
   logic       port_write_q;
   logic [5:0] port_column_q;
   logic       port_first_q;
@@ -163,6 +172,8 @@ module pgd_dec_sequencer #(
   assign cn_read_issue = cn_read;
   assign cn_write_issue = cn_write;
   assign cn_word = cn_read ? cn_reads_q : WORDS - cn_owed_q;
+  assign cn_write_owed = (cn_owed_q != 3'd0) & final_valid_q;
+  assign cn_write_word = WORDS - cn_owed_q;
   assign cn_address = 8'(cn_read ? target_layer : final_layer_q) * 8'd6 + {5'd0, cn_word};
 
   // APP read decision
@@ -343,23 +354,40 @@ module pgd_dec_sequencer #(
 
   assign write_position = write_position_copy_q;
 
-  // APP port of the write-back, one cycle behind the lanes
+  // L_new add in the lanes
+  always_ff @(posedge clk) begin
+    if (rst || job_start) begin
+      add_write_q <= 1'b0;
+      add_final_q <= 1'b0;
+    end else begin
+      add_write_q <= write_active_q;
+      add_final_q <= write_active_q & write_final_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_column_q <= write_column_q;
+    add_first_q <= write_first_q;
+    add_last_q <= write_last_q;
+  end
+
+  // APP port of the write-back, one cycle behind the add
   always_ff @(posedge clk) begin
     if (rst || job_start) begin
       port_write_q <= 1'b0;
       port_final_q <= 1'b0;
       evaluate_q <= 1'b0;
     end else begin
-      port_write_q <= write_active_q;
-      port_final_q <= write_active_q & write_final_q;
+      port_write_q <= add_write_q;
+      port_final_q <= add_final_q;
       evaluate_q <= port_final_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_column_q <= write_column_q;
-    port_first_q <= write_first_q;
-    port_last_q <= write_last_q;
+    port_column_q <= add_column_q;
+    port_first_q <= add_first_q;
+    port_last_q <= add_last_q;
   end
 
   assign evaluate = evaluate_q;
