@@ -11,6 +11,7 @@ cycles=${CYCLES:-2000000}
 seed=${SEED:-1}
 jobs=${JOBS:-3}
 release=ae24b2f
+shared_release=91e1254
 
 self=0
 if [ "${1:-}" = "--self" ]; then
@@ -21,6 +22,12 @@ benches=${*:-input engine clk_side registers pager}
 
 changed_names='pgd_ssb_input|pgd_ssb_engine|pgd_apb_clk_side|pgd_apb_registers|pgd_pager'
 mkdir -p "$out/release12" "$out/self"
+
+# Shared sub-modules come from release 3.0, so that later changes to them reach neither side.
+rm -rf "$out/release30"
+mkdir -p "$out/release30"
+git -C "$root" archive "$shared_release" rtl | tar -x -C "$out/release30" || exit 1
+shared_rtl=$out/release30/rtl
 
 # Release 1.2 versions of the changed modules, renamed with a ref_ prefix
 for module in ssb/pgd_ssb_input ssb/pgd_ssb_engine apb/pgd_apb_clk_side apb/pgd_apb_registers page/pgd_pager; do
@@ -79,8 +86,8 @@ for bench in $benches; do
   # A shared module must be release 1.2's, or both sides would run the changed one.
   stale=0
   for file in $shared; do
-    if ! git -C "$root" show "$release:rtl/$file" | cmp -s - "$rtl/$file"; then
-      echo "$bench: rtl/$file differs from release 1.2 but is shared by both sides"
+    if ! git -C "$root" show "$release:rtl/$file" | cmp -s - "$shared_rtl/$file"; then
+      echo "$bench: rtl/$file of release 3.0 differs from release 1.2 but is shared by both sides"
       stale=1
     fi
   done
@@ -112,7 +119,7 @@ for bench in $benches; do
 
   shared_paths=""
   for file in $shared; do
-    shared_paths="$shared_paths $rtl/$file"
+    shared_paths="$shared_paths $shared_rtl/$file"
   done
 
   start=$SECONDS

@@ -8,7 +8,7 @@ import sys
 import numpy as np
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
-sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.environ.get("MODEL_ROOT", os.path.join(ROOT, "model")))
 
 import ldpc  # noqa: E402
 
@@ -86,6 +86,8 @@ def main():
 
     with open(os.path.join(args.out, f"{args.name}.memh"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(args.out, "layers.memh"), "w") as handle:
+        handle.write("\n".join(f"{len(columns):02x}" for columns in ldpc.layer_columns()) + "\n")
     with open(os.path.join(args.out, f"{args.name}.txt"), "w") as handle:
         handle.write("\n".join(summaries) + "\n")
     print("\n".join(summaries))

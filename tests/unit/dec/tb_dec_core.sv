@@ -98,6 +98,113 @@ module tb_dec_core #(
     end
   end
 
+  // APP read to write-back bound at the APP wrappers' pins. Accesses of a decode are split
+  // into layers by the layer degrees of the base graph, in read order and in write order, and
+  // a layer's first write-back must come at most APP_BOUND port cycles after its last read.
+  localparam int LAYERS = 42;
+  localparam int EDGES = 197;
+  localparam int APP_BOUND = 8;
+
+  logic [7:0] layer_degree [LAYERS];
+  bit         decoding = 1'b0;
+  int         read_layer = 0;
+  int         read_in_layer = 0;
+  int         write_layer = 0;
+  int         write_in_layer = 0;
+  int         reads_seen = 0;
+  int         writes_seen = 0;
+  logic [51:0] read_columns = '0;
+  logic [51:0] write_columns = '0;
+  int         finished_reads [$];
+  logic [51:0] finished_columns [$];
+  int         app_distance_max = 0;
+  int         app_layers_checked = 0;
+
+  always @(posedge clk) begin
+    logic app_ce;
+    logic app_we;
+    logic [5:0] app_addr;
+    app_ce = dut.u_app_mem.u_app0.ce;
+    app_we = dut.u_app_mem.u_app0.we;
+    app_addr = dut.u_app_mem.u_app0.addr;
+    if ({dut.u_app_mem.u_app1.ce, dut.u_app_mem.u_app1.we, dut.u_app_mem.u_app1.addr} !== {app_ce, app_we, app_addr}) begin
+      $display("ERROR APP macros accessed apart at cycle %0d", cycle);
+      errors++;
+    end
+    if (rst) begin
+      decoding <= 1'b0;
+    end else if (decoding && app_ce === 1'b1 && app_we === 1'b0) begin
+      reads_seen++;
+      read_columns[app_addr] = 1'b1;
+      read_in_layer++;
+      if (read_in_layer == int'(layer_degree[read_layer])) begin
+        finished_reads.push_back(cycle);
+        finished_columns.push_back(read_columns);
+        read_columns = '0;
+        read_in_layer = 0;
+        read_layer = (read_layer + 1) % LAYERS;
+      end
+    end else if (decoding && app_ce === 1'b1 && app_we === 1'b1) begin
+      writes_seen++;
+      if (write_in_layer == 0) begin
+        if (finished_reads.size() == 0) begin
+          $display("ERROR APP write-back of layer %0d at cycle %0d before the layer's last read", write_layer, cycle);
+          errors++;
+        end else begin
+          int distance;
+          distance = cycle - finished_reads.pop_front();
+          if (distance > app_distance_max) begin
+            app_distance_max = distance;
+          end
+          if (distance > APP_BOUND) begin
+            $display("ERROR APP write-back of layer %0d at cycle %0d, %0d cycles after its last read (bound %0d)",
+                     write_layer, cycle, distance, APP_BOUND);
+            errors++;
+          end
+          app_layers_checked++;
+        end
+      end
+      write_columns[app_addr] = 1'b1;
+      write_in_layer++;
+      if (write_in_layer == int'(layer_degree[write_layer])) begin
+        if (finished_columns.size() == 0 || finished_columns.pop_front() != write_columns) begin
+          $display("ERROR APP write-back of layer %0d at cycle %0d wrote other columns than it read", write_layer, cycle);
+          errors++;
+        end
+        write_columns = '0;
+        write_in_layer = 0;
+        write_layer = (write_layer + 1) % LAYERS;
+      end
+    end else if (!decoding && app_ce === 1'b1 && app_we === 1'b1 && !(load_ce && load_we)) begin
+      $display("ERROR APP write at cycle %0d outside a decode and not from the load port", cycle);
+      errors++;
+    end
+
+    // A decode runs from the cycle after start to done, and every read has its write-back by then.
+    if (!rst && decoding && done) begin
+      decoding <= 1'b0;
+      if (reads_seen != writes_seen || reads_seen % EDGES != 0 || reads_seen / EDGES != int'(iterations)
+          || finished_reads.size() != 0) begin
+        $display("ERROR APP accesses of the decode: %0d reads, %0d write-backs, %0d iterations", reads_seen,
+                 writes_seen, iterations);
+        errors++;
+      end
+    end
+    if (!rst && start) begin
+      decoding <= 1'b1;
+      read_layer = 0;
+      read_in_layer = 0;
+      write_layer = 0;
+      write_in_layer = 0;
+      reads_seen = 0;
+      writes_seen = 0;
+      read_columns = '0;
+      write_columns = '0;
+      finished_reads.delete();
+      finished_columns.delete();
+    end
+  end
+
   task automatic check(input string what, input logic [511:0] seen, input logic [511:0] expected);
     if (seen !== expected) begin
       $display("ERROR %s: got %h, expected %h", what, seen, expected);
@@ -248,6 +355,19 @@ module tb_dec_core #(
       path = "vectors.memh";
     end
     $readmemh(path, vectors);
+    if (!$value$plusargs("layers=%s", path)) begin
+      $fatal(1, "no +layers=FILE given");
+    end
+    $readmemh(path, layer_degree);
+    begin
+      int edges = 0;
+      foreach (layer_degree[layer]) begin
+        edges += int'(layer_degree[layer]);
+      end
+      if (edges != EDGES) begin
+        $fatal(1, "layer degrees in %s add up to %0d edges, not %0d", path, edges, EDGES);
+      end
+    end
     if ($test$plusargs("trace")) begin
       trace_file = $fopen("trace.txt", "w");
     end
@@ -272,7 +392,11 @@ module tb_dec_core #(
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS: %0d cases", cases);
+      if (app_layers_checked == 0) begin
+        $fatal(1, "FAIL: no APP write-back was checked");
+      end
+      $display("PASS: %0d cases, %0d layers at most %0d cycles from the last APP read to the first write-back (bound %0d)",
+               cases, app_layers_checked, app_distance_max, APP_BOUND);
       $finish;
     end else begin
       $fatal(1, "FAIL: %0d errors", errors);
