@@ -70,6 +70,50 @@ a 32-bit unsigned value. A clean SSB whose REs have magnitude A gives about 128 
 for example 33.5 million at A = 512, and noise of power P per RE adds about 16 P.
 An SSB is detected when the metric is at least ``SSB_THRESHOLD``.
 
+At 800 ps the 14x14 square and the 32-bit accumulate don't fit in one cycle, and after
+placement the square alone did not fit either, so the squares are formed in pieces. We
+write t = 128 h + l, with h the signed upper seven bits and l the lower seven, so t^2 =
+2^14 h^2 + 2^8 h l + l^2. One stage registers h^2, l^2 and the two short products h l[6:4]
+and h l[3:0]. Because l^2 is below 2^14, h^2 and l^2 make one 28-bit word, which adds into
+a 32-bit sum in the next cycle. The two short products are joined into h l, which adds
+into a 20-bit signed sum a cycle later (64 terms of at most 8,128 in magnitude can't
+overflow it). The metric register takes the first sum plus 2^8 times the second, modulo
+2^32, so it equals release 3.0's metric bit for bit. For example t = -300 gives h = -3 and
+l = 84, and 2^14 x 9 + 2^8 x (-252) + 7,056 = 90,000. The metric settles three cycles
+later than with release 3.0's single squarer stage, about 200 cycles before the selection
+reads it, so detection, ``SSB_METRIC`` and the records keep their values and their cycles.
+
+The stage that applies the sequence signs also adds lanes 0 and 1 and lanes 2 and 3, so
+the lane sum in the next stage adds three numbers instead of five.
+
+Placement timing at 800 ps (``make period_study`` on a placed layout, SS, ideal clocks) is
+given below for release 3.0's RTL, synthesized at 800 ps and placed in release 3.0's
+floorplan, and for this RTL, synthesized and placed by ``make place``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 3.0 RTL
+     - This RTL
+   * - Metric (square and accumulate in one cycle in 3.0)
+     - -105.4 ps, 24 failing endpoints
+     - worst stage +20.8 ps (the 32-bit sum)
+   * - Correlator, worst of the unit
+     - -105.4 ps
+     - -16.9 ps (DMRS partial products, logic unchanged)
+   * - Gold start states from ``n_id``
+     - -6.0 ps
+     - +18.7 ps
+   * - SSB engine, failing endpoints
+     - 31
+     - 4
+
+The figures of this RTL come from one placement. Between the placements of the variants
+that were tried, paths whose logic had not changed moved by up to 100 ps (the DMRS partial
+products from -32 ps to +66 ps), and the first variant, with the square registered before
+the accumulate, failed by 38 ps on the 14x14 square alone in one of them.
+
 Hypotheses and Gold streams
 ---------------------------
 
@@ -84,8 +128,11 @@ holds one of its REs. The two shared x1 registers start from constants.
 When a configuration with a new ``n_id`` is applied (and at the first one after reset),
 a setup of 215 cycles steps the eight x2 registers 8 bits a cycle from c_init and keeps
 their states at bit 1,600 (stream A) and bit 1,720 (stream B). The same setup steps the
-SSS registers to their shifts m0 and m1. Every pass reloads the working registers from
-these 16 start states, so no stepping falls between the last RE and the record.
+SSS registers to their shifts m0 and m1. N_ID^(1), N_ID^(2), m0, m1 and the PSS start
+state are registered from ``n_id`` in two stages. The estimator takes ``n_id`` three
+edges before the first setup step, so they are in place by then. Every pass reloads the
+working registers from these 16 start states, so no stepping falls between the last RE
+and the record.
 
 For a DMRS pair (a, b) the multiplier forms P = y_a conj(y_b), each component floored by
 2^7 (18 bits). Slope pairs are consecutive DMRS REs in one symbol, y(k - 4) conj(y(k)),
@@ -257,17 +304,18 @@ The other SSB registers (0x040 to 0x050 and 0x060) are as the interface gives th
 Latency
 -------
 
-The record leaves a fixed time after the last RE beat, well inside the 2,000 cycles
-that the interface allows. The unit testbench measures 526 cycles from the edge that takes
-the last RE beat to the edge that takes the record (the bench before release 2.0 read
-its counter one edge late and gave 525). The split below is counted from the estimator's state
-sequence. The CORDIC and the loop adder take two cycles a step, because a shift and a
-32-bit add in one cycle do not meet 941 ps after placement, and the record latency has
-room for the extra cycles. The DMRS products take three stages after the operand
-register (products of six-bit pieces, the four real products, then the complex sums),
-and the drain after the pass ends one cycle after the last product has reached its
-accumulator. The selection reads each hypothesis, registers its magnitudes and sums
-them before the compare.
+The record leaves a fixed time after the last RE beat, well inside the 2,000 cycles that
+the interface allows. The unit testbench measures 526 cycles from the edge that takes the
+last RE beat to the edge that takes the record (the bench before release 2.0 read its
+counter one edge late and gave 525). The metric pipeline of release 4.0 does not change
+it, because the metric is complete long before the selection. The split below is counted
+from the estimator's state sequence. The CORDIC and the loop adder take two cycles a step,
+because a shift and a 32-bit add in one cycle do not meet 941 ps after placement, and the
+record latency has room for the extra cycles. The DMRS products take three stages after
+the operand register (products of six-bit pieces, the four real products, then the complex
+sums), and the drain after the pass ends one cycle after the last product has reached its
+accumulator. The selection reads each hypothesis, registers its magnitudes and sums them
+before the compare.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +341,10 @@ A new ``n_id`` adds the 215-cycle setup to the SSB that follows it.
 
 An estimate takes longer than the 480 beats of an SSB, so when SSBs arrive back to back
 the next pass starts late. The top-level testbench sends SSBs without gaps and measures
-569 cycles for this reason. Real SSBs are far apart, and the two buffer halves bound the
-wait, so the record stays well inside the 2,000 cycles.
+569 cycles for this reason, in release 3.0 and with the release 4.0 RTL at 800 ps
+(``signoff run signoff/pgd_fast.toml --only lock,design,bench``). Real SSBs are far
+apart, and the two buffer halves bound the wait, so the record stays well inside the
+2,000 cycles.
 
 Loop gains and convergence
 --------------------------
@@ -385,3 +435,8 @@ the latency.
      - 526
    * - Unit testbench with one record bit flipped in the vectors
      - fails, as it must
+   * - Unit testbench seed 1 with ``+verbose``, release 4.0 RTL against release 3.0's
+     - identical output, with the metric and the 32 accumulators of all 96 estimates
+
+The unit testbench does not check the metric itself. The comparison in the last row
+does, and it failed with the shift m1 registered one cycle later than it is.

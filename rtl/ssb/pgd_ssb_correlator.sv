@@ -79,7 +79,8 @@ module pgd_ssb_correlator (
   // Coherent segments
   logic [3:0]         lane_signs;
   logic [3:0]         lane_used;
-  logic [95:0]        sequence_terms;
+  logic signed [12:0] sequence_pair_i [2];
+  logic signed [12:0] sequence_pair_q [2];
   logic [2:0]         sequence_negations;
   logic               sequence_valid;
   logic               sequence_start;
@@ -100,10 +101,14 @@ module pgd_ssb_correlator (
   assign lane_signs = (word_symbol == 2'd0) ? pss_bits : sss_bits;
   assign lane_used = (word_position == 6'd45) ? 4'b0111 : 4'b1111;
 
-  // Signed lane terms, then lane sums, then the segment add. A negated lane is kept as
-  // its complement, and the count of negated lanes adds the missing ones.
-  logic [95:0] lane_terms;
-  logic [2:0]  lane_negations;
+  // Signed lane terms and the sums of lanes 0, 1 and of lanes 2, 3, then the lane sums,
+  // then the segment add. A negated lane is kept as its complement, and the count of
+  // negated lanes adds the missing ones. The pair sums sit in the first stage, which has
+  // the room, so the second adds three numbers instead of five.
+  logic [95:0]        lane_terms;
+  logic [2:0]         lane_negations;
+  logic signed [12:0] lane_pair_i [2];
+  logic signed [12:0] lane_pair_q [2];
 
   always_comb begin
     lane_terms = '0;
@@ -113,6 +118,12 @@ module pgd_ssb_correlator (
         lane_terms[24 * l +: 24] = word_data[24 * l +: 24] ^ {24{lane_signs[l]}};
         lane_negations = lane_negations + 3'(lane_signs[l]);
       end
+    end
+    for (int p = 0; p < 2; p++) begin
+      lane_pair_i[p] = 13'(signed'(lane_terms[48 * p +: 12]))
+                       + 13'(signed'(lane_terms[48 * p + 24 +: 12]));
+      lane_pair_q[p] = 13'(signed'(lane_terms[48 * p + 12 +: 12]))
+                       + 13'(signed'(lane_terms[48 * p + 36 +: 12]));
     end
   end
 
@@ -126,7 +137,8 @@ module pgd_ssb_correlator (
     end
     sequence_start <= segment_start;
     sequence_end <= segment_end;
-    sequence_terms <= lane_terms;
+    sequence_pair_i <= lane_pair_i;
+    sequence_pair_q <= lane_pair_q;
     sequence_negations <= lane_negations;
     total_start <= sequence_start;
     total_end <= sequence_end;
@@ -134,12 +146,8 @@ module pgd_ssb_correlator (
     lane_total_q <= lane_sum_q;
   end
 
-  assign lane_sum_i = 16'(signed'(sequence_terms[11:0])) + 16'(signed'(sequence_terms[35:24]))
-                      + 16'(signed'(sequence_terms[59:48])) + 16'(signed'(sequence_terms[83:72]))
-                      + 16'(sequence_negations);
-  assign lane_sum_q = 16'(signed'(sequence_terms[23:12])) + 16'(signed'(sequence_terms[47:36]))
-                      + 16'(signed'(sequence_terms[71:60])) + 16'(signed'(sequence_terms[95:84]))
-                      + 16'(sequence_negations);
+  assign lane_sum_i = 16'(sequence_pair_i[0]) + 16'(sequence_pair_i[1]) + 16'(sequence_negations);
+  assign lane_sum_q = 16'(sequence_pair_q[0]) + 16'(sequence_pair_q[1]) + 16'(sequence_negations);
 
   assign segment_next_i = (total_start ? 16'sd0 : segment_i) + lane_total_i;
   assign segment_next_q = (total_start ? 16'sd0 : segment_q) + lane_total_q;
@@ -155,28 +163,67 @@ module pgd_ssb_correlator (
   logic signed [13:0] square_in;
   logic signed [13:0] square_next;
   logic [1:0]         square_state;
-  logic [27:0]        square;
-
-  assign square = 28'(square_in * square_in);
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
       square_state <= '0;
+    end else if (total_valid & total_end) begin
+      square_in <= segment_next_i[15:2];
+      square_next <= segment_next_q[15:2];
+      square_state <= 2'd1;
+    end else if (square_state == 2'd1) begin
+      square_in <= square_next;
+      square_state <= 2'd2;
+    end else begin
+      square_state <= 2'd0;
+    end
+  end
+
+  // With t = 2^7 h + l, t^2 = h^2 2^14 + h l 2^8 + l^2. The 14x14 square and even the 7x8
+  // cross product missed 800 ps after placement, so we register short products and add
+  // h^2 with l^2 (one word, as l^2 < 2^14) and h l in two accumulators. 64 terms of h l
+  // fit in 20 bits. The metric settles three cycles later than with one squarer stage,
+  // long before the estimator reads it.
+  logic signed [6:0]  square_in_high;
+  logic [6:0]         square_in_low;
+  logic [13:0]        square_high;
+  logic [13:0]        square_low;
+  logic signed [9:0]  cross_high;
+  logic signed [10:0] cross_low;
+  logic               square_pieces_valid;
+  logic signed [13:0] square_cross;
+  logic               square_cross_valid;
+  logic [31:0]        power_squares;
+  logic signed [19:0] power_cross;
+
+  assign square_in_high = square_in[13:7];
+  assign square_in_low = square_in[6:0];
+
+  always_ff @(posedge clk) begin
+    square_high <= 14'(square_in_high * square_in_high);
+    square_low <= square_in_low * square_in_low;
+    cross_high <= square_in_high * $signed({1'b0, square_in_low[6:4]});
+    cross_low <= square_in_high * $signed({1'b0, square_in_low[3:0]});
+    square_cross <= (14'(cross_high) <<< 4) + 14'(cross_low);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      square_pieces_valid <= 1'b0;
+      square_cross_valid <= 1'b0;
+      power_squares <= '0;
+      power_cross <= '0;
       metric <= '0;
     end else begin
-      if (square_state != 2'd0) begin
-        metric <= metric + 32'(square);
+      square_pieces_valid <= square_state != 2'd0;
+      square_cross_valid <= square_pieces_valid;
+      if (square_pieces_valid) begin
+        power_squares <= power_squares + 32'({square_high, square_low});
       end
-      if (total_valid & total_end) begin
-        square_in <= segment_next_i[15:2];
-        square_next <= segment_next_q[15:2];
-        square_state <= 2'd1;
-      end else if (square_state == 2'd1) begin
-        square_in <= square_next;
-        square_state <= 2'd2;
-      end else begin
-        square_state <= 2'd0;
+      if (square_cross_valid) begin
+        power_cross <= power_cross + 20'(square_cross);
       end
+      metric <= power_squares + {{4{power_cross[19]}}, power_cross, 8'd0};
     end
   end
 

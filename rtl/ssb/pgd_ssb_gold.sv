@@ -60,14 +60,26 @@ module pgd_ssb_gold (
   logic [6:0]  m0;
   logic [6:0]  m1;
   logic [7:0]  n_id_quarter;
+  logic [6:0]  pss_start;
 
   assign third_product = n_id * 10'd683;
-  assign n_id1 = third_product[19:11];
-  assign n_id2 = 2'(n_id - 10'(n_id1 * 2'd3));
   assign n_id1_group = (n_id1 >= 9'd224) ? 2'd2 : (n_id1 >= 9'd112) ? 2'd1 : 2'd0;
-  assign m0 = 7'(n_id1_group * 4'd15) + 7'(n_id2 * 3'd5);
-  assign m1 = 7'(n_id1 - 9'(n_id1_group * 7'd112));
   assign n_id_quarter = n_id[9:2];
+
+  // Two register stages from n_id to the shifts. A new n_id is taken three edges before
+  // the setup first steps the SSS registers, so m0 and m1 are in place by then, and a
+  // pass loads pss_start far later.
+  always_ff @(posedge clk) begin
+    n_id1 <= third_product[19:11];
+    n_id2 <= 2'(n_id - 10'(third_product[19:11] * 2'd3));
+    m0 <= 7'(n_id1_group * 4'd15) + 7'(n_id2 * 3'd5);
+    m1 <= 7'(n_id1 - 9'(n_id1_group * 7'd112));
+    case (n_id2)
+      2'd1: pss_start <= 7'h18;
+      2'd2: pss_start <= 7'h3f;
+      default: pss_start <= 7'h76;
+    endcase
+  end
 
   // Setup counter
   logic [7:0] setup_count;
@@ -149,15 +161,6 @@ module pgd_ssb_gold (
   logic [6:0] pss_state;
   logic [6:0] sss_x0;
   logic [6:0] sss_x1;
-  logic [6:0] pss_start;
-
-  always_comb begin
-    case (n_id2)
-      2'd1: pss_start = 7'h18;
-      2'd2: pss_start = 7'h3f;
-      default: pss_start = 7'h76;
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (setup_start) begin
