@@ -60,6 +60,13 @@ and we check Kb·Zc ≥ K' and Kb·(that size) < K'. A block that 48 lanes can't
 here, because its Zc would have to be 52 or more. With 48 lanes the largest blocks are
 TBS 360 with CRC24A and TBS 368 with CRC16 (K' = 384, Kb = 8, Zc = 48).
 
+Both products are formed in the first cycle of the check and compared in the second. To
+keep the first cycle short at 800 ps, Kb comes from comparing TBS with the bounds less L
+(TBS > 624 with CRC16 is K' > 640), and each product is a constant multiple of Zc chosen
+by Kb. The smaller size enters as Kb·Zc − Kb·2^s, with s = 0, 1 or 2 for a step of 1, 2
+or 4, which equals Kb·(Zc − 2^s) for every Zc from 1 up. The check reads its own copy of
+``zc``, loaded with the job fields, because the pager's ``zc`` also feeds the core.
+
 The capacity of 8,192 LLRs bounds the frame at 1,024 beats. A rejected job reports its
 code with ``iterations``, ``crc_ok``, ``parity_ok`` and ``llr`` at 0.
 
@@ -164,7 +171,85 @@ testbench with the LLR source never idle. They hardly depend on Zc (4 to 48 meas
      - 19.3 µs
 
 The set-up before ``llr_ready`` rises takes three divisions, one division a row and 52
-column writes, about 150 cycles for Qm = 2 and 220 for Qm = 6.
+column writes. In the unit testbench ``llr_ready`` rises 148 cycles after ``job_start``
+for Qm = 2, 184 for Qm = 4 and 220 for Qm = 6 (5 for a rejected job).
+
+Set-up timing
+~~~~~~~~~~~~~
+
+At 800 ps the job constants can't each be formed from the job fields in one cycle, so the
+set-up spreads their arithmetic over cycles that it already spends, mostly waiting for the
+divider. The set-up keeps release 3.0's length, and every transfer at the pager's ports
+falls in the same cycle as with release 3.0's RTL (unit testbench, all 37 cases, compared
+cycle by cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Registered
+   * - job start (``IDLE`` with the job active)
+     - copy of Zc for the de-rate-matcher
+   * - ``GEOMETRY``
+     - K' and k0 (0, 13, 25 or 43 Zc)
+   * - first cycle of K' / Zc
+     - F, N, K' − 2 Zc and the filler-side offset F + 2 Zc
+   * - K' / Zc running
+     - k0 − F
+   * - every cycle
+     - index + step (before the wrap at N), whether the index lies below K' − 2 Zc,
+       and the codeword position of the index
+   * - first cycle of a row's division
+     - the next row's buffer index
+
+The divider takes a row's codeword position from a register. The row index moves on in
+the first cycle of the current row's division, and its position has settled two cycles
+later, long before the 16-step division ends. The first row's index is loaded while
+(E / Qm) mod N is divided.
+
+The de-rate-matcher keeps its own copy of Zc, because the pager's ``zc`` also feeds the
+core and the job check and sits behind a wide buffer tree. In the accumulation the order
+of the next slot (which LLR of the beat and which row) is registered with the slot, so
+the LLR select and the row pointer select start from flops.
+
+The figures below are setup slack in ps at 800 ps, SS corner, with ideal clocks and
+placement parasitics, from ``make place`` followed by ``make period_study`` with
+``STUDY_SPEF=placement``. The first column is that run on release 3.0's RTL (it gives the
+same figures as the release 4.0 timing record), and the second is the same run with the
+changes above. A path marked "over 60" has no endpoint below 60 ps. Release 3.0's routed
+layout timed at 800 ps missed on the same paths by up to 83.4 ps (job check), 70.9 ps (next
+row index) and 60.4 ps (divider start). The new RTL has not been routed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 3.0 RTL
+     - Release 4.0 RTL
+   * - ``zc`` to k0 − F
+     - −57.6
+     - over 60
+   * - slot order to the LLR value of the item
+     - −45.8
+     - over 60
+   * - index + step, wrap at N, to the next row index
+     - 8.0
+     - over 60
+   * - row position into the divider
+     - 12.9
+     - over 60
+   * - job fields to the products of the job check
+     - −3.8
+     - 24.6
+   * - worst endpoint of the de-rate-matcher (with the LLR input and the divider)
+     - −57.6
+     - 27.4
+   * - failing endpoints of the de-rate-matcher and the job check
+     - 7
+     - 0
+
+The worst de-rate-matcher endpoint is now the saturating add into the held column word,
+which was not changed.
 
 Output unit
 -----------
@@ -254,6 +339,9 @@ cells and the output unit at 2,000.
      - 1,238
 
 The held column word alone is 384 of the de-rate-matcher's flops (48 lanes of 8 bits).
+The table is release 3.0's. The set-up pipeline of release 4.0 adds 64 flops to the
+de-rate-matcher (its copy of Zc included) and 7 to job control (the check's copy of Zc),
+and unit-sizes has not been run again.
 
 Verification
 ------------

@@ -20,7 +20,7 @@ module pgd_page_check #(parameter int LANES = pgd_pkg::LANES) (
   logic        zc_in_set;
   logic [10:0] kprime;
   logic [3:0]  kb;
-  logic [6:0]  zc_below;
+  logic [1:0]  step;
   logic [10:0] kb_zc;
   logic [10:0] kb_zc_below;
   logic        zc_size_ok;
@@ -74,31 +74,54 @@ module pgd_page_check #(parameter int LANES = pgd_pkg::LANES) (
   // Smallest lifting size with kb * zc >= K'
   assign kprime = {1'b0, tbs} + (crc16 ? 11'd16 : 11'd24);
 
+  // Kb compares TBS against the K' bounds less L, so that no adder sits ahead of the products.
   always_comb begin
-    if (kprime > 11'd640) begin
+    if (tbs > (crc16 ? 10'd624 : 10'd616)) begin
       kb = 4'd10;
-    end else if (kprime > 11'd560) begin
+    end else if (tbs > (crc16 ? 10'd544 : 10'd536)) begin
       kb = 4'd9;
-    end else if (kprime > 11'd192) begin
+    end else if (tbs > (crc16 ? 10'd176 : 10'd168)) begin
       kb = 4'd8;
     end else begin
       kb = 4'd6;
     end
   end
 
-  // The next smaller lifting size: every size to 16, even sizes to 32, multiples of 4 to 64.
+  // The next smaller lifting size is zc less 2^step: every size to 16, even sizes to 32,
+  // multiples of 4 to 64.
   always_comb begin
     if (zc <= 7'd16) begin
-      zc_below = zc - 7'd1;
+      step = 2'd0;
     end else if (zc <= 7'd32) begin
-      zc_below = zc - 7'd2;
+      step = 2'd1;
     end else begin
-      zc_below = zc - 7'd4;
+      step = 2'd2;
     end
   end
 
-  assign kb_zc = 11'(kb) * 11'(zc);
-  assign kb_zc_below = 11'(kb) * 11'(zc_below);
+  // Kb takes four values, so each product is a constant multiple of zc. The product below
+  // subtracts Kb * 2^step from it instead of multiplying zc less the step, which keeps the
+  // subtraction out of the chain. The two differ only at zc = 0, which fails code 2.
+  always_comb begin
+    case (kb)
+      4'd10: begin
+        kb_zc = 11'(zc) * 11'd10;
+        kb_zc_below = 11'(zc) * 11'd10 - (11'd10 << step);
+      end
+      4'd9: begin
+        kb_zc = 11'(zc) * 11'd9;
+        kb_zc_below = 11'(zc) * 11'd9 - (11'd9 << step);
+      end
+      4'd8: begin
+        kb_zc = 11'(zc) * 11'd8;
+        kb_zc_below = 11'(zc) * 11'd8 - (11'd8 << step);
+      end
+      default: begin
+        kb_zc = 11'(zc) * 11'd6;
+        kb_zc_below = 11'(zc) * 11'd6 - (11'd6 << step);
+      end
+    endcase
+  end
 
   // The products and compares are split by a register to keep the check within a cycle.
   always_ff @(posedge clk) begin

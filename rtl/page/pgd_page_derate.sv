@@ -39,7 +39,7 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
 
   localparam int LANE_BITS = $clog2(LANES);
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     GEOMETRY,
     FILL_DIVIDE,
@@ -49,6 +49,7 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
     STEP_DIVIDE,
     STEP_WAIT,
     ROW_DIVIDE,
+    ROW_ADVANCE,
     ROW_WAIT,
     CLEAR,
     ACCUMULATE,
@@ -67,6 +68,17 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
   state_t state;
   access_t access;
 
+  // Local copy of zc, taken as the job starts
+  // The pager's zc also drives the core and the job check, and its wide tree is too slow
+  // for the geometry products, so every zc term below reads this copy.
+  logic [6:0] zc_held;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      zc_held <= zc;
+    end
+  end
+
   // Geometry
   logic [10:0] kprime;
   logic [9:0]  fillers;
@@ -83,23 +95,31 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
   logic [2:0]  row;
 
   logic [11:0] k0_position;
+  logic [11:0] filler_offset;
+  logic [12:0] free_sum;
   logic [11:0] free_next;
+  logic        before_fillers;
   logic [11:0] row_position;
 
   always_comb begin
     case (rv)
-      2'd1: k0_position = 12'(zc) * 12'd13;
-      2'd2: k0_position = 12'(zc) * 12'd25;
-      2'd3: k0_position = 12'(zc) * 12'd43;
+      2'd1: k0_position = 12'(zc_held) * 12'd13;
+      2'd2: k0_position = 12'(zc_held) * 12'd25;
+      2'd3: k0_position = 12'(zc_held) * 12'd43;
       default: k0_position = '0;
     endcase
   end
 
-  logic [12:0] free_sum;
+  // Next row start and row position, a stage each
+  // Both run every cycle. free_index holds still for at least 14 cycles before ROW_DIVIDE
+  // reads row_position, so the two stages behind it have settled by then.
+  always_ff @(posedge clk) begin
+    free_sum <= {1'b0, free_index} + {1'b0, step};
+    before_fillers <= free_index < 12'(info_end);
+    row_position <= free_index + (before_fillers ? 12'({zc_held, 1'b0}) : filler_offset);
+  end
 
-  assign free_sum = {1'b0, free_index} + {1'b0, step};
   assign free_next = (free_sum >= {1'b0, nfree}) ? 12'(free_sum - {1'b0, nfree}) : free_sum[11:0];
-  assign row_position = ((free_index < 12'(info_end)) ? free_index : free_index + 12'(fillers)) + 12'({zc, 1'b0});
 
   // Divider
   logic        divide_start;
@@ -112,7 +132,7 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
   always_comb begin
     divide_start = 1'b0;
     dividend = 16'(row_position);
-    divisor = 12'(zc);
+    divisor = 12'(zc_held);
     case (state)
       FILL_DIVIDE: begin
         divide_start = 1'b1;
@@ -183,50 +203,56 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
   logic [LANE_BITS-1:0] pointer_lane [6];
 
   // Slot order inside a beat
+  // The order is registered with the slot, a step ahead, so that the LLR select starts from flops.
   logic [2:0] slot;
   logic [2:0] phase;
   logic [2:0] slot_llr;
   logic [2:0] slot_row;
+  logic [2:0] slot_next;
+  logic [2:0] phase_next;
 
-  always_comb begin
-    slot_llr = slot;
-    slot_row = 3'd0;
-    if (qm == 3'd2) begin
-      slot_llr = {slot[1:0], slot[2]};
-      slot_row = {2'd0, slot[2]};
-    end else if (qm == 3'd4) begin
-      slot_llr = {slot[0], slot[2:1]};
-      slot_row = {1'b0, slot[2:1]};
+  function automatic logic [5:0] slot_order(logic [2:0] modulation, logic [2:0] beat_phase, logic [2:0] position);
+    logic [2:0] llr;
+    logic [2:0] llr_row;
+    llr = position;
+    llr_row = 3'd0;
+    if (modulation == 3'd2) begin
+      llr = {position[1:0], position[2]};
+      llr_row = {2'd0, position[2]};
+    end else if (modulation == 3'd4) begin
+      llr = {position[0], position[2:1]};
+      llr_row = {1'b0, position[2:1]};
     end else begin
-      case ({phase, slot})
-        6'o00: begin slot_llr = 3'd0; slot_row = 3'd0; end
-        6'o01: begin slot_llr = 3'd6; slot_row = 3'd0; end
-        6'o02: begin slot_llr = 3'd1; slot_row = 3'd1; end
-        6'o03: begin slot_llr = 3'd7; slot_row = 3'd1; end
-        6'o04: begin slot_llr = 3'd2; slot_row = 3'd2; end
-        6'o05: begin slot_llr = 3'd3; slot_row = 3'd3; end
-        6'o06: begin slot_llr = 3'd4; slot_row = 3'd4; end
-        6'o07: begin slot_llr = 3'd5; slot_row = 3'd5; end
-        6'o20: begin slot_llr = 3'd4; slot_row = 3'd0; end
-        6'o21: begin slot_llr = 3'd5; slot_row = 3'd1; end
-        6'o22: begin slot_llr = 3'd0; slot_row = 3'd2; end
-        6'o23: begin slot_llr = 3'd6; slot_row = 3'd2; end
-        6'o24: begin slot_llr = 3'd1; slot_row = 3'd3; end
-        6'o25: begin slot_llr = 3'd7; slot_row = 3'd3; end
-        6'o26: begin slot_llr = 3'd2; slot_row = 3'd4; end
-        6'o27: begin slot_llr = 3'd3; slot_row = 3'd5; end
-        6'o40: begin slot_llr = 3'd2; slot_row = 3'd0; end
-        6'o41: begin slot_llr = 3'd3; slot_row = 3'd1; end
-        6'o42: begin slot_llr = 3'd4; slot_row = 3'd2; end
-        6'o43: begin slot_llr = 3'd5; slot_row = 3'd3; end
-        6'o44: begin slot_llr = 3'd0; slot_row = 3'd4; end
-        6'o45: begin slot_llr = 3'd6; slot_row = 3'd4; end
-        6'o46: begin slot_llr = 3'd1; slot_row = 3'd5; end
-        6'o47: begin slot_llr = 3'd7; slot_row = 3'd5; end
-        default: begin slot_llr = slot; slot_row = 3'd0; end
+      case ({beat_phase, position})
+        6'o00: begin llr = 3'd0; llr_row = 3'd0; end
+        6'o01: begin llr = 3'd6; llr_row = 3'd0; end
+        6'o02: begin llr = 3'd1; llr_row = 3'd1; end
+        6'o03: begin llr = 3'd7; llr_row = 3'd1; end
+        6'o04: begin llr = 3'd2; llr_row = 3'd2; end
+        6'o05: begin llr = 3'd3; llr_row = 3'd3; end
+        6'o06: begin llr = 3'd4; llr_row = 3'd4; end
+        6'o07: begin llr = 3'd5; llr_row = 3'd5; end
+        6'o20: begin llr = 3'd4; llr_row = 3'd0; end
+        6'o21: begin llr = 3'd5; llr_row = 3'd1; end
+        6'o22: begin llr = 3'd0; llr_row = 3'd2; end
+        6'o23: begin llr = 3'd6; llr_row = 3'd2; end
+        6'o24: begin llr = 3'd1; llr_row = 3'd3; end
+        6'o25: begin llr = 3'd7; llr_row = 3'd3; end
+        6'o26: begin llr = 3'd2; llr_row = 3'd4; end
+        6'o27: begin llr = 3'd3; llr_row = 3'd5; end
+        6'o40: begin llr = 3'd2; llr_row = 3'd0; end
+        6'o41: begin llr = 3'd3; llr_row = 3'd1; end
+        6'o42: begin llr = 3'd4; llr_row = 3'd2; end
+        6'o43: begin llr = 3'd5; llr_row = 3'd3; end
+        6'o44: begin llr = 3'd0; llr_row = 3'd4; end
+        6'o45: begin llr = 3'd6; llr_row = 3'd4; end
+        6'o46: begin llr = 3'd1; llr_row = 3'd5; end
+        6'o47: begin llr = 3'd7; llr_row = 3'd5; end
+        default: begin llr = position; llr_row = 3'd0; end
       endcase
     end
-  end
+    return {llr, llr_row};
+  endfunction
 
   // Item of the current slot
   logic                 item_valid;
@@ -261,7 +287,7 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
     if (item_col == info_last_col && item_lane == info_last_lane) begin
       advance_col = 6'd10;
       advance_lane = '0;
-    end else if ({1'b0, item_lane} == 7'(zc - 7'd1)) begin
+    end else if ({1'b0, item_lane} == 7'(zc_held - 7'd1)) begin
       advance_col = (item_col == 6'd51) ? 6'd2 : item_col + 6'd1;
       advance_lane = '0;
     end else begin
@@ -316,7 +342,7 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      fill_mask[lane] = (clear_col >= 6'(fill_col)) & (clear_col < 6'd10) & (lane < int'(zc))
+      fill_mask[lane] = (clear_col >= 6'(fill_col)) & (clear_col < 6'd10) & (lane < int'(zc_held))
                       & ((clear_col != 6'(fill_col)) | (lane >= int'(fill_lane)));
     end
   end
@@ -363,15 +389,18 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
     end
   end
 
+  assign slot_next = slot + 3'd1;
+  assign phase_next = (slot != 3'd7 || qm != 3'd6) ? phase : (phase == 3'd4) ? 3'd0 : phase + 3'd2;
+
   always_ff @(posedge clk) begin
     if (rst || state != ACCUMULATE) begin
       slot <= '0;
       phase <= '0;
+      {slot_llr, slot_row} <= slot_order(qm, 3'd0, 3'd0);
     end else if (item_take) begin
-      slot <= slot + 3'd1;
-      if (slot == 3'd7 && qm == 3'd6) begin
-        phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd2;
-      end
+      slot <= slot_next;
+      phase <= phase_next;
+      {slot_llr, slot_row} <= slot_order(qm, phase_next, slot_next);
     end
   end
 
@@ -464,7 +493,8 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
             state <= ROW_DIVIDE;
           end
         end
-        ROW_DIVIDE: state <= ROW_WAIT;
+        ROW_DIVIDE: state <= ROW_ADVANCE;
+        ROW_ADVANCE: state <= ROW_WAIT;
         ROW_WAIT: begin
           if (!divide_busy) begin
             state <= (row == qm - 3'd1) ? CLEAR : ROW_DIVIDE;
@@ -501,24 +531,31 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
   end
 
   // Geometry and row starts
+  // K' and k0 come first, and the sizes that depend on K' follow while K' / Zc runs.
+  logic [11:0] k0_held;
+
   always_ff @(posedge clk) begin
     case (state)
       GEOMETRY: begin
         kprime <= {1'b0, tbs} + (crc16 ? 11'd16 : 11'd24);
-        fillers <= 10'(11'(zc) * 11'd10 - ({1'b0, tbs} + (crc16 ? 11'd16 : 11'd24)));
-        nfree <= 12'(zc) * 12'd40 + 12'(tbs) + (crc16 ? 12'd16 : 12'd24);
-        info_end <= {1'b0, tbs} + (crc16 ? 11'd16 : 11'd24) - 11'({zc, 1'b0});
+        k0_held <= k0_position;
+      end
+      FILL_DIVIDE: begin
+        fillers <= 10'(11'(zc_held) * 11'd10 - kprime);
+        nfree <= 12'(zc_held) * 12'd40 + 12'(kprime);
+        info_end <= kprime - 11'({zc_held, 1'b0});
+        filler_offset <= 12'(zc_held) * 12'd12 - 12'(kprime);
       end
       FILL_WAIT: begin
         fill_col <= quotient[3:0];
         fill_lane <= remainder[LANE_BITS-1:0];
-        k0_free <= (rv == 2'd0) ? 12'd0 : k0_position - 12'(fillers);
+        k0_free <= (rv == 2'd0) ? 12'd0 : k0_held - 12'(fillers);
       end
       ROW_LENGTH_WAIT: begin
         row_length <= quotient;
         if (fill_lane == '0) begin
           info_last_col <= 6'(fill_col) - 6'd1;
-          info_last_lane <= LANE_BITS'(zc - 7'd1);
+          info_last_lane <= LANE_BITS'(zc_held - 7'd1);
         end else begin
           info_last_col <= 6'(fill_col);
           info_last_lane <= fill_lane - 1'b1;
@@ -529,9 +566,11 @@ module pgd_page_derate #(parameter int LANES = pgd_pkg::LANES) (
         free_index <= k0_free;
         row <= '0;
       end
+      ROW_ADVANCE: begin
+        free_index <= free_next;
+      end
       ROW_WAIT: begin
         if (!divide_busy) begin
-          free_index <= free_next;
           row <= row + 3'd1;
         end
       end

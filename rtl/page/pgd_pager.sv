@@ -78,11 +78,16 @@ module pgd_pager #(parameter int LANES = pgd_pkg::LANES) (
   logic [15:0] e;
   logic [3:0]  reject;
 
+  // The job check reads its own copy of zc, so that its products do not wait for the wide
+  // zc tree of the core.
+  logic [6:0]  check_zc;
+
   always_ff @(posedge job_clk) begin
     if (job_start && phase == IDLE) begin
       tbs <= job_tbs;
       crc16 <= job_crc16;
       zc <= job_zc;
+      check_zc <= job_zc;
       ils <= job_ils;
       rv <= job_rv;
       qm <= job_qm;
@@ -95,7 +100,7 @@ module pgd_pager #(parameter int LANES = pgd_pkg::LANES) (
     .clk     (job_clk),
     .tbs     (tbs),
     .crc16   (crc16),
-    .zc      (zc),
+    .zc      (check_zc),
     .ils     (ils),
     .qm      (qm),
     .max_iter(max_iter),

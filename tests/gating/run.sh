@@ -20,7 +20,7 @@ if [ "${1:-}" = "--self" ]; then
 fi
 benches=${*:-input engine clk_side registers pager}
 
-changed_names='pgd_ssb_input|pgd_ssb_engine|pgd_apb_clk_side|pgd_apb_registers|pgd_pager'
+changed_names='pgd_ssb_input|pgd_ssb_engine|pgd_apb_clk_side|pgd_apb_registers|pgd_pager|pgd_page_check|pgd_page_derate'
 mkdir -p "$out/release12" "$out/self"
 
 # Shared sub-modules come from release 3.0, so that later changes to them reach neither side.
@@ -30,7 +30,8 @@ git -C "$root" archive "$shared_release" rtl | tar -x -C "$out/release30" || exi
 shared_rtl=$out/release30/rtl
 
 # Release 1.2 versions of the changed modules, renamed with a ref_ prefix
-for module in ssb/pgd_ssb_input ssb/pgd_ssb_engine apb/pgd_apb_clk_side apb/pgd_apb_registers page/pgd_pager; do
+for module in ssb/pgd_ssb_input ssb/pgd_ssb_engine apb/pgd_apb_clk_side apb/pgd_apb_registers page/pgd_pager \
+    page/pgd_page_check page/pgd_page_derate; do
   name=$(basename "$module")
   git -C "$root" show "$release:rtl/$module.sv" > "$out/self/$name.sv" || exit 1
   sed -E "s/\\b($changed_names)\\b/ref_\\1/g" "$out/self/$name.sv" > "$out/release12/ref_$name.sv"
@@ -69,9 +70,11 @@ for bench in $benches; do
       plusargs=""
       ;;
     pager)
-      changed="page/pgd_pager"
-      shared="pgd_pkg.sv common/pgd_clock_gate.sv page/pgd_page_check.sv page/pgd_page_derate.sv
-              page/pgd_page_divider.sv page/pgd_page_llr_input.sv page/pgd_page_output.sv"
+      # Release 4.0 retimes the job check and the de-rate matcher inside their cycles, so they
+      # are compared with release 1.2's cycle by cycle together with the pager.
+      changed="page/pgd_page_check page/pgd_page_derate page/pgd_pager"
+      shared="pgd_pkg.sv common/pgd_clock_gate.sv page/pgd_page_divider.sv page/pgd_page_llr_input.sv
+              page/pgd_page_output.sv"
       support="$cells $root/tests/unit/page/pgd_dec_core.sv"
       plusargs="+cases=$root/tests/cases/paging.memh"
       ;;
