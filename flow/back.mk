@@ -17,7 +17,7 @@ BACK_ORFS = $(BACK_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)'
 BACK_DEF = $(BACK_PIN) env PGD_ODB=$(1) PGD_DEF=$(2) $(LAYOUT_RUN) flow/write_def.tcl > $(2).log 2>&1
 
-BACK_COMMON := flow/config.mk flow/config_back.mk flow/stage_report.tcl
+BACK_COMMON := flow/config.mk flow/config_back.mk flow/flow_func.sdc flow/stage_report.tcl
 
 # Inputs of each stage, by content (flow/stamps.mk)
 BACK_STAMPS := $(BACK_BUILD)/stamps

@@ -9,7 +9,7 @@ export PLATFORM = asap7
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(PGD_BUILD)/synth/pgd_top.v
-export SDC_FILE = $(PGD_ROOT)/constraints/pgd_func.sdc
+export SDC_FILE = $(PGD_ROOT)/flow/flow_func.sdc
 export PGD_TEST_PINS_FREE = 1
 
 # Libraries at the slow corner, LVT with SLVT

@@ -2,7 +2,7 @@
 
 include $(dir $(DESIGN_CONFIG))config.mk
 
-export PGD_BACK_SDC = $(PGD_ROOT)/constraints/pgd_func.sdc
+export PGD_BACK_SDC = $(PGD_ROOT)/flow/flow_func.sdc
 
 # Corners
 # Both corners carry the SRAM views, which are typical only and derated in the SDC.

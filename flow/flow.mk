@@ -28,7 +28,7 @@ EQUIV_CANDIDATE_DB = $(ORFS_RESULTS)/3_place.odb
 include flow/stamps.mk
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
-FLOORPLAN_INPUTS = flow/config.mk flow/stages.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/flow_func.sdc flow/stages.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/bands.tcl flow/slices.tcl flow/write_def.tcl flow/check_stage.tcl
 PLACE_INPUTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/picture.tcl flow/report_timing.tcl
 $(eval $(call content_stamp,$(FLOW_STAMPS)/synth.sha,$(SYNTH_INPUTS)))
@@ -68,7 +68,7 @@ synth_floorplan: $(SYNTH_FLOORPLAN)
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pgd_top.v
 	mkdir -p $(ORFS_RESULTS)
-	cp constraints/pgd_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp flow/flow_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	cp $< $@
 
 floorplan: synth $(FLOW_STAMPS)/floorplan.sha
