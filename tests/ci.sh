@@ -37,6 +37,12 @@ step unit_apb tests/unit/apb/run.sh
 step xcheck make -s xcheck
 step gating tests/gating/run.sh
 step gating_fault tests/gating/planted_fault.sh
+step unit_dec_bound_fault tests/unit/dec/planted_fault.sh
+step lockstep_unchanged tests/lockstep/check_unchanged.sh
+step lockstep_pager tests/lockstep/run_pager.sh
+step lockstep_pager_faults tests/lockstep/planted_faults_pager.sh
+step lockstep_ssb tests/lockstep/run_ssb.sh
+step lockstep_ssb_faults tests/lockstep/planted_faults_ssb.sh
 step formal_cn_stage tests/formal/cn_stage/run.sh
 step formal_cn_stage_fault tests/formal/cn_stage/planted_fault.sh
 step signoff_function bash -c 'signoff run signoff/pgd_fast.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function | tee build/ci/signoff_function.out; grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/signoff_function.out'
