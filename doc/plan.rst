@@ -25,8 +25,9 @@ Targets
    * - Item
      - Target
    * - Main clock ``clk``
-     - 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C with 5% OCV; hold also at FF;
-       uncertainty 30 ps setup, 8 ps hold
+     - release 4.0: 1.25 GHz (800 ps) at SS, 0.63 V, 100 C with 5% OCV; hold
+       also at FF; uncertainty 30 ps setup, 8 ps hold. Releases 1.0 to 3.0:
+       1.0625 GHz (941 ps), the same otherwise
    * - APB clock ``pclk``
      - 100 MHz, asynchronous
    * - Modes
@@ -45,7 +46,8 @@ Targets
      - SLVT on at most 28% of cells, LVT unrestricted
    * - Outline
      - rectangle, 1.6:1; release 2.x frozen at RTL freeze at 46% utilisation,
-       release 3.0 a die of at most 38,360 um2 (see "Outline" below)
+       release 3.0 a die of at most 38,360 um2 (see "Outline" below); release
+       4.0 in release 3.0's die, pins and M7 bands, so that it drops in
    * - Routing
      - M1 to M7, a third of the M7 tracks kept for the top's buses; M8 and M9
        for power
@@ -61,24 +63,28 @@ Targets
        included) at most 17.182 nJ (release 1.2's), and at most 1.60 mW on
        average at one SSB every 20 ms, both at TT as in "Idle power" below
    * - Workload power
-     - sign-off's workload power at most 44.4 mW (release 1.2's figure)
+     - sign-off's workload power at most 44.4 mW (release 1.2's figure) at
+       941 ps; release 4.0 at most 52.2 mW at 800 ps, the same energy a cycle
+       (41.8 pJ)
 
 Main sizes and margins
 ----------------------
 
-One ``clk`` cycle is 941 ps. Take away the 30 ps setup uncertainty and about
-5% of derate on the path, and a register-to-register stage has about 860 ps
-of logic and wire at SS. An SRAM read uses 218 ps of clock to data, so a read
+One ``clk`` cycle is 800 ps in release 4.0 (941 ps before). Take away the
+30 ps setup uncertainty and about 5% of derate on the path, and a
+register-to-register stage has about 730 ps of logic and wire at SS (860 ps
+at 941 ps). An SRAM read uses 218 ps of clock to data, so a read
 stage has about 640 ps left for the wire from the macro pins to the read
 register. The APP read stage is nothing but that wire, because the read
 register sits in a slice at the macro pins.
 
 A layer's last APP read address is clocked at cycle t. The data is in the read
-register at t + 2, passes the two QSN stages and the check-node update, and
-the first updated column is in the write register at t + 5 and written at
-t + 6. The architecture bounds this at 8 cycles, so two cycles are left for an
-extra stage if the layout needs one. The decoder section gives the stages in
-detail.
+register at t + 1, passes the two QSN stages and the check-node update, and
+the first updated column is written at t + 8 in release 4.0 (t + 7 before),
+after the lane's two-stage update and the transfer to the write register at
+the macro pins. The architecture bounds this at 8 cycles, so release 4.0
+uses the whole bound and no cycle is left. The decoder section gives the
+stages in detail.
 
 An iteration must take at most 800 cycles. Each layer reads and writes its six
 check-node words (12 accesses of the single-port check-node macros), so 42
@@ -282,6 +288,96 @@ straps keep their 21.6 um pitch, 12 of each rail across the narrower die. Six fl
 and routed globally on this outline (run record "Release 3.0 floorplans on
 the compact outline"), and release 2.1's arrangement gave the cleanest route.
 
+Release 4.0 timing plan
+-----------------------
+
+Release 4.0 runs ``clk`` at 800 ps in release 3.0's die, pins and bands. We
+planned it from two records (run record "Release 4.0: from 941 ps to
+800 ps"). Release 3.0's routed layout, timed at 800 ps with every other
+constraint unchanged (period-30-800), failed 1,246 endpoints, worst
+-94.3 ps, almost all of them register to register: the correlator's metric
+(-94.3 ps), the job check (-83.4 ps), the decoder lanes' stage 5 (-81.0 ps,
+722 endpoints), the gold start states, the CORDIC, the de-rate matcher, the
+loop update, the sequencer and the rotation (-78 to -39 ps). Only one port
+path failed, ``dec_ready`` into the output register's enables (-35.3 ps),
+and one crossing, ``presetn`` into its ``clk`` synchroniser (-10.3 ps). No
+SRAM path, clock-gate enable or output failed. Release 3.0's RTL
+synthesized and laid out at 800 ps (fast-A) placed 106 ps short, but the
+flow's sizing after the tree closed it (+10.3 ps routed) with 5.8 more
+points of SLVT and 5,132 more cells, which cost 0.056 mW of idle power.
+
+The plan is therefore to cut in the RTL the paths that placement misses by
+more than about 5% of the period, so that sizing has little left to buy with
+SLVT, and to leave the rest to the cell mix and sizing.
+
+.. list-table:: What closes each path at 800 ps
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Path
+     - Closed by
+     - Cost
+   * - Decoder lanes, stage 5 (-105.9 ps placed)
+     - RTL: the Q store read, the min1/min2 choice and R_new's sign are
+       registered in stage 5 and the L_new add moves to a new stage 6, so
+       the write-back comes at t + 8. The scoreboard, write decision, flags
+       and early stop move with it (decoder section).
+     - one cycle of the 8-cycle read-to-write-back bound, none left;
+       iteration 569 cycles (551); with the two rows below 826 registers
+   * - Decoder rotation (-58.4 ps) and QSN to Q (-58.8 ps, hidden behind
+       stage 5)
+     - RTL without a new cycle: the rotation table is read a cycle early,
+       the QSN's fine steps are registered one-hot for each group of eight
+       lanes
+     - in the 826 registers above
+   * - Correlator metric (-105.4 ps placed)
+     - RTL: the squares are formed in pieces over three stages
+       (SSB section)
+     - about 105 registers; the metric settles 3 cycles later, still about
+       200 cycles before the selection reads it, so the SSB record keeps
+       its 569 cycles
+   * - De-rate matcher and job check (-57.6 ps placed, -83.4 ps routed in
+       release 3.0)
+     - RTL without a new cycle: own copies of ``zc``, K' and k0
+       registered, row starts and slot order a step ahead (paging section)
+     - 71 registers, no cycle at any port
+   * - Gold start states, CORDIC, loop update, estimator and divider
+       (-78 to -7 ps routed in release 3.0)
+     - the gold states registered from ``n_id`` in the RTL; the rest
+       sizing and threshold voltage
+     - fast-A closed them by sizing
+   * - ``dec_ready`` into the output register's enables
+     - layout: the output register at the ``dec_*`` pins and the
+       ``dec_ready`` net buffered as a tree, as the interface requires
+     - buffers only
+   * - ``presetn`` into its ``clk`` synchroniser (bound 800 ps as the
+       crossing bound follows the faster clock)
+     - layout: repair buffers the pin's wire
+     - buffers only
+   * - Everything else under 40 ps short
+     - sizing and SLVT
+     - about 10 uW of idle power for each point of SLVT (power-fastA);
+       0.092 mW is left to the bound of 1.60 mW
+
+The SLVT share is a budget as well as a limit: at most 28% of cells, but the
+idle bound allows about nine more points than fast-A's 9.8%. The workload
+bar of 52.2 mW is release 3.0's 44.4 mW held as energy a cycle (41.8 pJ);
+release 3.0's 43.53 mW is 51.2 mW at 800 ps, so the new registers and the
+sizing for speed have about 1 mW.
+
+RTL freeze
+~~~~~~~~~~
+
+With the three cuts in, the RTL of commit ``f0c703c`` placed with release
+3.0's floorplan (run fast-C, ``make period_study`` on the placed layout with
+ideal clocks) fails 7 endpoints: the worst register-to-register path is
+-9.7 ps (1.2% of the period, a lane's ``q_value_q`` from ``zc``), and the
+two port paths that placement can't yet buffer are ``dec_ready`` into the
+output unit's ``stage_valid`` (-70.2 ps) and ``scan_out[14]`` (-40.5 ps).
+Both port paths closed after the tree (fast-C met setup at CTS by
++17.1 ps). The RTL froze there; a later RTL change needs a reason from a
+report, a review or a failing test.
+
 Idle power
 ----------
 
@@ -306,7 +402,10 @@ more than release 1.2 did. Under the present testbench release 1.2 drew
 release12-power). A period of 4,000 cycles of 941 ps is 3.764 us, so release
 1.2 took 2.8567 mW x 3.764 us + 6.4294 nJ = 17.182 nJ, which is the bound.
 The figure holds for that spacing only, and the check fails if the testbench
-ran SSBs at another one. In the field an SSB
+ran SSBs at another one. Release 4.0 keeps the bound at 800 ps, where the
+period is 3.2 us, and every run of the check clocks the bench at the period of
+the constraints (the check fails if a run's window and cycle count give
+another). In the field an SSB
 comes every 20 ms, and the block must then average at most 1.60 mW, which is
 the idle power plus the energy above idle spread over 20 ms. The energy above
 idle is still reported but has no bound of its own.
