@@ -32,6 +32,8 @@ step generated make -s generated-check
 step model make -s model-check
 step unit_dec tests/unit/dec/run.sh
 step unit_page tests/unit/page/run.sh
+step unit_page_check tests/unit/page/check_equal.sh
+step unit_page_check_fault tests/unit/page/check_equal.sh --planted
 step unit_ssb tests/unit/ssb/run.sh
 step unit_apb tests/unit/apb/run.sh
 step xcheck make -s xcheck
