@@ -372,6 +372,105 @@ release, before release 3.0 was laid out. Release 3.0 mends each of them.
        1.2 ps of sign-off. The margins' reasons are in the flow settings.
      - slack-30, for releases 3.0 and 2.1
 
+Release 4.0 review
+------------------
+
+Release 4.0 retimes release 3.0's RTL for 800 ps. Each change below has its
+cause in a timing report and a bench that covers it. The lockstep benches
+compare the changed units with release 3.0's RTL (commit ``91e1254``), and
+``tests/lockstep/check_unchanged.sh`` fails if an RTL file differs from
+release 3.0 without a bench named for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 30 26
+
+   * - Path
+     - Cause (run)
+     - Change
+     - Covered by
+   * - Decoder lanes, stage 5
+     - -81.0 ps in release 3.0's layout at 800 ps (period-30-800),
+       -105.9 ps placed (period-fastA-place): the slot select of the Q
+       store, the min1/min2 choice and the L_new add in one cycle
+     - Q, R_new's magnitude and sign registered in stage 5, the add in a
+       new stage 6; write-back at t + 8; scoreboard, write decision, flags
+       and early stop one cycle later; 569 cycles an iteration
+     - decoder unit bench at 48 and 64 lanes with the 8-cycle bound
+       asserted at the APP wrappers' pins (planted fault at t + 9 rejected);
+       ``run_pager.sh`` (transactions against 3.0, ``JOB_CYCLES`` by its
+       bound); the top bench; the formal proof of ``tests/formal/cn_stage``
+   * - Decoder rotation and QSN to Q
+     - -58.4 ps and -58.8 ps placed
+     - rotation table read a cycle early with a same-column bypass and a
+       clear at job start; QSN fine steps registered one-hot for each group
+       of eight lanes; check-node write word loaded whenever a word is owed
+     - as above. The bypass and the clear at job start are never used by a
+       job of the benches, so a fault there is not caught (found by removing
+       them in a scratch copy)
+   * - Correlator metric
+     - -94.3 ps routed at 800 ps, -105.4 ps placed; the worst path of
+       release 3.0 at 941 ps as well
+     - squares in pieces over three stages, metric as the sum of a 32-bit
+       and a 20-bit accumulator; lane pairs added in the sign stage
+     - ``run_ssb.sh`` (estimates, status words with the metric, records,
+       planted ``metric_bit`` caught); all 16,384 squares and the two-sum
+       scheme checked exhaustively and at random outside the project; the
+       SSB unit bench does not compare the metric
+   * - Gold start states
+     - -78.0 ps routed at 800 ps
+     - N_ID(1), N_ID(2), m0, m1 and the PSS start registered from ``n_id``
+       in two stages. They are ready exactly in time: the estimator takes
+       ``n_id`` three edges before the first setup step, so shortening that
+       sequence would break them, and no assertion guards it
+     - ``run_ssb.sh``, the top bench's ``ssb_cases`` and ``loop`` runs
+   * - De-rate matcher and job check
+     - -70.9 ps and -83.4 ps routed at 800 ps, -57.6 ps placed
+     - own copies of ``zc``, K' and k0 registered; k0_free while K'/Zc runs;
+       row starts and slot order a step ahead; Kb from TBS against the K'
+       bounds. No cycle moves at any port
+     - the gating bench ``pager`` compares both with release 1.2's (equal to
+       3.0's) cycle by cycle; ``run_pager.sh``; the paging unit bench; the
+       job check against the old one over all 2,097,152 inputs outside the
+       project
+   * - Test-mode bypass into the clock gates
+     - -38.5 ps at global route in the flow only, from ``rst_n`` and
+       ``test_mode`` with both test pins free
+     - the flow's constraints (``flow/flow_func.sdc``) leave the setup of
+       these paths out; sign-off holds ``test_mode`` at 0 in ``func`` and
+       times them in ``shift`` at 10 ns
+     - sign-off's timing of both modes
+
+Findings on release 3.0 that release 4.0 answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - No.
+     - Finding
+     - Answer
+   * - 1
+     - The timing models' pessimism in OpenSTA was measured at release 1.0
+       only.
+     - ``make models_opensta`` times both sides in OpenSTA; its figures for
+       release 3.0 and release 4.0 are in the run record "Release 4.0
+       layout and sign-off".
+   * - 2
+     - Release 3.0 has 447 spare cells, release 2.1 501, because the spare
+       grid's pitch was fixed.
+     - The grid is set from the core with a pitch of 45 um at most (6 by 4
+       on the compact core).
+   * - 3
+     - The APB logic sits far from the ``apb_*`` pins.
+     - ``make apb_fanout`` records where its fan-out goes (run record
+       "Release 4.0 layout and sign-off"); placement keeps it by its
+       fan-out.
+   * - 4
+     - The routed trials of the floorplan record gave no slack for
+       compact-C.
+     - Its slack after routing was never read, and the record says so.
+
 The surviving mutant
 --------------------
 

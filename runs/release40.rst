@@ -244,3 +244,116 @@ failed as it must (``make power_scenarios`` on ``build/pw``):
    clock: the run clocked clk at 941.00 ps, the constraints at 800.00 ps
    power_scenarios: FAIL idle: the run clocked clk at 941.00 ps, not at the constrained period
    power_scenarios: FAIL ssb_track: the run clocked clk at 941.00 ps, not at the constrained period
+
+The RTL cuts
+------------
+
+The three cuts of the timing plan (specification, "Release 4.0 timing
+plan") were written in separate working trees, each placed with release
+3.0's floorplan and timed by ``make period_study`` on the placement, and
+then merged. Placement figures move by tens of picoseconds between
+netlists even on unchanged logic (the DMRS products of the correlator read
+from -32 to +66 ps across the SSB trials), so only the merged result
+counts.
+
+.. list-table:: Placement at 800 ps, SS, ideal clocks
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Synthesized cells
+     - Placed WNS (ps)
+     - Failing endpoints
+   * - fast-A
+     - release 3.0
+     - 89,339
+     - -105.9
+     - 467
+   * - fast-B
+     - the decoder cut alone (commit ``27b971b``)
+     - 91,469
+     - -19.6
+     - not counted
+   * - fast-C
+     - all three cuts (commit ``f0c703c``)
+     - 92,125
+     - -70.2
+     - 7
+
+fast-C's seven endpoints (run period-fastC-place) are one lane's
+``q_value_q`` bits from the pager's ``zc`` (worst -9.7 ps, the only
+register-to-register paths), ``dec_ready`` into the output unit's
+``stage_valid`` (-70.2 ps) and ``scan_out[14]`` (-40.5 ps). The two port
+paths wait for the buffers that the repair after the tree puts in: fast-C
+met setup after the tree by +17.1 ps. The RTL froze at commit ``f0c703c``.
+
+fast-B stopped at global route, where the flow's guard found -38.5 ps. The
+path ran from ``rst_n`` through the test-mode bypass into the decoder's
+clock gate (and -31.1 ps from ``test_mode`` into the output unit's gate).
+These paths exist only with ``test_mode`` high, which sign-off holds at 0 in
+``func`` and times in ``shift`` at 10 ns; the flow leaves both test pins free
+so that shift paths get hold repair, and so timed them at 800 ps against the
+gates' early clock. ``flow/flow_func.sdc`` now leaves their setup out in the
+flow alone.
+
+.. list-table:: fast-C through the back end (the flow's own figures)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS at FF (ps)
+   * - after the tree and its repair
+     - +17.1
+     - 
+   * - global route
+     - +18.8
+     - 
+   * - final, router's extraction
+     - +20.5
+     - +5.8
+
+Timed as sign-off extracts it (run period-fastC-routed), fast-C met 800 ps
+with +14.3 ps and no failing endpoint. It has 105,330 cells with 7.35% SLVT
+(fast-A: 104,861 and 9.79%). ``make place`` and ``make views`` in the main
+build from commit ``f0c703c`` gave a final DEF byte for byte equal to
+fast-C's, which is release 4.0's layout (section "Release 4.0 layout and
+sign-off").
+
+Tests of the cuts
+-----------------
+
+On the merged RTL: the decoder unit bench at 48 and 64 lanes with the new
+read-to-write-back assertion (1,657 layers, each at 8 cycles; the planted
+write-back at t + 9 rejected), ``tests/lockstep/run_pager.sh`` (344 jobs
+done and 56 cut by resets, largest ``JOB_CYCLES`` 569 against 551 in
+release 3.0), ``tests/lockstep/run_ssb.sh`` (3,761 SSBs, record latency 321
+to 524 cycles on both sides), ``tests/gating/run.sh`` (all five benches,
+the job check and the de-rate matcher cycle by cycle against release 1.2's),
+``tests/unit/page/check_equal.sh`` (0 differences over 2,097,152 job
+fields), the formal proof of ``tests/formal/cn_stage``, and sign-off's
+function checks on level ``pgd_fast`` (run fast-function):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  bench        15 of 15 items passed, 59 s
+   PASS  coverage     3 of 3 items passed, 65 s
+   PASS  mutants      2 of 2 items passed, 410 s
+   figures: bench_iteration_cycles=569 bench_ssb_latency_cycles=569 mutants_percent=93.3 control_mutants_percent=95.0
+
+Coverage fell from 99.48% of lines and 98.24% of branches (release 3.0,
+signoff-30-rebuild) to 99.28% and 98.05%. The new unreached items are the
+job check's Kb cases for 9 and 10 columns, which need a lifting size over 48
+and so are rejected earlier at 48 lanes (release 3.0's two K' comparisons
+for the same sizes were unreached as well), and the rotation's same-column
+bypass, which no job of the benches reaches. The job check's equality test
+above covers the first over every input; the bypass has no test. Of the 30
+mutants, two survived against one in release 3.0: the known
+``pgd_dec_cn_mem.sv`` reset value of the read flag (now line 97, the proved
+one of line 92), and a new one at ``pgd_dec_cn_lane.sv:135``, bit 3 of
+``old_idx`` stuck at 0 on a record load. The top-level bench decodes through
+it, because min-sum still converges, but the decoder unit bench fails on it
+(case 5 hard decisions differ), run on a copy with the mutation. The locked
+bench can't take that test, so the figure stays at 93.3%, and the mutant is
+listed as open.
