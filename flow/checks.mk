@@ -208,3 +208,18 @@ models_opensta: $(foreach name,$(MODELS_NAMES),$(MODELS_OPENSTA_BUILD)/flat_$(na
 	  > $(MODELS_OPENSTA_BUILD)/compare.log 2>&1; status=$$?; \
 	  grep -E " worst |matched|check_models" $(MODELS_OPENSTA_BUILD)/compare.log; \
 	  test $$status -le 1 && test $$(grep -c "port checks matched" $(MODELS_OPENSTA_BUILD)/compare.log) -eq $(words $(MODELS_NAMES))
+
+# Release 4.0 drops into release 3.0's footprint: the LEF's size and every pin shape must equal
+# release 3.0's, whose table releases/3.0.pins was written by flow/lef_pins.py from its LEF.
+.PHONY: check_lef_pins check_lef_pins_fails
+check_lef_pins: $(BACK_VIEWS)/pgd_top.lef
+	python3 flow/lef_pins.py check $< releases/3.0.pins
+
+# The check must fail on a copy of the LEF with the first pin shape of dec_ready moved by one track.
+check_lef_pins_fails: $(BACK_VIEWS)/pgd_top.lef
+	mkdir -p $(CHECKS_BUILD)/bad
+	awk '/PIN dec_ready$$/ { inside = 1 } inside && $$1 == "RECT" && !done { $$3 = sprintf("%.3f", $$3 + 0.144); $$5 = sprintf("%.3f", $$5 + 0.144); done = 1 } { print }' \
+	  $< > $(CHECKS_BUILD)/bad/pins.lef
+	! python3 flow/lef_pins.py check $(CHECKS_BUILD)/bad/pins.lef releases/3.0.pins > $(CHECKS_BUILD)/bad/pins.log 2>&1
+	cat $(CHECKS_BUILD)/bad/pins.log
+	grep -E "^  in the LEF, not in the table: pin dec_ready " $(CHECKS_BUILD)/bad/pins.log
