@@ -23,7 +23,9 @@ export PGD_SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
 export PGD_SRAM_FEED_BUFFER = BUFx8_ASAP7_75t_SL
 export PGD_SRAM_FEED_REACH = 45
 export PGD_CLOCK_SIZES = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export PGD_CLOCK_SIZING_SLEW = 58
+# Sized to 54 ps so that routing leaves room: on release 4.0's first layout a tree buffer input
+# sized at 58 ps at global route read 61.4 ps with sign-off's extraction after routing.
+export PGD_CLOCK_SIZING_SLEW = 54
 export PGD_CLOCK_SPLIT_LOADS = 16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
   -root_buf $(PGD_CLOCK_ROOT_BUFFER) -buf_list {$(PGD_CLOCK_BUFFERS)} \
