@@ -27,7 +27,7 @@ while valid is high and ready is low.
      - in
      - 1
      - west
-     - main clock, 941 ps in ``func``
+     - main clock, 800 ps in ``func`` (941 ps in releases 1.0 to 3.0)
    * - ``rst_n``
      - in
      - 1
@@ -409,6 +409,43 @@ frame that it drops, and sends no data. Either way ``JOB_STATUS.done`` and
      - ``llr_last`` came early, the missing LLRs counted as 0
    * - 2
      - the frame was longer, the extra beats were dropped
+
+Cycle timing by release
+-----------------------
+
+Release 4.0 runs ``clk`` at 800 ps and moves some work inside the block to
+other cycles. Every port carries the same transactions in the same order as
+in release 3.0, each ready signal follows the same rule in every cycle, and
+every stream takes one beat a cycle at full rate. What depends on cycle
+timing by design is given by its rule, not by a cycle count:
+
+- ``JOB_CYCLES`` counts the cycles of the longest full iteration of the
+  last job, as before, and so reads more in release 4.0: at most 569 at 48
+  lanes, where release 3.0 read at most 551. The bound is 800.
+- The ``STATUS`` and ``EVENTS`` bits change in the same order as before, at
+  cycles that may differ.
+- When a second correction record becomes due while one waits for
+  ``fe_corr_ready``, the latest due record is the one delivered.
+
+.. list-table:: Latencies (the top-level testbench's workload run; llr_ready from the paging unit testbench)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (941 ps)
+     - Release 4.0 (800 ps)
+     - Bound
+   * - Decoder iteration, cycles
+     - 551 (518 ns)
+     - 569 (455 ns)
+     - 800 cycles
+   * - SSB record after the last RE, cycles
+     - 569 (535 ns)
+     - 569 (455 ns)
+     - 2,000 cycles
+   * - ``llr_ready`` after ``job_start`` for Qm 2, 4 and 6, cycles
+     - 148, 184, 220
+     - 148, 184, 220
+     -
 
 Requests that meet
 ------------------
