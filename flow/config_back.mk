@@ -34,8 +34,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
 # Timing repair, in picoseconds
 # Hold is repaired after the global route to this margin. Detailed routing and the tree sizing
 # after that repair took 3 to 4 ps of it in releases 2.1 and 3.0, and sign-off read hold within
-# 1.2 ps of the routed block's own figure, so 8 ps leaves about 4 ps at sign-off. Sign-off reads
-# setup 5 to 10 ps better than the flow's extraction at SS.
+# 1.2 ps of the routed block's own figure, so 8 ps leaves about 4 ps at sign-off. Sign-off read
+# setup 5 to 10 ps better than the flow's extraction at SS in releases 2.1 and 3.0, and 2.0 ps
+# better in release 4.0, whose hold it read 0.7 ps worse (make slack_compare, slack-40).
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100

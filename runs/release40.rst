@@ -357,3 +357,161 @@ it, because min-sum still converges, but the decoder unit bench fails on it
 (case 5 hard decisions differ), run on a copy with the mutation. The locked
 bench can't take that test, so the figure stays at 93.3%, and the mutant is
 listed as open.
+
+Release 4.0 layout and sign-off
+-------------------------------
+
+The first main build of the frozen RTL (commit ``f0c703c`` and the spare
+grid, equal to fast-C) passed every project check but one: ``make
+check_clock_slew`` found one tree buffer input at 61.4 ps at SS, a pin that
+the tree sizing had held to 58 ps at global route. The tree drivers are now
+sized to 54 ps at global route (``PGD_CLOCK_SIZING_SLEW``), and the back end
+was run again from the tree (commit ``516657a``): every pin of both trees in
+both modes stays within 58.7 ps at SS and 49.1 ps at FF (22,341 pins), and
+the flow's final report read setup +23.8 ps and hold +7.0 ps.
+
+The whole sign-off run signoff-40-1 of level ``pgd_fast`` on that layout,
+with ``--record``, passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 390 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: ... synth_cells=92118 die_area_um2=38229 core_area_um2=37366 cell_area_um2=15886 wire_length_um=7.0907e+05
+            power_mw=50.647 period_ns=0.8 setup_slack_ns=0.018143 hold_slack_ns=0.006266 ...
+   SIGNOFF PASS pgd_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its other figures: 105,170 placed cells, 21,176 registers, IR drop 1.14%
+(8.0 mV), clock slew at the register pins 38.9 ps at TT, port-register
+skew 17.3 ps (limit 40 ps at 800 ps), shift setup +3.34 ns, 0 DRC and
+router violations, 50.65 mW on the workload (40.5 pJ a cycle, bound
+41.8 pJ). ``make check_routed`` counts 7,624 SLVT cells of 105,170 (7.25%).
+
+Worst paths by class (run paths-40, ``make worst_paths`` on the views'
+SPEF, SS and ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst setup slack (ps)
+     - Path
+   * - input to register
+     - +18.1
+     - ``dec_ready`` to ``u_output.dec_data[52]``
+   * - register to register
+     - +34.2
+     - ``u_estimator.select[0]`` to ``u_cordic.y[29]``
+   * - register to output
+     - +78.2
+     - ``u_output.dec_crc_ok`` to its pin
+   * - clock gate enables
+     - +105.7
+     - ``fe_corr_ready`` to the correction gate
+   * - into the SRAMs
+     - +139.1
+     - APP write data
+   * - out of the SRAMs
+     - +301.1
+     - loop memory to ``u_loop_update.count``
+
+The block's worst path is now the one that the interface fixes in place,
+``dec_ready`` into the output register's enables in the same cycle, with
+the output register at the ``dec_*`` pins. Hold at FF is worst on scan
+paths into the new pipeline registers (+6.3 ps).
+
+The flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slack_compare`` (run slack-40) gave, in ps:
+
+.. code-block:: text
+
+   # mode   corner side     flow RC  views RC  sign-off  flow - sign-off
+     func   FF     setup     113.36    112.71    112.74             0.62
+     func   FF     hold        6.99      6.27      6.27             0.72
+     func   SS     setup      16.11     17.99     18.14            -2.03
+     func   SS     hold       21.73     21.98     22.01            -0.28
+
+On the same SPEF the layout timer matches sign-off within 0.2 ps. The
+router's extraction reads setup 2.0 ps worse at SS (5 to 10 ps in releases
+2.1 and 3.0) and hold 0.7 ps better at FF. The margins stay at 5 ps for
+setup and 8 ps for hold.
+
+Power
+~~~~~
+
+``make power_scenarios`` on release 4.0's routed netlist, the bench clocked
+at 800 ps (run power-40):
+
+.. code-block:: text
+
+   clock: the run clocked clk at 800.00 ps, the constraints at 800.00 ps
+   period energy 11.5336 nJ over 4000 cycles, bound 17.182 nJ
+   average 1.5128 mW at one SSB every 20 ms, bound 1.60 mW
+   idle power 1.5125 mW, bound 1.60 mW
+
+Against release 3.0 at 800 ps (power-30-800, 1.452 mW idle), the cuts, the
+new registers and the 7.25% of SLVT cost 0.061 mW in idle, less than
+fast-A's sizing alone (1.508 mW at 9.79% SLVT) would have with the extra
+registers on top.
+
+The footprint
+~~~~~~~~~~~~~
+
+The die, core, pin script, M7 bands and M8/M9 grid are release 3.0's.
+``make check_lef_pins`` compares the hand-off LEF with a table written from
+release 3.0's rebuilt LEF (``releases/3.0.pins``): the size and all 369
+pins, power pins included, are equal shape for shape, and a copy with
+``dec_ready`` moved one track fails. The spare grid is now set from the
+core, 6 by 4 clusters on the compact core, and placement's ``spares.tsv``
+lists 501 spare cells (release 3.0: 447, release 2.1: 501).
+
+The APB logic
+~~~~~~~~~~~~~
+
+``make apb_fanout`` (run apb-40 on release 4.0's DEF, apb-30 on release
+3.0's) gives where the APB registers sit against the ``apb_*`` pins, whose
+centre is on the east edge at (246.6, 40.2) um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Centre, 4.0 (um)
+     - From the pins (um)
+     - Centre of the registers it feeds
+   * - ``u_apb.u_registers`` (``pclk``)
+     - 420
+     - (69.6, 72.7)
+     - 209.5
+     - 248 registers of other units, 25.7 um away
+   * - ``u_apb.u_clk_side`` (``clk``)
+     - 173
+     - (64.5, 81.1)
+     - 223.0
+     - 410 registers, 8.9 um away
+
+In release 3.0 the register file sat at (70.2, 63.3), 27 um from the 241
+registers it feeds. The configuration words cross from ``pclk`` to ``clk``
+into the engines' registers, and those crossings are bound by 800 ps now,
+while the APB pins have 5 ns of budget. Placement puts the register file by
+its fan-out, and we keep it there: moved to the pins, every configuration
+word would cross about 200 um inside the 800 ps bound instead of 26 um,
+to gain time on ports that have 5 ns. The one crossing that starts at a pin,
+``presetn`` into its ``clk`` synchroniser (-10.3 ps in release 3.0's layout
+at 800 ps), is buffered by the repair and met in signoff-40-1 (+59 ps at global route in fast-B).
+
+The models in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~
+
+``make models_opensta`` (run models-opensta-40) times the four models and
+the flat block both in OpenSTA. Every port of ``dec_*`` and every output
+agree within 1.4 ps. The models are pessimistic on APB inputs, by up to
+15.9 ps on ``apb_pwdata`` hold at SS and 9.4 ps at FF, and by 5.3 to 5.6 ps
+of hold on a few ``fe_*`` inputs; release 1.0's measurement gave up to
+25 ps. The cause is the one that run views-1 found, cells with
+state-dependent arcs on the deep APB decode paths, which the router's timer
+bounds over all their states. The APB ports have 5 ns of budget and the
+``fe_*`` hold errors are pessimistic, so the pessimism was not reduced.
