@@ -86,6 +86,42 @@ as well. It passed, with the figures of signoff-21-1:
    figures: ... die_area_um2=47953 core_area_um2=46986 cell_area_um2=15119 wire_length_um=6.9242e+05 power_mw=43.429 ...
    SIGNOFF PASS pgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Release 3.0 and the released levels
+-----------------------------------
+
+Release 4.0 changes the RTL, the bench period and the constraints of the
+main build, so each released level now reads its own release. ``make
+release_rebuild`` (and ``make release_sources``, which exports the commit
+without a build) writes ``build/release-N/level``: the release commit's
+design file and mode constraints with every path moved into the export, by
+``flow/release_level.py``. Level ``pgd`` reads release 2.1's and level
+``pgd_compact`` release 3.0's. ``make release_rebuild RELEASE=3.0`` exports
+commit a995a07, the commit of release run release-30.
+
+Run release-rebuild-4, ``make release_rebuild RELEASE=3.0`` in a clean
+checkout of commit 516657a, took 20 minutes:
+
+.. code-block:: text
+
+   release_rebuild: the commit's make took 19 minutes
+   check_release PASSED: build/release-3.0/src/build/back equals releases/3.0.sums, 11 files
+   release_rebuild PASSED: release 3.0 rebuilt from a995a07 equals its table
+
+Both released levels were then run whole on their rebuilds in the main
+build tree, reading their own design files and constraints with the
+level configuration of commit f181652 (runs signoff-30-rebuild, on a
+rebuild of release 3.0 equal to its table, and signoff-21-rebuild-2, on the
+rebuild of release 2.1 of release-rebuild-3). Both passed with their releases'
+figures, each in about 51 minutes with ``-j 4``:
+
+.. code-block:: text
+
+   figures: ... power_mw=43.528 period_ns=0.941 setup_slack_ns=0.04667 hold_slack_ns=0.004599 ...
+   SIGNOFF PASS pgd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   figures: ... power_mw=43.429 period_ns=0.941 setup_slack_ns=0.059887 hold_slack_ns=0.004121 ...
+   SIGNOFF PASS pgd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 -------
 
