@@ -701,3 +701,113 @@ named in the last column.
      - 0
      - 23,937 (sign-off)
      - ``release_rebuild.rst``
+   * - period-30-941
+     - 1588996 (layout), f7352da (study)
+     - release 3.0 routed, timed at its own 941 ps by ``make period_study``
+     - +46.7
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``release40.rst``
+   * - period-30-800
+     - the same
+     - release 3.0 routed, timed at 800 ps: 1,246 failing endpoints
+     - -94.3
+     - -39,422
+     - -
+     - -
+     - -
+     - -
+     - ``release40.rst``
+   * - fast-A
+     - 6314348
+     - release 3.0's RTL synthesized and laid out at 800 ps, to the views
+     - -105.9 placed, +10.3 routed
+     - 0 routed
+     - +6.9 (flow)
+     - 54 edges over at global route, free tracks
+     - 0
+     - -
+     - ``release40.rst``
+   * - power-30-800, power-fastA
+     - 6314348
+     - ``make power_scenarios`` at 800 ps on release 3.0 and fast-A: idle 1.452 and 1.508 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release40.rst``
+   * - fast-B
+     - 27b971b
+     - decoder cut alone: placement -19.6 ps, stopped at global route by the flow's guard (-38.5 ps on the test-mode bypass)
+     - -38.5 (global route)
+     - -72.7
+     - +8.0
+     - -
+     - -
+     - -
+     - ``release40.rst``
+   * - fast-C
+     - f0c703c
+     - all three cuts, to the views: 7 failing endpoints placed, +14.3 ps routed
+     - -70.2 placed, +14.3 routed
+     - 0 routed
+     - +5.8 (flow)
+     - -
+     - 0
+     - -
+     - ``release40.rst``
+   * - fast-function
+     - f0c703c
+     - sign-off's function checks on ``pgd_fast``: coverage 99.28/98.05, mutants 93.3/95.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release40.rst``
+   * - signoff-40-1
+     - 516657a
+     - whole sign-off of ``pgd_fast`` with ``--record``: SIGNOFF PASS
+     - +18.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 24,704 (sign-off)
+     - ``release40.rst``
+   * - paths-40, slack-40, power-40, apb-40, models-opensta-40
+     - 516657a
+     - worst paths by class, flow against sign-off, power at 800 ps (idle 1.513 mW), APB placement, the models in OpenSTA
+     - +18.1
+     - 0
+     - +6.3
+     - -
+     - -
+     - -
+     - ``release40.rst``
+   * - release-rebuild-4
+     - 516657a (clean checkout)
+     - release 3.0 rebuilt from a995a07, equal to ``releases/3.0.sums``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_rebuild.rst``
+   * - signoff-30-rebuild, signoff-21-rebuild-2
+     - f181652 (level configuration)
+     - whole sign-off of ``pgd_compact`` and ``pgd`` on their rebuilds, each with its own design file and constraints: SIGNOFF PASS
+     - +46.7, +59.9
+     - 0
+     - +4.6, +4.1
+     - 0
+     - 0
+     - -
+     - ``release_rebuild.rst``
