@@ -6,21 +6,20 @@ needs to place it, route over it, power it, time it and test it. The ports
 and their behaviour are in the interface specification ("Quarry-PGD
 interface").
 
-Release 3.0 is the current release. It is release 2.1's design laid out
-again in a compact outline, with a die of 38,229 um2 in place of
-47,953.1 um2 (79.7%). The RTL (freeze 91e1254), function, register map,
-``ID`` (0x50474403), constraints and SRAM macros are those of release 2.1,
-the pins keep their edges and their order, and the M7 bands keep their
-scheme. The floorplan is release 2.1's, scaled to the new core by query (run
-record "Release 3.0 floorplans on the compact outline"). The tree builder no
-longer reads the constraints' clock-path limit, which every step after it
-reads again (run record "Release 3.0 layout and sign-off"). The layout is
-built from commit 1588996, and sign-off level ``pgd_compact`` signs it off.
-The whole sign-off run signoff-30-2 passed, with setup +46.7 ps at SS and
-hold +4.6 ps at FF. Figures on this page come from signoff-30-2, from run
-power-8 (``make power_scenarios`` on release 3.0's routed netlist) and from
-the checks and views of the build of release 3.0, unless another run or
-release is named.
+Release 4.0 is the current release. It is the 1.25 GHz grade of release
+3.0: ``clk`` at 800 ps at SS in place of 941 ps, in release 3.0's die
+(246.672 x 154.980 um, 38,229 um2), pins, M7 bands and M8/M9 grid, with the
+same function at every port, register map and ``ID`` (0x50474403). Its RTL
+(freeze f0c703c) moves work between cycles inside the decoder, the SSB
+correlator and the de-rate matcher. The layout is built from commit 516657a,
+and sign-off level ``pgd_fast`` signs it off (signoff-40-1: setup +18.1 ps
+at SS, hold +6.3 ps at FF). The section "Release 4.0 for the top" below
+gives what changed for the top. The figures further down this page are
+release 3.0's (signoff-30-2, power-8 and the checks of its build) unless
+release 4.0 or another run is named; release 3.0 was release 2.1's design
+laid out again in the compact outline, with the tree builder no longer
+reading the constraints' clock-path limit (run record "Release 3.0 layout
+and sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +140,49 @@ at x = 246.630 um.
      - ``apb_*``
      - 81
      - 78.444 to 2.028
+
+Release 4.0 for the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The footprint is unchanged. ``make check_lef_pins`` holds the LEF's size
+and all 369 pins, power pins included, to release 3.0's shape for shape, and
+the M7 bands keep 1,290 of 3,854 tracks open as before. A top that places
+release 3.0 places release 4.0 in the same spot and routes to the same pins.
+
+What changes is time:
+
+- ``clk`` runs at 800 ps. The port budgets stay in absolute time: 380 ps
+  outside the block for ``fe_*`` and ``llr_*``, 520 ps for ``dec_*`` and
+  5 ns for ``apb_*``, so the block's share of each port path is 141 ps
+  shorter and the top's is unchanged. The hand-off SDC of mode ``func``
+  creates ``clk`` at 800 ps.
+- The clock latency at SS is 248 ps to the registers' mean arrival
+  (signoff-40-1), and the port-register skew is 17.3 ps.
+- Every port carries release 3.0's transactions in the same order and at
+  one beat a cycle at full rate. The decoder's iteration takes 569 cycles
+  (455 ns) where release 3.0 took 551 (518 ns), so a decoded block comes out
+  sooner in time but later in cycles, and ``JOB_CYCLES`` reads up to 569.
+  The SSB record still leaves 569 cycles after the last RE (455 ns).
+  ``llr_ready`` rises the same number of cycles after ``job_start`` as
+  before. The interface specification ("Quarry-PGD interface", section
+  "Cycle timing by release") gives what is held by rule.
+- Power on the workload is 50.65 mW at 800 ps (40.5 pJ a cycle, release
+  3.0: 43.53 mW, 41.0 pJ), and the block idles at 1.513 mW (run power-40).
+  The supply grid and its pins are release 3.0's; static IR drop is 1.14%.
+
+Telling release 4.0 from release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software cannot tell release 4.0 from release 3.0: ``ID``, the register
+map and the transactions at every port are the same, and only cycle counts
+such as ``JOB_CYCLES`` differ with the workload. The abstract cannot either,
+since its size and pins are equal. The top tells them apart by the delivered
+files: every digest in ``releases/4.0.sums`` differs from
+``releases/3.0.sums``, the hand-off SDC of ``func`` has ``create_clock
+-name clk -period 800``, and the timing models hold the faster arcs. In the
+netlist, release 4.0 has registers that release 3.0 lacks, for example each
+lane's ``new_magnitude_q`` and ``new_sign_q`` and the correlator's
+``piece_codes``, and it carries 501 spare cells where release 3.0 has 447.
 
 Telling release 3.0 from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -802,6 +844,14 @@ The specification's back-end section gives their clusters and the steps of
 an ECO. Placement writes their positions into ``spares.tsv`` beside its
 results.
 
+Release 4.0 sets the core grid from the core, with a pitch of 45 um at
+most, which gives 6 by 4 core clusters on the compact core, and carries 501
+spare cells (placement's ``spares.tsv``), as many as release 2.1. None is
+used. A cluster can build a two-input AND, OR, NAND or NOR, an inverter or
+buffer, or a 2:1 mux from the ``AO22x1`` with a spare inverter on its select,
+so a metal-only ECO can change a decode term, gate an enable or invert a
+signal near any cell of the core.
+
 Release 3.0 places its own spare cells after global placement, with the same
 script as release 2.0 (``flow/spares.tcl``), and none of them is used. Its
 final DEF holds 447 spare cells in 76 clusters, and in its hand-off netlist
@@ -824,7 +874,7 @@ by 4, so release 3.0 has 54 spare cells fewer than release 2.x.
      - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``INVx1``,
        ``INVx2``, ``BUFx2``, ``AO22x1`` and the tie cell
    * - core grid
-     - 15, 5 by 3 (release 2.x: 24, 6 by 4)
+     - 24, 6 by 4 in releases 2.x and 4.0 (release 3.0: 15, 5 by 3)
      - ``NAND2x2``, ``NOR2x2``, ``INVx2``, ``BUFx2``, ``AO22x1`` and the
        tie cell
 

@@ -1,11 +1,103 @@
 Release notes
 =============
 
-``pgd_top`` has six releases. Release 1.0 is the first layout, releases
+``pgd_top`` has seven releases. Release 1.0 is the first layout, releases
 1.1 and 1.2 are metal-only ECOs on it, each on the routed database of the
 release before, release 2.0 is a new RTL revision laid out again, release
-2.1 is release 2.0's RTL and placement with new clock trees, and release 3.0
-is release 2.1's design in a die 20% smaller.
+2.1 is release 2.0's RTL and placement with new clock trees, release 3.0
+is release 2.1's design in a die 20% smaller, and release 4.0 is a 1.25 GHz
+grade of release 3.0 in its footprint.
+
+Release 4.0
+-----------
+
+Release 4.0 runs ``clk`` at 800 ps (1.25 GHz) at SS, 0.63 V, 100 C with
+5% OCV and 30 ps setup uncertainty, in release 3.0's die (246.672 x
+154.980 um), pins and M7 bands, so that a top that holds release 3.0 takes
+release 4.0 without change. Its function at every port, its register map and
+``ID`` (0x50474403) are release 3.0's. The APB clock, scan shift at
+100 MHz and the port budgets in absolute time stay.
+
+Release 3.0's layout timed at 800 ps failed 1,246 endpoints, worst
+-94.3 ps (run record "Release 4.0: from 941 ps to 800 ps"), and the timing
+plan in the specification ("Quarry-PGD specification", section "Release 4.0
+timing plan") cut three units in the RTL: the decoder lanes split stage 5
+and write back at t + 8 (iteration 569 cycles, 551 before), the SSB
+correlator forms its squares in pieces (SSB record unchanged at 569 cycles),
+and the de-rate matcher and job check were retimed without a new cycle. The
+RTL froze at commit f0c703c, with placement within 9.7 ps on every
+register-to-register path. Lockstep benches compare the pager and the SSB
+engine with release 3.0's RTL as transactions, and the decoder's unit bench
+asserts the read-to-write-back bound of 8 cycles.
+
+The layout of commit 516657a passed the whole sign-off run of level
+``pgd_fast`` (signoff-40-1, ``SIGNOFF PASS``, with ``--record``): setup
++18.1 ps at SS at 800 ps, hold +6.3 ps at FF, 50.65 mW on the workload
+(40.5 pJ a cycle against 41.8 pJ), IR drop 1.14%, clock slew 38.9 ps at the
+register pins and port skew 17.3 ps. Every pin of both trees stays within
+58.7 ps at SS and 49.1 ps at FF. Release 4.0 idles at 1.513 mW, takes
+11.53 nJ for an SSB period and averages 1.513 mW at one SSB every 20 ms
+(run power-40, the bench clocked at 800 ps). It carries 501 spare cells.
+Nothing is pending. RELEASE_RUN_PARAGRAPH
+
+Releases 3.0 and 2.1 stay released as levels ``pgd_compact`` and ``pgd``.
+Each now reads its own release's design file, RTL, bench settings and
+constraints from its rebuild (``make release_rebuild``), and both passed
+whole sign-off runs there (signoff-30-rebuild, signoff-21-rebuild-2). ``make
+release_rebuild RELEASE=3.0`` rebuilt release 3.0 from commit a995a07 equal
+to its table in a clean checkout (release-rebuild-4).
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``releases/4.0.sums`` holds this table, written from the build of commit
+516657a by ``make release40_table``, and ``make signoff`` compares every
+rebuild with it (``make check_release40``). The files have the names and
+kinds of release 3.0's, and every digest differs from release 3.0's. The
+LEF has release 3.0's size and pins, shape for shape (``make
+check_lef_pins``), so the top tells the two releases apart by these digests
+and the constraints' period, not by the LEF ("Integration notes").
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/back``
+     - Use
+     - Digest
+   * - ``final/pgd_top.gds``
+     - layout (SRAMs as empty cells of their LEF names)
+     - GDS digest without dates: ``8e3a041632cfcf676770cf70bbfb4813bd89dd9123b62b71311ccba82e8d3e38``
+   * - ``views/pgd_top.lef``
+     - abstract, M7 bands open, size and pins of release 3.0
+     - SHA-256: ``083b78f341b990ec121b63ef7150209bbbb3a4786dbae963d9533a8d922c8dba``
+   * - ``views/pgd_top.v``
+     - routed netlist
+     - SHA-256: ``bc1ef6058bd3d0889163023c639420930b193666d39cee2741945dacccd403ef``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - parasitics, one RC set for every corner
+     - SHA-256 without the ``*DATE`` line: ``bfcf2af8903e5503edd70e0bc541c75aef20c4106beb1e24601fe82d522ef8d6``
+   * - ``views/pgd_top_func_ss.lib``
+     - model, mode func, SS
+     - SHA-256: ``02b0318a28f28f418177acf3f25429347b19ef14944cc0f9d89454c0132ca9af``
+   * - ``views/pgd_top_func_ff.lib``
+     - model, mode func, FF
+     - SHA-256: ``9dc22584462e464c7ecb4ae491875bf2822f8928a1bc653f89dd318e461f071a``
+   * - ``views/pgd_top_shift_ss.lib``
+     - model, mode shift, SS
+     - SHA-256: ``a3e5c945bbc45b8ad7f3b561ce6f16ce859993419f9c3ecf97f24b928a1dede0``
+   * - ``views/pgd_top_shift_ff.lib``
+     - model, mode shift, FF
+     - SHA-256: ``499f33daa904e327f4bb5b867d64079f6a97b9bb676e4ce31e6c67057cfa2c28``
+   * - ``views/pgd_func.sdc``
+     - constraints, mode func at 800 ps, standing alone
+     - SHA-256: ``c9bfe6e65624039faec46e0ae73e94f15933b118f9609c29fee9f3e2fa1918bd``
+   * - ``views/pgd_shift.sdc``
+     - constraints, mode shift, standing alone
+     - SHA-256: ``924a9be14429312df3841ddf9b85ea96e1a4e20b32ac469f0e7d400ad5e0d8a4``
+   * - ``views/pgd_top_timing.txt``
+     - clock insertion and port timing tables
+     - SHA-256: ``6a99b3c231b12a878190f12c2a7de77fafc655944ff617e148ed4953d8d523e1``
+
 
 Release 3.0
 -----------
