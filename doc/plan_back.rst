@@ -126,8 +126,11 @@ or BUFx12 driving 20 to 28 leaf buffers, came out at up to 77 ps at SS once
 routed. After the SRAM gates join, the hook globally routes the block and
 reads every clock net's slew at the slow corner from that route, which read
 2 to 6 ps over the routed figure (the placement estimate read those nets
-20 ps under it). A driver whose loads read over 58 ps takes the next size
-(``BUFx4`` to ``BUFx16f``). An inner net of more than 16 tree buffers is
+20 ps under it). A driver whose loads read over 54 ps takes the next size
+(``BUFx4`` to ``BUFx16f``). The aim was 58 ps up to release 3.0; on release
+4.0's first layout one tree buffer input so sized read 61.4 ps at SS after
+routing with sign-off's extraction, so the aim is now 54 ps (run record
+"Release 4.0: from 941 ps to 800 ps"). An inner net of more than 16 tree buffers is
 instead split in two by position, the second half driven by a copy of the
 driver placed beside it, which adds no stage. Made larger, such drivers
 loaded the net above over the limit, and copies moved to their halves'
@@ -179,6 +182,13 @@ repair. That also times paths that exist in no mode, and three exceptions in
   joins, and ``test_mode`` keeps the bypass off in the functional mode,
 * setup from ``scan_en``, which switches only in the shift mode, where its
   budget is 5 ns.
+
+From release 4.0 the flow reads ``flow/flow_func.sdc``, which sources the
+functional constraints and leaves out setup from ``rst_n`` and
+``test_mode`` into the clock gates' enables at every stage. At 800 ps those
+test-mode bypass paths, timed against the gates' early clock, stopped the
+global route of the first decoder cut at -38.5 ps, while sign-off removes
+them in ``func`` and times them in ``shift`` at 10 ns.
 
 The exceptions are written into the stage's SDC and stay for the later stages.
 
