@@ -38,7 +38,12 @@ register pins and port skew 17.3 ps. Every pin of both trees stays within
 58.7 ps at SS and 49.1 ps at FF. Release 4.0 idles at 1.513 mW, takes
 11.53 nJ for an SSB period and averages 1.513 mW at one SSB every 20 ms
 (run power-40, the bench clocked at 800 ps). It carries 501 spare cells.
-Nothing is pending. RELEASE_RUN_PARAGRAPH
+Nothing is pending. The release run release-40, ``make
+signoff SIGNOFF_ARGS="--release -v"`` in a clean checkout of commit fa396b0,
+rebuilt release 4.0 from the RTL in 49 minutes, found every file equal to
+the table below, passed every own check with its faulty copy and gave
+``SIGNOFF PASS`` of ``pgd_fast`` with the release bars (29 checks, the lock
+and the record within their bounds).
 
 Releases 3.0 and 2.1 stay released as levels ``pgd_compact`` and ``pgd``.
 Each now reads its own release's design file, RTL, bench settings and

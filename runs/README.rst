@@ -811,3 +811,33 @@ named in the last column.
      - 0
      - -
      - ``release_rebuild.rst``
+   * - release-40
+     - fa396b0
+     - clean checkout: release 4.0 rebuilt from RTL, equal to its table, whole sign-off of ``pgd_fast`` with ``--release``: SIGNOFF PASS (29 checks)
+     - +18.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 24,704 (sign-off)
+     - ``release40.rst``
+   * - release-40a
+     - f84f29d
+     - the same in a clean checkout without the locked files beside it: SIGNOFF PASS (28 checks, lock not applicable)
+     - +18.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 24,704 (sign-off)
+     - ``release40.rst``
+   * - ci-40
+     - fa396b0
+     - ``.ci/run`` on a clean clone, empty home: 24 of 24 steps, 24 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release40.rst``

@@ -515,3 +515,22 @@ of hold on a few ``fe_*`` inputs; release 1.0's measurement gave up to
 state-dependent arcs on the deep APB decode paths, which the router's timer
 bounds over all their states. The APB ports have 5 ns of budget and the
 ``fe_*`` hold errors are pessimistic, so the pessimism was not reduced.
+
+The release run
+~~~~~~~~~~~~~~~
+
+Run release-40 was ``make signoff SIGNOFF_ARGS="--release -v"`` in a clean
+checkout of commit ``fa396b0``, beside the locked files. It built release
+4.0 from the RTL, ran every project check with its faulty copy, found the
+build equal to ``releases/4.0.sums`` and gave ``SIGNOFF PASS`` with the
+release bars, in 49 minutes:
+
+.. code-block:: text
+
+   check_release PASSED: build/back equals releases/4.0.sums, 11 files
+   SIGNOFF PASS pgd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+An earlier run of the same target in a clean checkout of commit ``f84f29d``
+(release-40a) passed too, with 28 checks: its folder had no locked files
+beside it, so the lock check had nothing to compare. CI (``.ci/run``) passed
+its 24 steps on a clean clone of ``fa396b0`` in 24 minutes (run ci-40).

@@ -25,7 +25,7 @@ Release 4.0 is the 1.25 GHz grade of release 3.0 in its die, pins and M7
 bands, with three RTL cuts (decoder lanes, SSB correlator, de-rate matcher)
 and the same function at every port; the whole sign-off run signoff-40-1 of
 level `pgd_fast` on the layout of commit `516657a` gave `SIGNOFF PASS`
-(setup +18.1 ps, hold +6.3 ps, 50.65 mW). RELEASE_RUN_SENTENCE Releases
+(setup +18.1 ps, hold +6.3 ps, 50.65 mW). The release run release-40 (`make signoff SIGNOFF_ARGS="--release -v"` in a clean checkout of commit `fa396b0`) rebuilt it equal to `releases/4.0.sums` and gave `SIGNOFF PASS` with the release bars. Releases
 3.0 (`pgd_compact`) and 2.1 (`pgd`) stay released: each level now reads its
 own release's RTL, bench settings and constraints from its rebuild, and both
 passed whole sign-off runs there (signoff-30-rebuild, signoff-21-rebuild-2).
@@ -130,7 +130,7 @@ fault, `signoff run --only lock,design,bench,coverage,mutants` on level
 `pgd_fast`, the flow through placement with the floorplan check, the
 equivalence proof of the placed netlist, `signoff run --early` of `pgd_fast`
 on the placed DEF, and `signoff run --only lock,design` of levels `pgd` and
-`pgd_compact` on their releases' exported sources. CI_SENTENCE
+`pgd_compact` on their releases' exported sources. On a clean clone of commit `fa396b0`, with an empty home folder and only `PATH` and `TERM` set, it passed its 24 steps in 24 minutes (run ci-40); later commits change only documents and records.
 
 `make signoff` builds release 4.0 from a clean checkout: synthesis,
 placement, clock tree, routing, GDS and the hand-off views, then the
