@@ -101,12 +101,13 @@ plant long_frame_code 'job result differs' \
 plant reject_twice 'job_reject changed a second time' \
   page/pgd_pager.sv '^( *)if \(phase == CHECK_SIZE\) begin' '\1if (phase == CHECK_SIZE || phase == CHECK) begin'
 
-# JOB_CYCLES above the bound of 800
+# JOB_CYCLES above the bound of 569
 plant cycles_bound 'JOB_CYCLES' \
   page/pgd_pager.sv '^( *)job_iteration_cycles <= core_iteration_cycles;' "\\1job_iteration_cycles <= core_iteration_cycles + 16'd250;"
 
-# Timing only: APP reads also wait for every check-node write, so iterations take longer
-plant slower_reads PASS \
+# Timing only: APP reads also wait for every check-node write, so iterations take up to 594 cycles,
+# over the specification's 569
+plant slower_reads 'JOB_CYCLES' \
   dec/pgd_dec_sequencer.sv '^( *assign read_issue = running_q & ~reads_done_q & ~port_write_q & ~pending)$' '\1 \& ~cn_write'
 
 if [ $verdict -eq 0 ]; then

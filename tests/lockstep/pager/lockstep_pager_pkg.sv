@@ -1,8 +1,9 @@
 // Job plans and transaction board of the pager lockstep bench
 package lockstep_pager;
 
-  // JOB_CYCLES bound: one decoder iteration over all layers in at most 800 cycles
-  localparam int ITERATION_BOUND = 800;
+  // JOB_CYCLES bound: release 4.0's worst iteration at 48 lanes in the decoder specification's
+  // table of cycles per iteration (the specification's limit is 800)
+  localparam int ITERATION_BOUND = 569;
   localparam int REFERENCE = 0;
   localparam int TESTED = 1;
   localparam int MAX_OUTPUT_BEATS = 8;
