@@ -841,3 +841,13 @@ named in the last column.
      - -
      - -
      - ``release40.rst``
+   * - ci-40b
+     - f73c38f
+     - ``.ci/run`` on a clean clone, empty home: 24 of 24 steps, 24 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release40.rst``

@@ -533,4 +533,6 @@ release bars, in 49 minutes:
 An earlier run of the same target in a clean checkout of commit ``f84f29d``
 (release-40a) passed too, with 28 checks: its folder had no locked files
 beside it, so the lock check had nothing to compare. CI (``.ci/run``) passed
-its 24 steps on a clean clone of ``fa396b0`` in 24 minutes (run ci-40).
+its 24 steps on a clean clone of ``fa396b0`` in 24 minutes (run ci-40), and
+again on commit ``f73c38f`` (run ci-40b), whose pager lockstep bench holds
+``JOB_CYCLES`` to the specification's 569 cycles.

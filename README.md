@@ -130,7 +130,7 @@ fault, `signoff run --only lock,design,bench,coverage,mutants` on level
 `pgd_fast`, the flow through placement with the floorplan check, the
 equivalence proof of the placed netlist, `signoff run --early` of `pgd_fast`
 on the placed DEF, and `signoff run --only lock,design` of levels `pgd` and
-`pgd_compact` on their releases' exported sources. On a clean clone of commit `fa396b0`, with an empty home folder and only `PATH` and `TERM` set, it passed its 24 steps in 24 minutes (run ci-40); later commits change only documents and records.
+`pgd_compact` on their releases' exported sources. On clean clones of commits `fa396b0` and `f73c38f`, with an empty home folder and only `PATH` and `TERM` set, it passed its 24 steps in 24 minutes each (runs ci-40 and ci-40b); later commits change only documents and records.
 
 `make signoff` builds release 4.0 from a clean checkout: synthesis,
 placement, clock tree, routing, GDS and the hand-off views, then the
