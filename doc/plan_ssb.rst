@@ -422,6 +422,17 @@ against them in the simulator from a random start state, with random gaps betwee
 and one discarded partial SSB, and checks every record, the absence of the others and
 the latency.
 
+A second file, ``tests/cases/ssb_wait.memh``, covers a record accepted while a first beat
+waits. Eight SSBs of cell 731 (+15 samples and -1,360 Hz, with no correction applied) are
+sent back to back with ``fe_corr_ready`` low. The first beat of the eighth then waits in
+the skid buffer behind two full halves, and the testbench accepts the waiting record 15
+cycles into that wait. The model measures the eighth SSB with no correction, because its
+first beat was taken at the pins before the acceptance. For each record that could be the
+accepted one, the file holds two more SSBs made with that record applied, and every record
+is compared with the model in order. ``tests/unit/ssb/planted_fault.sh`` writes word 240
+again from the correction accepted when the writer takes the first beat, in a copy of the
+RTL, and the case must then fail with a record mismatch.
+
 .. list-table::
    :header-rows: 1
 
