@@ -35,6 +35,7 @@ step unit_page tests/unit/page/run.sh
 step unit_page_check tests/unit/page/check_equal.sh
 step unit_page_check_fault tests/unit/page/check_equal.sh --planted
 step unit_ssb tests/unit/ssb/run.sh
+step unit_ssb_wait_fault tests/unit/ssb/planted_fault.sh
 step unit_apb tests/unit/apb/run.sh
 step xcheck make -s xcheck
 step gating tests/gating/run.sh

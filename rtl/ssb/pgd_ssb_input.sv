@@ -2,7 +2,9 @@
 // Beats pass a two-entry skid buffer at the pins and are packed two at a time into
 // 96-bit words of the half that the SSB was given at its first beat. The first beat
 // also writes the front end's accepted correction into word 240 of that half, because
-// the loops need the correction that applied to this SSB and not a later one.
+// the loops need the correction that applied to this SSB and not a later one. That
+// correction is taken at the first beat's handshake at the pins and travels with the
+// beat, since a first beat can wait in the skid buffer while a record is accepted.
 module pgd_ssb_input (
   input  logic         clk,
   input  logic         rst,
@@ -46,10 +48,14 @@ module pgd_ssb_input (
   logic        beat_taken;
   logic        pin_hold;
   logic        skid_next;
+  logic [63:0] pin_correction;
+  logic [63:0] skid_correction;
+  logic [63:0] beat_correction;
 
   assign beat_valid = skid_valid | pin_valid;
   assign beat_first = skid_valid ? skid_first : pin_first;
   assign beat_data = skid_valid ? skid_data : pin_data;
+  assign beat_correction = skid_valid ? skid_correction : pin_correction;
   assign pin_hold = pin_valid & skid_valid & !beat_taken;
   assign skid_next = skid_valid ? (!beat_taken | pin_valid) : (pin_valid & !beat_taken);
   assign fe_re_ready = ready_q;
@@ -117,6 +123,38 @@ module pgd_ssb_input (
     if (skid_valid ? beat_taken : 1'b1) begin
       skid_first <= pin_first;
       skid_data <= pin_data;
+    end
+  end
+
+  // Correction of a first beat
+  // Only first beats open these gates, and a copy is read only with its beat's first flag.
+  logic pin_correction_clk;
+
+  pgd_clock_gate u_pin_correction_gate (
+    .clk      (clk),
+    .enable   (rst | (fe_re_valid & ready_q & !pin_hold & fe_re_first)),
+    .scan_en  (scan_en),
+    .gated_clk(pin_correction_clk)
+  );
+
+  always_ff @(posedge pin_correction_clk) begin
+    if (!pin_hold & fe_re_first) begin
+      pin_correction <= {accepted_timing, accepted_freq};
+    end
+  end
+
+  logic skid_correction_clk;
+
+  pgd_clock_gate u_skid_correction_gate (
+    .clk      (clk),
+    .enable   (rst | (pin_valid & (skid_valid == beat_taken) & pin_first)),
+    .scan_en  (scan_en),
+    .gated_clk(skid_correction_clk)
+  );
+
+  always_ff @(posedge skid_correction_clk) begin
+    if ((skid_valid ? beat_taken : 1'b1) & pin_first) begin
+      skid_correction <= pin_correction;
     end
   end
 
@@ -223,7 +261,7 @@ module pgd_ssb_input (
     if (start_new) begin
       write_half <= allocated ? half : next_half;
       write_addr <= 8'd240;
-      write_data <= {64'd0, accepted_timing, accepted_freq};
+      write_data <= {64'd0, beat_correction};
     end else begin
       write_half <= half;
       write_addr <= count[8:1];
