@@ -174,14 +174,22 @@ Once the tree stands, ``constraints/pgd_func.sdc`` is read again with
 ``::clock_tree_built`` set, so the port budgets count from the mean clock
 arrival at the registers, and the clocks are propagated. The layout flow
 leaves ``scan_en`` and ``test_mode`` free, so that the shift paths get hold
-repair. That also times paths that exist in no mode, and three exceptions in
+repair. That also times paths that exist in no mode, and four exceptions in
 ``flow/cts_repair.tcl`` take them out again:
 
 * every path from ``test_mode``, because it is held in both modes,
-* setup from ``rst_n`` to ``pclk`` registers, which only the reset bypass
-  joins, and ``test_mode`` keeps the bypass off in the functional mode,
+* setup from ``rst_n`` to every ``pclk`` register but the first stage of the
+  ``rst_n`` synchroniser on ``pclk`` (``u_apb.u_rst_pclk.u_sync``), because
+  the other registers are joined only through the reset bypass, which
+  ``test_mode`` keeps off in the functional mode,
+* setup from ``presetn`` to every ``clk`` register and clock gate outside the
+  register file but the first stage of the ``presetn`` synchroniser on ``clk``
+  (``u_apb.u_preset_clk.u_sync``), for the same reason,
 * setup from ``scan_en``, which switches only in the shift mode, where its
   budget is 5 ns.
+
+The two synchronisers' first stages keep their setup bound, the crossing
+bound of one ``clk`` period, as in sign-off.
 
 From release 4.0 the flow reads ``flow/flow_func.sdc``, which sources the
 functional constraints and leaves out setup from ``rst_n`` and

@@ -169,10 +169,17 @@ set_wire_rc -clock -layer M5
 # test_mode is held in every mode and only left free here for the scan paths, so its own paths
 # into the registers are not timed.
 set_false_path -from [get_ports test_mode]
-# The same holds for the reset bypass, the only way from rst_n to pclk registers.
-set_false_path -setup -from [get_ports rst_n] -to [get_clocks pclk]
-# Likewise presetn reaches clk registers only through the bypass and its synchroniser, whose
-# first stage keeps its bound because sign-off times it in the functional mode.
+# The reset bypasses are held off in the functional mode too. rst_n reaches pclk registers
+# through the bypass and the first stage of the pclk synchroniser, and presetn reaches clk
+# registers through the bypass and the first stage of the clk synchroniser. Setup stays on
+# those two first stages, because sign-off times them against the crossing bound in func.
+set bypass_ends {}
+foreach pin [all_registers -clock pclk -data_pins] {
+  if {![string match u_apb.u_rst_pclk.u_sync.* [get_full_name $pin]]} {
+    lappend bypass_ends $pin
+  }
+}
+set_false_path -setup -from [get_ports rst_n] -to $bypass_ends
 set bypass_ends {}
 foreach pin [all_registers -clock clk -data_pins] {
   if {![string match u_apb.u_preset_clk.u_sync.* [get_full_name $pin]]} {
