@@ -159,7 +159,7 @@ What changes is time:
 - The clock latency at SS is 248 ps to the registers' mean arrival
   (signoff-40-1), and the port-register skew is 17.3 ps.
 - Every port carries release 3.0's transactions in the same order and at
-  one beat a cycle at full rate. The decoder's iteration takes 569 cycles
+  release 3.0's rates. The decoder's iteration takes 569 cycles
   (455 ns) where release 3.0 took 551 (518 ns), so a decoded block comes out
   sooner in time but later in cycles, and ``JOB_CYCLES`` reads up to 569.
   The SSB record still leaves 569 cycles after the last RE (455 ns).
@@ -542,7 +542,7 @@ Resets
 inside, and each must stay low for at least 40 ns with both clocks running.
 Both are timed as inputs of their own clock (``rst_n`` to ``clk``,
 ``presetn`` to ``pclk``). At power-up both must be low together for at least
-one ``clk`` cycle, because only that clears the engine's copy of the accepted
+two ``clk`` cycles, because only that clears the engine's copy of the accepted
 correction, which ``CORR_*`` show in release 1.2.
 
 Erratum of releases 1.0 and 1.1: after an ``rst_n`` reset whose pin falls

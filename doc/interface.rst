@@ -170,7 +170,7 @@ Correction records
 
 After each SSB the engine estimates timing and frequency and finds the SSB
 index among the eight hypotheses. An SSB whose detection metric lies below
-``SSB_THRESHOLD`` is missed and changes no state. A detected SSB updates the
+``SSB_THRESHOLD`` is missed and changes no loop state. A detected SSB updates the
 loops of its index. A record is sent on ``fe_corr_*`` after every update of
 the serving index, and after a change of ``SSB_SERVING`` to an index whose
 state is valid. No record is sent for an index whose state is not valid; after
@@ -180,13 +180,15 @@ the first update of that index.
 The record carries the loop's absolute estimate of the serving beam's offset.
 The front end applies the signed difference between a new word and the last
 word that it accepted, taken modulo 2^32 for the timing word, so the timing
-word can wrap without a jump. Timing is positive when the SSB arrives late in
+word can wrap without a jump. An SSB is measured against the last record that
+the front end accepted before the edge that takes its first beat at the pins
+(a record accepted on that edge may count either way). Timing is positive when the SSB arrives late in
 the FFT window, in Q16.16 samples at 7.68 Msps. Frequency is positive when the
 received carrier is above the nominal one, in units of 2^-32 cycles a sample
 at 7.68 Msps (2 kHz is 1,118,481).
 
-An index whose state has had no update for ``SSB_STALE.bursts`` SSBs of the
-serving cell loses its valid flag, and its next detected SSB loads its state
+An index whose state has had no update for ``SSB_STALE.bursts`` estimated
+SSBs, detected or missed, loses its valid flag, and its next detected SSB loads its state
 from the measurement.
 
 The record of an SSB leaves within 2,000 ``clk`` cycles of the SSB's last RE
@@ -214,7 +216,8 @@ A transport block of TBS bits a_0 .. a_(TBS-1) leaves in ceil(TBS / 64) beats.
 Bit a_n is in beat n / 64, byte (n mod 64) / 8, at bit 7 - (n mod 8) of that
 byte, and byte b occupies ``dec_data[8b+7:8b]``, so each byte is sent MSB
 first as in TS 38.212. ``dec_keep`` has a one for each byte that holds TB bits
-(TBS is a multiple of 8). The CRC bits are not sent. ``dec_crc_ok`` is high on
+(TBS is a multiple of 8). Bytes whose ``dec_keep`` bit is 0 carry no data,
+and their value is free. The CRC bits are not sent. ``dec_crc_ok`` is high on
 the last beat when the CRC of the decoded block holds.
 
 Registers
@@ -223,7 +226,9 @@ Registers
 Registers are 32 bits wide at word-aligned byte addresses. Reads of undefined
 bits return 0. An access to an address that is not listed completes with
 ``apb_pslverr`` and reads 0. ``apb_pready`` is high in the access phase unless
-a table entry says otherwise.
+a table entry says otherwise. An access during ``presetn`` waits with
+``apb_pready`` low and is carried out when the reset has ended, under the
+rules that hold then.
 
 A write to a read-only (RO) register changes nothing in any release. Release
 1.0 completes it without ``apb_pslverr``, and releases 1.1, 1.2 and 2.0 complete it
@@ -303,7 +308,8 @@ of an unlisted address are the same in every release.
      - ``SSB_CELL``
      - RW
      - 0
-     - [9:0] ``n_id``, physical cell identity 0 to 1007
+     - [9:0] ``n_id``, physical cell identity 0 to 1007, other values are not
+       allowed
    * - 0x048
      - ``SSB_SERVING``
      - RW
@@ -318,17 +324,19 @@ of an unlisted address are the same in every release.
      - ``SSB_SPACING``
      - RW
      - 1096
-     - [11:0] samples between the starts of symbols 1 and 3
+     - [11:0] samples between the starts of symbols 1 and 3, 1 to 4095, 0 is
+       not allowed
    * - 0x054
      - ``LOOP_TIMING``
      - RW
      - 0x00010703
-     - timing loop gains
+     - [4:0] ``shift``, [12:8] ``integral``, [16] ``integral_on``; the other
+       bits read back as written and have no effect
    * - 0x058
      - ``LOOP_FREQ``
      - RW
      - 0x00010703
-     - frequency loop gains
+     - frequency loop, fields as ``LOOP_TIMING``
    * - 0x05C
      - ``LOOP_COUPLING``
      - RW
@@ -376,7 +384,10 @@ Software writes ``JOB_SIZE``, ``JOB_CODE`` and ``JOB_E`` and then writes
 ``JOB_START``. The block checks the fields first. A job that passes is
 decoded, and a job that fails is rejected with a code, takes no LLRs but one
 frame that it drops, and sends no data. Either way ``JOB_STATUS.done`` and
-``EVENTS.job_done`` are set at the end.
+``EVENTS.job_done`` are set at the end. A start clears every ``JOB_STATUS``
+field but ``running``, and ``JOB_CYCLES`` keeps the last job's figure until
+the new job ends. A rejected job reports its code with the other fields and
+``JOB_CYCLES`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +426,10 @@ Cycle timing by release
 
 Release 4.0 runs ``clk`` at 800 ps and moves some work inside the block to
 other cycles. Every port carries the same transactions in the same order as
-in release 3.0, each ready signal follows the same rule in every cycle, and
-every stream takes one beat a cycle at full rate. What depends on cycle
+in release 3.0, and each ready signal follows the same rule in every cycle.
+As in release 3.0, the RE input takes a beat in every cycle in which
+``fe_re_ready`` is high, and the LLR input one beat every 12, 16 or 20 cycles
+for Qm 2, 4 and 6. What depends on cycle
 timing by design is given by its rule, not by a cycle count:
 
 - ``JOB_CYCLES`` counts the cycles of the longest full iteration of the
@@ -462,12 +475,16 @@ Requests that meet
 - The SSB registers (0x040 to 0x060) are taken by the ``clk`` domain together.
   A write to one of them while ``STATUS.ssb_pending`` is set holds
   ``apb_pready`` low until the previous configuration has been taken (at most
-  eight ``pclk`` cycles). The engine applies a new configuration between
-  SSBs, so an SSB is always estimated with one configuration.
+  eight ``pclk`` cycles). A configuration that reaches the ``clk`` side
+  (one ``pclk`` and 3 to 4 ``clk`` cycles after the write) before an SSB's
+  first beat applies to that SSB. For one that arrives while an SSB is sent
+  or waits for its estimate, that SSB or the next is free. Every SSB is
+  estimated with one configuration.
 - A change of ``SSB_SERVING`` while a record waits for ``fe_corr_ready``
   replaces that record with one of the new index, or withdraws it when the
   new index has no valid state. ``fe_corr_valid`` stays high in the
   replacement case, so the front end sees one record.
+- A record that waits for ``fe_corr_ready`` stays when its index goes stale.
 - When both RE buffer halves hold SSBs that are not yet estimated,
   ``fe_re_ready`` is low and the front end waits.
 - SSB and paging traffic run at the same time and share nothing but the
@@ -478,8 +495,8 @@ Requests that meet
 Resets
 ------
 
-Each reset must be held low for at least 40 ns (four ``pclk`` periods, 43
-``clk`` cycles), with both clocks running. Either may start and end at any
+Each reset must be held low for at least 40 ns (four ``pclk`` periods, 50
+``clk`` cycles at 800 ps), with both clocks running. Either may start and end at any
 time relative to the other.
 
 .. list-table::
@@ -513,8 +530,8 @@ time relative to the other.
    * - both
      - Everything returns to its reset state, and the SSB engine takes the
        front end's correction as zero, which ``CORR_*`` then show. Both
-       resets count as one when they are asserted together for at least one
-       ``clk`` cycle. At power-up both resets must be asserted together so.
+       resets count as one when they are asserted together for at least two
+       ``clk`` cycles. At power-up both resets must be asserted together so.
 
 ``EVENTS.corr_accepted`` is set once for each record that the front end
 accepts, when its report reaches ``pclk``. An ``rst_n`` reset that begins

@@ -311,7 +311,7 @@ both resets ``accepted_*`` are zero, and the word after the restore gives
 ``CORR_*`` = 0.
 
 The engine's copy is cleared only by ``rst_both``, so the block must see
-both resets together at power-up, for at least one ``clk`` cycle. Two
+both resets together at power-up, for at least two ``clk`` cycles. Two
 separate resets at power-up leave ``accepted_*`` undefined, and release 1.2
 then shows them in ``CORR_*`` (release 1.1 showed 0 there, while its engine
 used the same undefined copy as its present correction).
@@ -356,8 +356,8 @@ must stay equal to the RTL register by register.
 Minimum reset length
 --------------------
 
-A reset must be held for 40 ns, which is four ``pclk`` periods and 43
-``clk`` cycles. Two conditions set this length:
+A reset must be held for 40 ns, which is four ``pclk`` periods and 50
+``clk`` cycles at 800 ps. Two conditions set this length:
 
 - A 40 ns pulse holds four ``pclk`` rising edges. The first and the last may
   catch the pin as it changes and resolve either way, which leaves two sure
@@ -374,7 +374,7 @@ A reset must be held for 40 ns, which is four ``pclk`` periods and 43
   falls, so ``pclk`` can never see them before the reset itself, and the
   pclk window is open when they arrive.
 
-In ``clk`` the reset is asserted within three cycles, which leaves 40 cycles
+In ``clk`` the reset is asserted within three cycles, which leaves 47 cycles
 for the engines, their clock gates (the latch and one gated edge) and their
 pipelines to clear.
 
@@ -607,11 +607,11 @@ the RTL, each of which must fail.
      - each event bit, ``SSB_STATUS``, ``SSB_METRIC``, the last of two close
        records in ``CORR_*``, set against clear in the same cycle
    * - ``rst_n`` alone
-     - 43 cycles, swept over the job start, the job end and a status word;
+     - 43 cycles (40 ns at the bench's 941 ps), swept over the job start, the job end and a status word;
        no false start, a lost job is neither done nor running, one restore
        with ``CORR_*`` and the configuration, refused ``JOB_START``
    * - ``rst_n`` across an acceptance (release 1.2)
-     - ``rst_n`` at 43 cycles from 4 before to 44 after the stand-in engine's
+     - ``rst_n`` at 43 cycles (941 ps) from 4 before to 44 after the stand-in engine's
        handshake, with each case hit (before the send, in flight, taken);
        ``CORR_*`` hold the accepted record and ``SSB_STATUS`` and
        ``SSB_METRIC`` read 0 once ``STATUS.clk_reset`` reads 0

@@ -21,10 +21,13 @@ w / 60 and w' = w mod 60, so an SSB fills words 0 to 239. Because the DMRS comb 
 period of four subcarriers, every word of a DMRS symbol holds exactly one DMRS RE, in
 lane v = N_ID mod 4.
 
-The first beat of an SSB also writes word 240 with the accepted correction at that
-moment (timing in bits 63:32, frequency in bits 31:0). The loops need the correction
-that applied to this SSB, and a record accepted while the SSB is still in the buffer
-must not change it.
+The first beat of an SSB also writes word 240 with the correction that the SSB is
+measured against (timing in bits 63:32, frequency in bits 31:0), the last record that
+the front end accepted before the edge that took the beat at the pins. The loops need
+the correction that applied to this SSB, and a record accepted later must not change it.
+The correction is therefore taken at the first beat's handshake and travels with the
+beat through the pin and skid registers, since the beat can wait in the skid buffer
+while a record is accepted.
 
 Beats pass a two-entry skid buffer behind the pins, so ``fe_re_ready`` comes from a flop
 and no beat is lost when it falls. The writer gives a new SSB the next half in ping-pong
@@ -148,7 +151,10 @@ Angles
 
 The CORDIC works in vectoring mode on 32-bit values with 16 steps and truncating
 shifts. Its input is the accumulator shifted left by 6, first turned by +/-90 degrees
-into the right half-plane, and its output is the angle in units of 2^-32 turn.
+into the right half-plane, and its output is the angle in units of 2^-32 turn. Step i
+adds or subtracts atan(2^-i) in 2^-32 turns, rounded to the nearest. A vector with
+y >= 0 is turned clockwise and the angle grows, in the first turn by 90 degrees (x < 0)
+as in every step.
 
 .. list-table::
    :header-rows: 1

@@ -545,7 +545,7 @@ Known limits
 Release 1.2 keeps the known limits of release 1.1's views. A power-up with
 ``rst_n`` and ``presetn`` apart is outside the specification, and release
 1.2 then shows the engine's undefined copy in ``CORR_*``. No run covers it.
-At power-up both resets must be low together for at least one ``clk`` cycle
+At power-up both resets must be low together for at least two ``clk`` cycles
 ("Integration notes", section "Resets").
 
 Release 1.1
