@@ -49,11 +49,11 @@ include flow/release.mk
 
 # Every result from a clean checkout to GDS and the hand-off views, the project's own checks
 # of what the sign-off command does not measure, then the command itself (SIGNOFF_ARGS adds
-# --release and --record for the release run). The build is held to the release 4.0 table, and
+# --release and --record for the release run). The build is held to the release 4.1 table, and
 # the sign-off level is the 1.25 GHz grade's, pgd_fast.
 signoff: place check_floorplan check_floorplan_fails equiv final gds views check_routed check_routed_fails scan_shift scan_shift_fails \
   check_lef_bands check_lef_bands_fails check_models check_models_fails power_scenarios power_scenarios_fails \
-  check_views_sdc check_views_sdc_fails check_clock_slew check_clock_slew_fails check_lef_pins check_lef_pins_fails check_release40 check_release_fails
+  check_views_sdc check_views_sdc_fails check_clock_slew check_clock_slew_fails check_lef_pins check_lef_pins_fails check_release41 check_release_fails
 	signoff run signoff/pgd_fast.toml -j 8 $(SIGNOFF_ARGS)
 
 clean:

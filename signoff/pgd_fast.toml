@@ -1,6 +1,6 @@
 include = "signoff/pgd_fast.limits.toml"
 
-# Release 4.0, the 1.25 GHz speed grade in the footprint of release 3.0: the main build.
+# Release 4.1, the 1.25 GHz speed grade in the footprint of release 3.0: the main build.
 design = "design.json"
 patience = 3
 
