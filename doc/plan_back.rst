@@ -81,6 +81,13 @@ has 19, and a tree sized for the default comes out longer than it needs to be.
    * - root and tree cells
      - ``BUFx16f_ASAP7_75t_SL``, ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12``
      - SLVT, see above
+   * - registers a leaf drives
+     - 64
+     - left to itself the builder chose smaller clusters on release 4.1's
+       placement (571 leaves where release 4.0 had 439, and one more level),
+       and the longer free-running trunk raised idle power from 1.51 to
+       1.73 mW; with 64 the tree has 468 leaves and the sizing step after
+       the tree gives each leaf the drive it needs
 
 The four unit clock gates (SSB engine, de-rate-matcher, decoder core, output
 unit) are balanced against the free branches by the builder itself. ``pclk`` gets its own small tree (420 sinks, 17 buffers). Should the

@@ -27,9 +27,14 @@ export PGD_CLOCK_SIZES = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_
 # sized at 58 ps at global route read 61.4 ps with sign-off's extraction after routing.
 export PGD_CLOCK_SIZING_SLEW = 54
 export PGD_CLOCK_SPLIT_LOADS = 16
+# Registers a leaf drives. Left to itself the builder picked smaller clusters on a placement that
+# differed from release 4.0's by 130 registers (571 leaves in place of 439, one more level), and
+# the longer free-running trunk raised idle power from 1.51 to 1.73 mW.
+export PGD_CLOCK_CLUSTER_SIZE = 64
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
   -root_buf $(PGD_CLOCK_ROOT_BUFFER) -buf_list {$(PGD_CLOCK_BUFFERS)} \
-  -max_slew $(PGD_CLOCK_SLEW) -max_skew $(PGD_CLOCK_SKEW) -distance_between_buffers $(PGD_CLOCK_BUFFER_DISTANCE)
+  -max_slew $(PGD_CLOCK_SLEW) -max_skew $(PGD_CLOCK_SKEW) -distance_between_buffers $(PGD_CLOCK_BUFFER_DISTANCE) \
+  -sink_clustering_size $(PGD_CLOCK_CLUSTER_SIZE)
 
 # Timing repair, in picoseconds
 # Hold is repaired after the global route to this margin. Detailed routing and the tree sizing
