@@ -76,16 +76,16 @@ pgd_fast,bench_iteration_cycles,569
 pgd_fast,bench_loop_freq_error_hz,3.39
 pgd_fast,bench_loop_timing_error_samples,0.2298
 pgd_fast,bench_ssb_latency_cycles,569
-pgd_fast,cell_area_um2,15886.1
+pgd_fast,cell_area_um2,15902.2
 pgd_fast,core_area_um2,37366.3
 pgd_fast,die_area_um2,38229.2
 pgd_fast,excepted_endpoints,3152
 pgd_fast,exceptions,7
-pgd_fast,hold_slack_ns,0.006266
+pgd_fast,hold_slack_ns,0.003807
 pgd_fast,max_delays_ns,10.8
 pgd_fast,period_ns,0.8
-pgd_fast,power_mw,50.6467
-pgd_fast,setup_slack_ns,0.018143
-pgd_fast,synth_cells,92118
-pgd_fast,timed_endpoints,108231
-pgd_fast,wire_length_um,709069
+pgd_fast,power_mw,50.7971
+pgd_fast,setup_slack_ns,0.015663
+pgd_fast,synth_cells,92477
+pgd_fast,timed_endpoints,108877
+pgd_fast,wire_length_um,703482
