@@ -6,15 +6,17 @@ needs to place it, route over it, power it, time it and test it. The ports
 and their behaviour are in the interface specification ("Quarry-PGD
 interface").
 
-Release 4.0 is the current release. It is the 1.25 GHz grade of release
-3.0: ``clk`` at 800 ps at SS in place of 941 ps, in release 3.0's die
-(246.672 x 154.980 um, 38,229 um2), pins, M7 bands and M8/M9 grid, with the
-same function at every port, register map and ``ID`` (0x50474403). Its RTL
-(freeze f0c703c) moves work between cycles inside the decoder, the SSB
-correlator and the de-rate matcher. The layout is built from commit 516657a,
-and sign-off level ``pgd_fast`` signs it off (signoff-40-1: setup +18.1 ps
-at SS, hold +6.3 ps at FF). The section "Release 4.0 for the top" below
-gives what changed for the top. The figures further down this page are
+Release 4.1 is the current release. It is release 4.0 with the SSB
+correction of a waiting first beat mended, laid out again in the same
+footprint, and release 4.0 is the 1.25 GHz grade of release 3.0: ``clk`` at
+800 ps at SS in place of 941 ps, in release 3.0's die (246.672 x 154.980 um,
+38,229 um2), pins, M7 bands and M8/M9 grid, with the same function at every
+port, register map and ``ID`` (0x50474403). Release 4.0's RTL (freeze
+f0c703c) moves work between cycles inside the decoder, the SSB correlator and
+the de-rate matcher. Release 4.1's layout is built from commit ae95e1a, and
+sign-off level ``pgd_fast`` signs it off (signoff-41-1: setup +15.7 ps at SS,
+hold +3.8 ps at FF). The sections "Release 4.0 for the top" and "Release 4.1
+for the top" below give what changed for the top. The figures further down this page are
 release 3.0's (signoff-30-2, power-8 and the checks of its build) unless
 release 4.0 or another run is named; release 3.0 was release 2.1's design
 laid out again in the compact outline, with the tree builder no longer
@@ -169,6 +171,30 @@ What changes is time:
 - Power on the workload is 50.65 mW at 800 ps (40.5 pJ a cycle, release
   3.0: 43.53 mW, 41.0 pJ), and the block idles at 1.513 mW (run power-40).
   The supply grid and its pins are release 3.0's; static IR drop is 1.14%.
+
+Release 4.1 for the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 takes release 4.0's place without a change at the top. Its LEF
+has the same size and all 369 pins of release 3.0, shape for shape (``make
+check_lef_pins``), and the constraints, port budgets and clock latency are
+release 4.0's (253 ps at SS to the registers' mean arrival, port-register
+skew 15.9 ps, signoff-41-1). Latencies in cycles are unchanged.
+
+- An SSB is measured against the last record that the front end accepted
+  before the edge that took the SSB's first beat at the pins. Releases 1.0 to
+  4.0 took a record accepted while that beat waited for a buffer half, so
+  their records after such an SSB differ from release 4.1's by up to the
+  accepted step ("Release notes", section "Erratum of releases 1.0 to
+  4.0"). Every other transaction is release 4.0's.
+- Power on the workload is 50.80 mW (40.6 pJ a cycle), and the block idles
+  at 1.496 mW (run power-41). Static IR drop is 1.30%.
+
+Software cannot tell release 4.1 from release 4.0, since ``ID`` and the
+register map are the same. The top tells them apart by the delivered files,
+every digest in ``releases/4.1.sums`` differing from ``releases/4.0.sums``,
+and in the netlist by the registers ``u_ssb.u_input.pin_correction`` and
+``skid_correction``, which release 4.0 lacks.
 
 Telling release 4.0 from release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

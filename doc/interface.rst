@@ -182,7 +182,9 @@ The front end applies the signed difference between a new word and the last
 word that it accepted, taken modulo 2^32 for the timing word, so the timing
 word can wrap without a jump. An SSB is measured against the last record that
 the front end accepted before the edge that takes its first beat at the pins
-(a record accepted on that edge may count either way). Timing is positive when the SSB arrives late in
+(a record accepted on that edge may count either way). Releases 1.0 to 4.0
+take a record accepted while that first beat waits for a buffer half as the
+SSB's correction, which is their erratum, mended in release 4.1. Timing is positive when the SSB arrives late in
 the FFT window, in Q16.16 samples at 7.68 Msps. Frequency is positive when the
 received carrier is above the nominal one, in units of 2^-32 cycles a sample
 at 7.68 Msps (2 kHz is 1,118,481).

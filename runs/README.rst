@@ -851,3 +851,43 @@ named in the last column.
      - -
      - -
      - ``release40.rst``
+   * - base-40
+     - 7a69099
+     - release 4.0 rebuilt, equal to ``releases/4.0.sums``; the ``rst_n`` synchroniser path timed with the narrowed exception: +64.7 ps
+     - +23.8 (flow)
+     - 0
+     - +7.0 (flow)
+     - -
+     - 0
+     - -
+     - ``release41.rst``
+   * - layout-41a
+     - 6d7c469
+     - the SSB correction mend and the narrowed exception, to the views; idle 1.727 mW over the 1.60 mW bound
+     - +17.4 (flow)
+     - 0
+     - +6.7 (flow)
+     - -
+     - -
+     - -
+     - ``release41.rst``
+   * - tree-41
+     - 6d7c469
+     - the back end again with 64 registers a leaf given to the tree builder: 533 tree buffers, idle 1.496 mW
+     - +17.2 (flow)
+     - 0
+     - +3.9 (flow)
+     - -
+     - 0
+     - -
+     - ``release41.rst``
+   * - signoff-41-1, power-41
+     - ae95e1a
+     - whole sign-off of ``pgd_fast`` with ``--record``: SIGNOFF PASS; power at 800 ps (idle 1.496 mW)
+     - +15.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 24,720 (sign-off)
+     - ``release41.rst``
