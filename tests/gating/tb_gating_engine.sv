@@ -143,6 +143,8 @@ module tb_gating_engine;
 `define COMPARE(name) \
   void'(gating_check::compare(`"name`", cycle, $bits(ref_``name), 128'(ref_``name), 128'(new_``name)))
 
+`define FIRST_WAITS(side) ((side.pin_valid & side.pin_first) | (side.skid_valid & side.skid_first))
+
   // Cases: configuration of each case and the beats of each SSB
   logic [63:0] vectors [WORDS];
   int          case_count = 0;
@@ -211,6 +213,8 @@ module tb_gating_engine;
   int     configurations = 0;
   int     ssbs = 0;
   int     records = 0;
+  int     records_held = 0;
+  int     records_in_ssb = 0;
   int     estimates = 0;
   int     partials = 0;
   string  trace [8];
@@ -239,6 +243,7 @@ module tb_gating_engine;
   int both_left = 30;
   int restore_wait = -1;
   bit config_due = 1'b0;
+  bit record_held = 1'b0;
 
   function automatic int pick_idle();
     int draw = $urandom_range(99);
@@ -313,15 +318,17 @@ module tb_gating_engine;
   task automatic finish_run();
     int gates;
     gates = gating_check::report_gates({scope, ".u_new"}, {scope, ".u_ref"}, !self_check);
-    $display("cycles %0d, resets %0d, configurations %0d, SSBs started %0d, estimates %0d, records accepted %0d, partial events %0d",
-             cycle, resets, configurations, ssbs, estimates, records, partials);
+    $display("cycles %0d, resets %0d, configurations %0d, SSBs started %0d, estimates %0d, records accepted %0d (%0d held for a first beat, %0d inside an SSB), partial events %0d",
+             cycle, resets, configurations, ssbs, estimates, records, records_held, records_in_ssb, partials);
     $display("mismatches %0d", gating_check::mismatches);
-    if (gating_check::mismatches == 0 && gates == 0 && records != 0) begin
+    if (gating_check::mismatches == 0 && gates == 0 && records_in_ssb != 0) begin
       $display("GATING PASS pgd_ssb_engine");
       $finish;
     end else begin
       if (records == 0) begin
         $display("no record was accepted at the correction port");
+      end else if (records_in_ssb == 0) begin
+        $display("no record was accepted while an SSB was received");
       end
       $display("GATING FAIL pgd_ssb_engine");
       $fatal(1, "lockstep of pgd_ssb_engine failed");
@@ -363,8 +370,15 @@ module tb_gating_engine;
     end
 
     // Activity
+    if (!rst && ref_event_accepted) begin
+      records++;
+      records_held += int'(record_held);
+      records_in_ssb += int'(u_ref.u_input.allocated && u_new.u_input.allocated);
+    end
+    if (ref_event_accepted || !(ref_fe_corr_valid || new_fe_corr_valid)) begin
+      record_held = 1'b0;
+    end
     if (!rst) begin
-      records += int'(ref_fe_corr_valid & fe_corr_ready);
       estimates += int'(ref_event_update | ref_event_missed);
       partials += int'(ref_event_partial);
     end
@@ -451,6 +465,17 @@ module tb_gating_engine;
         beat_index++;
         beats_left--;
       end
+    end
+
+    // A record accepted on an edge reaches the SSB input's accepted words from the next edge on.
+    // Release 1.2 fills word 240 when the writer takes the first beat and the gated side at the
+    // beat's handshake, so an acceptance on the handshake edge or while the beat waits for the
+    // writer would split them. Ready stays low for a first beat that is handshaken on the coming
+    // edge or sits in a pin or skid register of either side, and the record waits.
+    if (fe_corr_ready && (`FIRST_WAITS(u_new.u_input) || `FIRST_WAITS(u_ref.u_input)
+                          || (fe_re_valid && fe_re_first && (ref_fe_re_ready || new_fe_re_ready)))) begin
+      fe_corr_ready = 1'b0;
+      record_held |= ref_fe_corr_valid | new_fe_corr_valid;
     end
 
     trace[(cycle + 1) % 8] = $sformatf(

@@ -98,6 +98,8 @@ module tb_gating_input;
 `define COMPARE(name) \
   void'(gating_check::compare(`"name`", cycle, $bits(ref_``name), 128'(ref_``name), 128'(new_``name)))
 
+`define FIRST_WAITS(side) ((side.pin_valid & side.pin_first) | (side.skid_valid & side.skid_first))
+
   // Run length and counts
   longint cycle = 0;
   longint cycles = 200000;
@@ -109,6 +111,9 @@ module tb_gating_input;
   int     halves_filled = 0;
   int     releases = 0;
   longint writes = 0;
+  int     corrections = 0;
+  int     corrections_held = 0;
+  int     corrections_in_ssb = 0;
 
   // Inputs of the last cycles, printed with the first mismatch
   string  trace [8];
@@ -135,6 +140,15 @@ module tb_gating_input;
   int restore_wait = 0;
   int release_wait = -1;
   logic [1:0] last_half_full = '0;
+
+  // Accepted words that came due, in order
+  typedef struct {
+    longint      due;
+    logic [31:0] timing;
+    logic [31:0] freq;
+  } correction_t;
+
+  correction_t correction_queue [$];
 
   function automatic int pick_idle();
     int draw = $urandom_range(99);
@@ -184,13 +198,17 @@ module tb_gating_input;
   task automatic finish_run();
     int gates;
     gates = gating_check::report_gates({scope, ".u_new"}, {scope, ".u_ref"}, !self_check);
-    $display("cycles %0d, resets %0d, SSBs started %0d, halves filled %0d, releases %0d, partial events %0d, write cycles %0d",
-             cycle, resets, ssbs, halves_filled, releases, partials, writes);
+    $display("cycles %0d, resets %0d, SSBs started %0d, halves filled %0d, releases %0d, partial events %0d, write cycles %0d, accepted word changes %0d (%0d held for a first beat, %0d inside an SSB)",
+             cycle, resets, ssbs, halves_filled, releases, partials, writes, corrections, corrections_held,
+             corrections_in_ssb);
     $display("mismatches %0d", gating_check::mismatches);
-    if (gating_check::mismatches == 0 && gates == 0) begin
+    if (gating_check::mismatches == 0 && gates == 0 && corrections_in_ssb != 0) begin
       $display("GATING PASS pgd_ssb_input");
       $finish;
     end else begin
+      if (corrections_in_ssb == 0) begin
+        $display("the accepted words never changed while an SSB was received");
+      end
       $display("GATING FAIL pgd_ssb_input");
       $fatal(1, "lockstep of pgd_ssb_input failed");
     end
@@ -274,8 +292,25 @@ module tb_gating_input;
       cfg_pending = 1'b1;
     end
     if ($urandom_range(300) == 0) begin
-      accepted_timing = $urandom;
-      accepted_freq = $urandom;
+      correction_t change;
+      change.due = cycle;
+      change.timing = $urandom;
+      change.freq = $urandom;
+      correction_queue.push_back(change);
+    end
+
+    // Release 1.2 fills word 240 from accepted_* at the edge where the writer takes the first beat,
+    // the gated side at the beat's handshake, so a change sampled after the handshake and up to the
+    // take would split them. A change waits while either side holds a first beat in its pin or skid
+    // register. One made on the negedge before the handshake reaches both sides.
+    if (correction_queue.size() != 0 && !`FIRST_WAITS(u_new) && !`FIRST_WAITS(u_ref)) begin
+      correction_t change;
+      change = correction_queue.pop_front();
+      accepted_timing = change.timing;
+      accepted_freq = change.freq;
+      corrections++;
+      corrections_held += int'(change.due != cycle);
+      corrections_in_ssb += int'(!rst && u_ref.allocated && u_new.allocated);
     end
 
     // The estimator releases the half it reads, some time after it filled
