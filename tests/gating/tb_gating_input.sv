@@ -114,6 +114,9 @@ module tb_gating_input;
   int     corrections = 0;
   int     corrections_held = 0;
   int     corrections_in_ssb = 0;
+  int     one_beat_ssbs = 0;
+  int     move_ups = 0;
+  int     pairs_split = 0;
 
   // Inputs of the last cycles, printed with the first mismatch
   string  trace [8];
@@ -129,10 +132,19 @@ module tb_gating_input;
     beat_taken <= fe_re_valid & ref_fe_re_ready;
   end
 
+  // Move-up: the skid's first beat is taken while the pin holds the next first beat
+  always @(posedge clk) begin
+    if (!rst && u_ref.skid_valid && u_ref.skid_first && u_ref.beat_taken && u_ref.pin_valid && u_ref.pin_first) begin
+      move_ups++;
+    end
+  end
+
   // Front end state
   int beats_left = 0;
   int beat_index = 0;
   bit with_first = 1'b0;
+  bit pair_next = 1'b0;
+  bit no_gap = 1'b0;
   int gap_percent = 0;
   int idle_wait = 0;
   int reset_left = 20;
@@ -149,6 +161,10 @@ module tb_gating_input;
   } correction_t;
 
   correction_t correction_queue [$];
+
+  // Words of a first beat stalled in the skid register and of the first beat behind it
+  int          pair_step = 0;
+  logic [63:0] pair_words [2];
 
   function automatic int pick_idle();
     int draw = $urandom_range(99);
@@ -168,13 +184,26 @@ module tb_gating_input;
   endfunction
 
   // Most SSBs are whole; some stop early, so the next first beat discards them, and some
-  // runs of beats come without a first beat.
+  // runs of beats come without a first beat. A few are a single first beat with the next
+  // first beat right behind it, more often while both halves are full, because only then
+  // does the first beat stall in the skid register with the next one in the pin register.
   task automatic start_ssb();
     int draw = $urandom_range(99);
     int gaps [5] = '{0, 0, 5, 20, 60};
     beat_index = 0;
     with_first = 1'b1;
-    if (draw < 80) begin
+    no_gap = pair_next;
+    pair_next = 1'b0;
+    if (no_gap) begin
+      draw = $urandom_range(93);
+    end else if ($urandom_range(ref_half_full == 2'b11 ? 1 : 399) == 0) begin
+      pair_next = 1'b1;
+      draw = -1;
+    end
+    if (draw < 0) begin
+      beats_left = 1;
+      one_beat_ssbs++;
+    end else if (draw < 80) begin
       beats_left = 480;
     end else if (draw < 94) begin
       beats_left = $urandom_range(479, 1);
@@ -183,7 +212,7 @@ module tb_gating_input;
       with_first = 1'b0;
     end
     gap_percent = gaps[$urandom_range(4)];
-    idle_wait = pick_idle();
+    idle_wait = pair_next ? 0 : pick_idle();
     ssbs++;
   endtask
 
@@ -198,16 +227,20 @@ module tb_gating_input;
   task automatic finish_run();
     int gates;
     gates = gating_check::report_gates({scope, ".u_new"}, {scope, ".u_ref"}, !self_check);
-    $display("cycles %0d, resets %0d, SSBs started %0d, halves filled %0d, releases %0d, partial events %0d, write cycles %0d, accepted word changes %0d (%0d held for a first beat, %0d inside an SSB)",
-             cycle, resets, ssbs, halves_filled, releases, partials, writes, corrections, corrections_held,
-             corrections_in_ssb);
+    $display("cycles %0d, resets %0d, SSBs started %0d (%0d of one beat), halves filled %0d, releases %0d, partial events %0d, write cycles %0d, first beats moved up %0d (%0d with words of their own), accepted word changes %0d (%0d held for a first beat, %0d inside an SSB)",
+             cycle, resets, ssbs, one_beat_ssbs, halves_filled, releases, partials, writes, move_ups, pairs_split, corrections,
+             corrections_held, corrections_in_ssb);
     $display("mismatches %0d", gating_check::mismatches);
-    if (gating_check::mismatches == 0 && gates == 0 && corrections_in_ssb != 0) begin
+    if (gating_check::mismatches == 0 && gates == 0 && corrections_in_ssb != 0 && move_ups != 0
+        && pairs_split != 0) begin
       $display("GATING PASS pgd_ssb_input");
       $finish;
     end else begin
       if (corrections_in_ssb == 0) begin
         $display("the accepted words never changed while an SSB was received");
+      end
+      if (move_ups == 0 || pairs_split == 0) begin
+        $display("no first beat moved up from the pin to the skid register with words of its own");
       end
       $display("GATING FAIL pgd_ssb_input");
       $fatal(1, "lockstep of pgd_ssb_input failed");
@@ -338,7 +371,7 @@ module tb_gating_input;
           start_ssb();
         end
       end
-      if (beats_left > 0 && $urandom_range(99) >= gap_percent) begin
+      if (beats_left > 0 && ((no_gap && beat_index == 0) || $urandom_range(99) >= gap_percent)) begin
         fe_re_valid = 1'b1;
         fe_re_first = with_first && (beat_index == 0);
         fe_re_data = 48'({$urandom, $urandom});
@@ -346,6 +379,36 @@ module tb_gating_input;
         beats_left--;
       end
     end
+
+    // Words for a pair of first beats
+    // When a first beat stalls with the next first beat behind it, the second handshake gets new
+    // words, the old ones return for the first take and the new ones for the second take. Each
+    // take sees the words of its own handshake, which keeps both sides equal, while the two
+    // corrections differ and a skid correction that misses the move-up shows in word 240.
+    case (pair_step)
+      0: begin
+        if (!rst && u_ref.pin_valid && u_ref.pin_first && !u_ref.skid_valid && !u_ref.allocated && enable
+            && u_ref.half_full[u_ref.next_half] && u_ref.ready_q && fe_re_valid && fe_re_first) begin
+          pair_words[0] = {accepted_timing, accepted_freq};
+          pair_words[1] = {$urandom, $urandom};
+          {accepted_timing, accepted_freq} = pair_words[1];
+          pair_step = 1;
+        end
+      end
+      1: begin
+        if (rst || !(u_ref.skid_valid && u_ref.skid_first && u_ref.pin_valid && u_ref.pin_first)) begin
+          pair_step = 0;
+        end else if (!enable || !u_ref.half_full[u_ref.next_half]) begin
+          {accepted_timing, accepted_freq} = pair_words[0];
+          pair_step = 2;
+        end
+      end
+      default: begin
+        {accepted_timing, accepted_freq} = pair_words[1];
+        pairs_split++;
+        pair_step = 0;
+      end
+    endcase
 
     trace[(cycle + 1) % 8] = $sformatf(
         "cycle %0d: rst %b restored %b enable %b cfg_pending %b cfg_taken %b release_half %b fe_re_valid %b fe_re_first %b fe_re_data %h (%0d beats of the SSB presented)",
