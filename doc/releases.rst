@@ -1,12 +1,110 @@
 Release notes
 =============
 
-``pgd_top`` has seven releases. Release 1.0 is the first layout, releases
+``pgd_top`` has eight releases. Release 1.0 is the first layout, releases
 1.1 and 1.2 are metal-only ECOs on it, each on the routed database of the
 release before, release 2.0 is a new RTL revision laid out again, release
 2.1 is release 2.0's RTL and placement with new clock trees, release 3.0
-is release 2.1's design in a die 20% smaller, and release 4.0 is a 1.25 GHz
-grade of release 3.0 in its footprint.
+is release 2.1's design in a die 20% smaller, release 4.0 is a 1.25 GHz
+grade of release 3.0 in its footprint, and release 4.1 mends the SSB
+correction of release 4.0 and is laid out again in the same footprint.
+
+Release 4.1
+-----------
+
+Release 4.1 measures an SSB against the last record that the front end
+accepted before the edge that took the SSB's first beat at the pins, as the
+interface specification states ("Quarry-PGD interface", section
+"Correction records"). Releases 1.0 to 4.0 take the correction later when
+that beat waits in the skid buffer (`Erratum of releases 1.0 to 4.0`_). The
+pin and skid registers carry a copy of the correction with the beat, 128
+registers and two clock gates more. Everything else at the ports, the
+register map and ``ID`` (0x50474403) are release 4.0's, as are ``clk`` at
+800 ps, the die, pins, M7 bands and grid. The layout flow now keeps the setup
+bound of the ``rst_n`` synchroniser's first stage on ``pclk``, which sign-off
+times, and the tree's leaves drive up to 64 registers by setting (run record
+"Release 4.1: the correction of a waiting first beat, and the rst_n
+exception").
+
+The layout of commit ae95e1a passed the whole sign-off run of level
+``pgd_fast`` (signoff-41-1, ``SIGNOFF PASS``, with ``--record``): setup
++15.7 ps at SS at 800 ps, hold +3.8 ps at FF, shift setup +3.10 ns, 50.80 mW
+on the workload (40.6 pJ a cycle against 41.8 pJ), IR drop 1.30%, clock slew
+38.5 ps at the register pins and port skew 15.9 ps. Every pin of both trees
+stays within 51.2 ps at SS and 35.6 ps at FF. Release 4.1 idles at
+1.496 mW, takes 11.53 nJ for an SSB period and averages 1.497 mW at one SSB
+every 20 ms (run power-41). It carries 501 spare cells. Nothing is pending.
+The release run release-41, ``make signoff SIGNOFF_ARGS="--release -v"`` in
+a clean checkout of commit 8652a79, rebuilt release 4.1 from the RTL in 55
+minutes, found every file equal to the table below, passed every own check
+with its faulty copy and gave ``SIGNOFF PASS`` of ``pgd_fast`` with the
+release bars (29 checks, the lock and the record within their bounds). The
+commits after it change benches and documents only.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``releases/4.1.sums`` holds this table, written from the build of commit
+ae95e1a by ``make release41_table``, and ``make signoff`` compares every
+rebuild with it (``make check_release41``). Every digest differs from release
+4.0's. The LEF has release 3.0's size and pins, shape for shape (``make
+check_lef_pins``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/back``
+     - Use
+     - Digest
+   * - ``final/pgd_top.gds``
+     - layout (SRAMs as empty cells of their LEF names)
+     - GDS digest without dates: ``0119438e87fc3b0f164770dcb9a9939473f6b63719be12b4b79754213255a99c``
+   * - ``views/pgd_top.lef``
+     - abstract, M7 bands open, size and pins of release 3.0
+     - SHA-256: ``92b556ed723967c1b22653090a9f4ddf7b07084d301cb5de7e931fda49ec25c1``
+   * - ``views/pgd_top.v``
+     - routed netlist
+     - SHA-256: ``b9011690ab17dec859d5bfe2b47b2ff082ee945d0d73298cbba519726f23665d``
+   * - ``views/pgd_top_rc_nominal.spef``
+     - parasitics, one RC set for every corner
+     - SHA-256 without the ``*DATE`` line: ``2e510095ab003d069bb11dedbde10f20a183ccc9ab47aaf0be00e6471407e99d``
+   * - ``views/pgd_top_func_ss.lib``
+     - model, mode func, SS
+     - SHA-256: ``136b4541ffe7105b57c3018babf1d08bcfc8b6e6f902c437f32fab3f8b0620f6``
+   * - ``views/pgd_top_func_ff.lib``
+     - model, mode func, FF
+     - SHA-256: ``d32bb707adc83dbcda99ed62f17975ec3604d64eeca99380af7d8767012d0e12``
+   * - ``views/pgd_top_shift_ss.lib``
+     - model, mode shift, SS
+     - SHA-256: ``568e47d0cae45bd1a22c57c73ab6781026d848ea9067f824da2924c98e6a5b8b``
+   * - ``views/pgd_top_shift_ff.lib``
+     - model, mode shift, FF
+     - SHA-256: ``6b55d578fff291d8aa012223f1a72577e1352d11e318727b909213ae785759f8``
+   * - ``views/pgd_func.sdc``
+     - constraints, mode func at 800 ps, standing alone
+     - SHA-256: ``3f78e2fff3a1a8a5863ac1fdb51104439f422fcd8fd296747c46b66db68de506``
+   * - ``views/pgd_shift.sdc``
+     - constraints, mode shift, standing alone
+     - SHA-256: ``29504671128bdf4e6ab2c723294a4e7a61032fa1b6a2758e5693123cdd56d230``
+   * - ``views/pgd_top_timing.txt``
+     - clock insertion and port timing tables
+     - SHA-256: ``3e1ba70b35e18f661f5edae4b407fc2e64d799bf476ccb579105b735875c5e68``
+
+Erratum of releases 1.0 to 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When both RE buffer halves hold SSBs that are not yet estimated, the first
+beat of the next SSB waits in the skid buffer with ``fe_re_ready`` low. A
+record that the front end accepts in that wait becomes the correction of
+that SSB in releases 1.0 to 4.0, although the front end made it with the
+correction before. The SSB's absolute measurement is then off by the
+accepted step, and the loop state and the following records follow it. In
+the SSB engine's unit bench (eight SSBs at +15 samples with no correction,
+one record of 15.36 samples accepted 17 cycles after the eighth first beat)
+release 4.0 gave 17.57 samples for the eighth record where the model gives
+15.52. A front end that accepts records only between the last beat of one
+SSB and the first beat of the next never meets it. Release 4.1 mends it. Releases 2.1
+(level ``pgd``) and 3.0 (level ``pgd_compact``) stay released with it.
 
 Release 4.0
 -----------
@@ -56,8 +154,9 @@ Hand-off files
 ~~~~~~~~~~~~~~
 
 ``releases/4.0.sums`` holds this table, written from the build of commit
-516657a by ``make release40_table``, and ``make signoff`` compares every
-rebuild with it (``make check_release40``). The files have the names and
+516657a by that commit's ``make release40_table``. ``make signoff`` in a
+checkout of commit fa396b0 rebuilds release 4.0 and compares it with the
+table (``make check_release40`` there). The files have the names and
 kinds of release 3.0's, and every digest differs from release 3.0's. The
 LEF has release 3.0's size and pins, shape for shape (``make
 check_lef_pins``), so the top tells the two releases apart by these digests

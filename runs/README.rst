@@ -891,3 +891,13 @@ named in the last column.
      - 0
      - 24,720 (sign-off)
      - ``release41.rst``
+   * - release-41
+     - 8652a79 (clean checkout)
+     - ``make signoff SIGNOFF_ARGS="--release -v"``: build equal to ``releases/4.1.sums``, SIGNOFF PASS (29 checks), 55 minutes
+     - +15.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 24,720 (sign-off)
+     - ``release41.rst``

@@ -192,3 +192,19 @@ took 33.5 s in sign-off's function checks.
 Not run on this layout: ``make slack_compare``, ``make worst_paths`` and
 ``make models_opensta``, whose release 4.0 figures are in
 ``runs/release40.rst``.
+
+Release run
+-----------
+
+Run release-41 was ``make signoff SIGNOFF_ARGS="--release -v"`` in a clean
+checkout of commit ``8652a79`` beside the locked files, 55 minutes:
+
+.. code-block:: text
+
+   check_release PASSED: build/back equals releases/4.1.sums, 11 files
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pgd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check of ``make signoff`` passed, and each failed on its faulty
+copy.
