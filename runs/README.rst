@@ -901,3 +901,23 @@ named in the last column.
      - 0
      - 24,720 (sign-off)
      - ``release41.rst``
+   * - ci-41a
+     - 8652a79
+     - ``.ci/run`` on a clean clone, empty home: 24 of 25 steps, the SSB input's gating bench failed (accepted words changed while a first beat waited)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release41.rst``
+   * - ci-41
+     - e9eaa61
+     - ``.ci/run`` on a clean clone, empty home: 25 of 25 steps, 27 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release41.rst``

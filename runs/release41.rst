@@ -208,3 +208,21 @@ checkout of commit ``8652a79`` beside the locked files, 55 minutes:
 
 Every own check of ``make signoff`` passed, and each failed on its faulty
 copy.
+
+CI
+--
+
+Run ci-41a, ``.ci/run`` on a clean clone of commit ``8652a79`` with an empty
+home folder, passed 24 of 25 steps. The clock-gate lockstep bench of the SSB
+input failed with 98 ``write_data`` mismatches against release 1.2, whose
+input takes the accepted words when the writer takes a first beat: its
+random accepted words changed while first beats waited, where the two
+releases differ by design. The gating benches now hold the accepted words
+(input bench) and the front end's acceptances (engine bench, which failed on
+seeds 2, 3, 4 and 6 for the same reason) off while a first beat waits
+between its handshake and its take, and the input bench makes one-beat SSBs
+so that a first beat also moves up into the skid register behind another
+(``tests/gating/README.rst``). A clock-gate fault that drops either case in
+which the skid register takes a first beat's correction fails the input
+bench. Run ci-41, ``.ci/run`` on a clean clone of commit ``e9eaa61``, passed
+all 25 steps in 27 minutes.

@@ -142,7 +142,9 @@ fault, `signoff run --only lock,design,bench,coverage,mutants` on level
 `pgd_fast`, the flow through placement with the floorplan check, the
 equivalence proof of the placed netlist, `signoff run --early` of `pgd_fast`
 on the placed DEF, and `signoff run --only lock,design` of levels `pgd` and
-`pgd_compact` on their releases' exported sources. @@CI_RUN@@
+`pgd_compact` on their releases' exported sources. On a clean clone of commit `e9eaa61`, with an empty home folder and only
+`PATH` and `TERM` set, it passed its 25 steps in 27 minutes (run ci-41);
+later commits change only documents and records.
 
 `make signoff` builds release 4.1 from a clean checkout: synthesis,
 placement, clock tree, routing, GDS and the hand-off views, then the
