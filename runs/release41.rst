@@ -1,5 +1,5 @@
 Release 4.1: the correction of a waiting first beat, and the rst_n exception
-==========================================================================
+============================================================================
 
 Release 4.1 is release 4.0 with two changes, laid out again from synthesis in
 release 4.0's footprint: the SSB engine takes an SSB's correction at its
