@@ -36,9 +36,9 @@ first beat, and compares every record with the model. On release 4.0's RTL
                  ssb wait case: record 5 accepted, 10 records compared (5 due after the acceptance), 4 failures
    release 4.1:  ssb wait case: record 5 accepted, 10 records compared (5 due after the acceptance), 0 failures
 
-Records 8 to 10 of release 4.0 carry the whole accepted step (about 2.05
-samples and 179 Hz here, on top of the true offset), since the loop state
-follows the wrong measurement. ``tests/unit/ssb/planted_fault.sh`` puts the
+In release 4.0 the eighth SSB's measurement is off by the whole accepted
+step (15.36 samples and -1,346 Hz), and the loop, which takes a share of
+each measurement, moves records 8 to 10 by about 2.0 samples and -180 Hz. ``tests/unit/ssb/planted_fault.sh`` puts the
 old write back into a copy of the mended RTL and must see the case fail with
 a record mismatch, and it does. The other SSB cases (98 SSBs), the lockstep
 bench against release 3.0 (2,000 episodes, 3,399 estimates, 1,874 records
